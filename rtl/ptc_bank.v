@@ -52,6 +52,13 @@ module ptc_bank (
     genvar m;
 
     // INPUT REGISTER
+    // RESET INPUT
+    reg         reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     reg         in0_valid;
     reg         in0_inv;
     reg  [2:0]  in0_op;
@@ -91,7 +98,7 @@ module ptc_bank (
     // INV is decoded ahead of the register because it selects the compare
     // mask at the head of the tag stage.
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             in0_valid <= 1'b0;
             in0_inv <= 1'b0;
             in1_valid <= 1'b0;
@@ -231,7 +238,7 @@ module ptc_bank (
 
     ptc_bank_lru u_lru (
         .clk     (clk),
-        .rst_n   (rst_n),
+        .rst_n   (reset_n),
         .touch   (lru_touch),
         .exclude (slot_filling),
         .victim  (lru_victim)
@@ -248,7 +255,7 @@ module ptc_bank (
     wire [31:0] valid_after_op = (seen_valid & ~valid_clear) | valid_set;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             slot_valid <= 32'h0;
             slot_filling <= 32'h0;
             install_cancelled <= 1'b0;
@@ -317,7 +324,7 @@ module ptc_bank (
     );
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             look_valid <= 1'b0;
             look_hit <= 1'b0;
             write_valid <= 1'b0;
@@ -368,7 +375,7 @@ module ptc_bank (
     reg  [2:0]  read_select;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             read_valid <= 1'b0;
             read_hit <= 1'b0;
         end else begin
@@ -391,7 +398,7 @@ module ptc_bank (
     reg  [15:0] return_data;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             return_valid <= 1'b0;
             return_hit <= 1'b0;
         end else begin
@@ -415,7 +422,7 @@ module ptc_bank (
 
     // INVARIANTS
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (reset_n) begin
             assert (!(alloc_take && (|(victim & slot_filling))));
             assert (!((fill_write || commit) && !(|slot_filling) && !install_dropped));
         end

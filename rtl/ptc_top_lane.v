@@ -1,0 +1,206 @@
+// Lookup lane input register, configuration parser and queue ahead of the arbiter.
+module ptc_top_lane (
+    input  wire         clk,
+    input  wire         rst_n,              // core reset from the reset pipeline
+    input  wire         port_rst_n,         // raw core reset, ready register only
+    input  wire         scan_en,
+    input  wire         miss_ready,         // registered mst_ready
+    input  wire         result_valid,       // this lane's rs_valid register
+
+    // LOOKUP LANE
+    input  wire         lk_valid,
+    output wire         lk_ready,
+    input  wire         lk_cfg,
+    input  wire [15:0]  lk_vrf,
+    input  wire [31:0]  lk_addr,
+    input  wire [3:0]   lk_tclass,
+    input  wire [13:0]  lk_len,
+
+    // QUEUE
+    output wire         push,
+    output wire         head_valid,
+    output wire [104:0] head_entry,
+    input  wire         head_pop
+);
+
+    localparam OP_LOCAL  = 2'd0;
+    localparam OP_LOOKUP = 2'd1;
+    localparam OP_REG    = 2'd2;
+    localparam OP_INV    = 2'd3;
+
+    // INPUT REGISTER
+    reg         ready_q;
+    reg         in_valid;
+    reg         in_cfg;
+    reg  [15:0] in_vrf;
+    reg  [31:0] in_addr;
+    reg  [3:0]  in_tclass;
+    reg  [13:0] in_len;
+    wire        in_clk;
+
+    wire accept = lk_valid & ready_q;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            in_valid <= 1'b0;
+        else
+            in_valid <= accept;
+    end
+
+    // Data is captured on every valid beat, accepted or not, so the gate enable comes straight from the port.
+    ptc_clock_gate u_in_gate (
+        .clk         (clk),
+        .enable      (lk_valid),
+        .test_enable (scan_en),
+        .gated_clk   (in_clk)
+    );
+
+    always @(posedge in_clk) begin
+        in_cfg <= lk_cfg;
+        in_vrf <= lk_vrf;
+        in_addr <= lk_addr;
+        in_tclass <= lk_tclass;
+        in_len <= lk_len;
+    end
+
+    // BANK HASH
+    wire [15:0] hash_source = in_vrf ^ in_addr[31:16];
+    wire [1:0]  bank = hash_source[1:0] ^ hash_source[3:2] ^ hash_source[5:4] ^ hash_source[7:6]
+                     ^ hash_source[9:8] ^ hash_source[11:10] ^ hash_source[13:12] ^ hash_source[15:14];
+
+    // CONFIGURATION PARSER
+    reg         mask_pending;
+    reg  [31:0] pending_mask;                // {vrf, root} care mask of the open INV_MASK
+    reg  [7:0]  next_seq;
+    wire        mask_clk;
+
+    wire is_reg = in_cfg & (in_tclass == 4'd0);
+    wire is_mask = in_cfg & (in_tclass == 4'd1);
+    wire is_inv = in_cfg & (in_tclass == 4'd2);
+    wire reg_defined = (in_len[7:2] == 6'd0);
+
+    reg [1:0] entry_op;
+
+    always @(*) begin
+        if (!in_cfg)
+            entry_op = OP_LOOKUP;
+        else if (is_reg & reg_defined)
+            entry_op = OP_REG;
+        else if (is_inv & mask_pending)
+            entry_op = OP_INV;
+        else
+            entry_op = OP_LOCAL;
+    end
+
+    // An open INV_MASK is settled by the next beat of the lane, which carries its result as a prefix.
+    wire        entry_prefix = mask_pending;
+    wire        entry_prefix_error = !is_inv;
+    wire        entry_main = !is_mask;
+    wire [7:0]  entry_index = in_cfg ? in_len[7:0] : in_addr[15:8];
+    wire [31:0] entry_mask = is_inv ? pending_mask : in_addr;
+
+    wire [104:0] entry = {entry_prefix, entry_prefix_error, entry_main, entry_op, next_seq, bank,
+                          in_vrf, in_addr[31:16], entry_index, in_tclass, in_len, entry_mask};
+
+    assign push = in_valid & (entry_main | mask_pending);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            mask_pending <= 1'b0;
+            next_seq <= 8'd0;
+        end else if (in_valid) begin
+            mask_pending <= is_mask;
+            next_seq <= next_seq + 8'd1;
+        end
+    end
+
+    ptc_clock_gate u_mask_gate (
+        .clk         (clk),
+        .enable      (in_valid & is_mask),
+        .test_enable (scan_en),
+        .gated_clk   (mask_clk)
+    );
+
+    always @(posedge mask_clk) begin
+        pending_mask <= {in_vrf, in_addr[31:16]};
+    end
+
+    // QUEUE
+    reg  [2:0]   write_pointer;
+    reg  [2:0]   read_pointer;
+    wire [419:0] entries;
+
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_entry
+            reg  [104:0] stored_entry;
+            wire         entry_clk;
+
+            ptc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (push & (write_pointer[1:0] == i)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                stored_entry <= entry;
+            end
+
+            assign entries[105*i +: 105] = stored_entry;
+        end
+    endgenerate
+
+    wire [2:0] queue_count = write_pointer - read_pointer;
+
+    assign head_valid = (queue_count != 3'd0);
+    assign head_entry = entries[105*read_pointer[1:0] +: 105];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
+        end else begin
+            if (push)
+                write_pointer <= write_pointer + 3'd1;
+            if (head_pop)
+                read_pointer <= read_pointer + 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (!(push && queue_count == 3'd4));
+    end
+
+    // READY
+    // Pops are not counted, so the queue has room for the input register, this edge's beat and the next one.
+    reg  [8:0] outstanding;                  // accepted beats whose results have not left
+
+    wire [2:0] queue_load = queue_count + {2'd0, in_valid};
+    wire [8:0] outstanding_idle = outstanding - {8'd0, result_valid};
+    wire [8:0] outstanding_accept = outstanding_idle + 9'd1;
+
+    wire ready_idle = (queue_load <= 3'd3) & !outstanding_idle[8];
+    wire ready_accept = (queue_load <= 3'd2) & !outstanding_accept[8];
+    wire ready_next = rst_n & miss_ready & (accept ? ready_accept : ready_idle);
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            outstanding <= 9'd0;
+        else if (accept)
+            outstanding <= outstanding_accept;
+        else
+            outstanding <= outstanding_idle;
+    end
+
+    always @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n)
+            ready_q <= 1'b0;
+        else
+            ready_q <= ready_next;
+    end
+
+    assign lk_ready = ready_q;
+
+endmodule
