@@ -91,7 +91,10 @@ sequence number each return belongs to.
 When an INV in slot 0 and a tag-using operation in slot 1 reach a bank
 at the same edge, the slot-1 operation compares against the tags with
 the INV's matches already cleared. An INV clears every valid slot whose
-tag matches, and cancels the filling slot if its key matches.
+tag matches, and cancels the filling slot if its key matches. An INV in slot 1 beside a FILL_ALLOC in slot 0 with a
+matching key cancels that install. Every commit of an install that was
+not dropped counts as a use for the pseudo-LRU. ``ret_data`` is 0 on a
+miss.
 
 Fill ops (``frq_``) and fill data (``fil_``)
 --------------------------------------------
@@ -158,9 +161,11 @@ Resets
 
 The top synchronises ``rst_n`` in ``core_clk`` and ``aresetn`` in
 ``axi_clk`` (asynchronous assertion, three-flop release) and sends each
-through a pipeline of two more flops to every partition, so every level
-leaves reset in the same cycle. Partition ``rst_n`` and ``arst_n`` ports
-are synchronous. ``u_miss`` also takes the raw ``aresetn`` for its AXI
+through a pipeline of two more flops to every partition. Each partition
+registers its reset inputs once more before the fan-out, and the top's
+own logic takes the same extra stage, so every level leaves reset in
+the same cycle. Partition ``rst_n`` and ``arst_n`` ports are
+synchronous and budgeted like every other partition port. ``u_miss`` also takes the raw ``aresetn`` for its AXI
 handshake registers, and the top's ``lkN_ready`` and ``rsN_valid``
 registers take the raw ``rst_n``.
 
