@@ -1,0 +1,425 @@
+Yecla-PTC implementation plan
+=============================
+
+Yecla-PTC is the route-lookup prefix cache of the DPU. The DPU has two
+instances, one for each 400G port group. The forwarding table lives in
+host DRAM as 512-byte blocks, each holding the 256 leaf-pushed 16-bit
+results under one VRF and /16 root. The cache keeps hot blocks on chip
+and fetches the others over an AXI read port. Prefixes longer than /24
+are marked in the table by the entry code 16'hFFFF and go to the
+exception path. What is seen at the ports is specified in
+``interface.rst``, and the buses between levels in ``partitions.rst``.
+
+The block is implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts
+and our own Tcl hooks.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - top
+     - ``ptc_top``
+     - 1
+     - 9,000 own
+     - 4 x ``fakeregfile_128x64``
+   * - bank
+     - ``ptc_bank``
+     - ``u_bank0`` to ``u_bank3``, hardened once
+     - 20,000 each
+     - 4 x ``fakeram_256x128``
+   * - miss
+     - ``ptc_miss``
+     - ``u_miss``
+     - 19,000
+     - 5 x ``fakeregfile_128x64``, 4 x ``fakeregfile_64x64``
+
+That is about 108,000 placed cells and 29 macros. The sizing parameter
+is ``MSHR_DEPTH`` (16 to 48, 32 planned, roughly 330 cells an entry). We
+count cells at the first synthesis, estimate the placed count from it
+(scan, clock tree, and the hold buffers on macro inputs), set
+``MSHR_DEPTH`` to bring the placed total nearest 108,000, and count
+again after the first clock tree and hold repair.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - SDC clock
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - ``clk``
+     - ``core_clk``
+     - 1.000 ns
+     - 10 ns
+     - everything but the AXI side of ``u_miss``
+   * - ``aclk``
+     - ``axi_clk``
+     - 1.333 ns
+     - 10 ns
+     - AXI read port, write side of the fill buffer, AXI reset synchroniser
+
+The clocks are asynchronous. The targets are taken at SS, 0.63 V,
+100 C with 5% OCV, hold also at FF. Setup uncertainty is 30 ps on
+``core_clk`` and 40 ps on ``axi_clk``, hold uncertainty 8 ps.
+
+Resets ``rst_n`` and ``aresetn`` are asserted asynchronously. The top
+synchronises each in its own domain (three-flop release) and sends it
+through two more flops to every partition, so all levels leave reset in
+the same cycle and partition reset ports are synchronous. ASAP7 scan
+flops have no asynchronous reset, so every register uses a synchronous
+reset or none. The exceptions are the reset synchronisers and the port
+handshake registers (``lkN_ready``, ``rsN_valid``, ``axi_arvalid``,
+``axi_rready``), which use the kit's asynchronous-reset flop outside the
+scan chains. No port takes or offers a transfer from the first instant
+of a reset.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz from the same ports, with ``scan_en`` and ``scan_mode`` at 1.
+
+The minimum reset length is 16 cycles of the slower clock. It covers the
+synchronisers and the distribution pipeline only. Whatever depends on
+the other domain or on memory latency is ended by the reset handshake:
+
+- Each side of the AXI crossing leaves reset through a request and
+  acknowledge handshake. The side that enters reset raises its request
+  first and keeps its pointers unchanged until the other side has
+  acknowledged that it stopped using its copy. Only then are the
+  pointers and their synchronised copies cleared (cleared, not frozen).
+  A pointer therefore never reaches the other side cleared ahead of the
+  request.
+- A core reset alone clears banks, miss-status table, replay queue,
+  completion buffer and registers. The AXI side stops issuing AR, keeps
+  ``axi_rready`` high and discards every beat until each burst it issued
+  has ended. The lanes stay not ready until the sketch is cleared
+  (128 cycles) and the acknowledge has arrived.
+- An AXI reset alone clears the AXI side. The core side answers with the
+  error flag every waiter, whether attached to a miss-status entry, in
+  staging or in the replay queue, ends a started install with a
+  FILL_COMMIT that carries the stale bit, waits until it has passed the
+  bank's tag stage, and then acknowledges. Until the AXI side is back
+  and the handshake is done, every new miss is answered at once with the
+  error flag, no entry is allocated and no AR is queued. Hits are served
+  throughout.
+
+Data flow
+---------
+
+Lookups enter on two lanes at the west edge. The top registers each
+accepted beat, gives it a per-lane sequence number, maps (VRF, root) to
+a bank (``fold_xor(vrf ^ root)`` to 2 bits) and dispatches it on the
+dispatch bus. Every bank and the miss partition see both dispatch slots
+of each cycle. Each bank runs one in-order pipeline for every operation
+on its data and tags:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Source
+     - Bank action
+   * - LOOKUP
+     - lane
+     - tag compare, macro read, entry select, return
+   * - REG
+     - configuration beat
+     - register write (all partitions)
+   * - INV
+     - INV_MASK and INV beats, merged
+     - masked compare on all 32 tags, clear each match, cancel a matching fill
+   * - FILL_ALLOC
+     - miss partition
+     - choose the victim (invalid first, then tree pseudo-LRU), write its tag as filling; drop the install if the key is valid
+   * - FILL_WRITE
+     - miss partition
+     - write one 256-bit beat into two macros
+   * - FILL_COMMIT
+     - miss partition
+     - set the slot valid unless cancelled, dropped or stale
+
+Fills share the pipeline with lookups, so a lookup that hit a victim
+before its FILL_ALLOC reads the old data before the first FILL_WRITE
+reaches the macros, and the bank needs no fill buffer. A filling slot is
+never a victim, and the miss partition runs one install at a time, so a
+bank has at most one filling slot.
+
+Order is the order of acceptance, lane 0 first within a cycle. The
+dispatch never sends a beat ahead of an older one, and slot 0 carries
+the older of two. When an INV and a tag-using op reach a bank in the
+same cycle, the younger compares against the tags with the INV's
+matches removed. An invalidate therefore applies to every later lookup
+without a stall.
+
+A bank takes at most one tag-using op (LOOKUP, FILL_ALLOC, FILL_COMMIT)
+and one op on each macro per cycle. INV and REG use neither and go
+beside a lookup. A FILL_WRITE shares a cycle with a lookup whose macro
+lies outside its pair. A fill op that has waited four cycles wins its
+bank.
+
+Block data is striped so that a beat and a lookup each touch few
+macros. Word *w* (eight entries) of the block in slot *s* is in macro
+*w* % 4, row 8 *s* + *w* / 4. A lookup reads one macro, and beat *k*
+writes words 2 *k* and 2 *k* + 1, so macros 0 and 1 or 2 and 3.
+
+Hit latency
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Level
+   * - 0
+     - lane input register
+     - top
+   * - 1
+     - parse, hash, sequence number
+     - top
+   * - 2
+     - arbitrate, dispatch register
+     - top
+   * - 3
+     - bank input register (after the north channel)
+     - bank
+   * - 4
+     - tag compare, slot register
+     - bank
+   * - 5
+     - macro read
+     - bank
+   * - 6
+     - word and entry select, return register
+     - bank
+   * - 7
+     - return register (after the north channel)
+     - top
+   * - 8
+     - completion bypass at the lane head, result register
+     - top
+
+A hit leaves eight cycles after acceptance against a limit of 12. The
+figure is defined for a hit with no bank conflict and no older result
+pending on its lane, since a lane releases in order and a hit behind an
+outstanding miss waits for it. The four spare cycles can take repeater
+flops in the channels. Such a stage is added to every bank's ``dsp_``,
+``ret_`` and ``fil_`` paths alike, so every bank keeps one round trip.
+
+Throughput
+~~~~~~~~~~
+
+Each lane accepts one beat per cycle. Two lookups that map to different
+banks use different tag stages and dispatch in the same cycle, so both
+lanes hitting distinct banks give two results per cycle, 2,000 per
+1,000 cycles. Two lookups to one bank in one cycle dispatch in two
+cycles. A fill op takes a dispatch slot, and at most one in four cycles
+is requested, so installs cost at most a quarter of one slot.
+
+Completion
+~~~~~~~~~~
+
+The top keeps, for each dispatch slot in flight, its lane, sequence
+number, key, class and length in a delay line matched to the bank's
+round trip. Hits at their lane's head bypass the buffer. Other hits and
+answers from the miss partition are written into the lane's completion
+buffer at their sequence number. Each lane has two 128x64 macros, one
+for even and one for odd sequence numbers, so a hit and a miss answer of
+opposite parity are written in the same cycle, and the head reads one
+macro while the next result is fetched from the other. Hits have fixed
+timing and win. An answer whose macro takes a hit write waits in a small
+queue, and ``mrs_ready`` falls before that queue can overflow. A lane
+holds at most 256 outstanding beats, the depth of its buffer.
+
+Misses, fills and admission
+---------------------------
+
+The top forwards each miss with its key, lane, sequence number, class
+and length to ``u_miss``, up to two per cycle. There it is staged and
+processed one per cycle. A miss merges into a live entry with its key
+that is not stale, allocates a free entry and queues an AR, or waits in
+the replay queue (128 waiters) for a free entry. The sketch adds the
+miss's length to one counter in each of four rows and takes the
+smallest as the estimate. A block is installed when its estimate
+reaches ``ADMIT_THRESHOLD``.
+
+AR requests cross to ``aclk`` in a small flop FIFO. Every AR has ID 0,
+so bursts return in order and never interleave. Beats go into the fill
+buffer, four 64x64 macros side by side holding 64 beats (four blocks)
+with Gray pointers. The core side keeps a block's beats until its entry
+retires, because a lookup that compared before the commit can still
+merge and must be answered from them. Waiters are answered one per
+cycle. An SLVERR or DECERR answers every waiter with the error flag and
+installs nothing.
+
+An invalidate marks stale every entry that it covers when it reaches
+``u_miss``. It gets there from the dispatch bus before any lookup
+ordered after it can miss, because misses return through a bank first.
+A stale entry answers only the waiters it has. A FILL_COMMIT is
+requested at least 16 cycles after its FILL_ALLOC, so it carries the
+stale bit of every invalidate dispatched before the allocation, and the
+bank cancels the install for those dispatched after. An entry stays
+live until its commit has passed the bank's tag stage and every lookup
+that compared before it has reached ``u_miss``. Only then are its fill
+buffer rows freed.
+
+``u_miss`` raises ``mst_hold`` while its staging and replay queue are
+within the round trip of full, and the top then dispatches no lookups.
+Fill, register and invalidate ops still flow, so the queues drain.
+
+Tenant quota (final drop)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final drop counts each bank's blocks per tenant class (16 classes).
+The count and the victim choice sit in the bank. At FILL_ALLOC a class
+at its quota takes its victim from its own blocks or declines, and the
+bank then ignores that install's writes and commit. The admission check
+in ``u_miss`` also reads each bank's at-quota flags, so that it does
+not start a fetch-and-install that the bank would decline. The flags
+cross the top on ``qst_`` ports that the base revision already has and
+drives to zero, so no partition port changes at the final drop. The
+quota logic is therefore shared between the banks (counters, victim
+choice) and ``u_miss`` (admission), and each outline is sized from its
+own partition's final content.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Level
+     - Clocks
+   * - block data
+     - ``fakeram_256x128`` (1RW)
+     - 16
+     - bank
+     - ``clk``
+   * - completion buffer
+     - ``fakeregfile_128x64`` (1R1W)
+     - 4
+     - top
+     - ``clk``
+   * - replay queue
+     - ``fakeregfile_128x64``
+     - 1
+     - miss
+     - ``clk``
+   * - sketch rows
+     - ``fakeregfile_128x64``
+     - 4
+     - miss
+     - ``clk``
+   * - fill buffer
+     - ``fakeregfile_64x64``
+     - 4
+     - miss
+     - write ``aclk``, read ``clk``
+
+Every macro sits behind a wrapper (``ptc_sram_256x128``,
+``ptc_rf_128x64``, ``ptc_rf_64x64``), as do clock gates
+(``ptc_clock_gate``) and synchronisers (``ptc_sync``,
+``ptc_reset_sync``). The kit's models of these macros are wrong or
+missing (the fakeram model ORs writes, the register-file models have
+the wrong ports), so ``macros/`` holds our own behavioural models. Only
+the sketch needs clearing after reset. Every other memory is guarded by
+valid bits or pointers in flops. The kit ships only typical timing
+views of the macros, so every figure on a macro path is an estimate,
+and those instances carry a 10% derate.
+
+Floorplan
+---------
+
+The die is a rectangle of about 390 x 200 um, long side east-west.
+Partitions stand in one row between two 12 um channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Size (um)
+     - Contents
+   * - top zone, west
+     - 30 x 175
+     - lane pins and registers, parser, arbiter, completion buffer macros in one column, pins facing east
+   * - ``u_miss``
+     - 45 x 175
+     - west edge to the top zone (``dsp_``, ``mrq_``, ``mrs_``, ``frq_``, ``mst_``, ``qst_``), AXI and ``fil_`` on the south edge
+   * - ``u_bank0`` to ``u_bank3``
+     - 62 x 175 each
+     - all R0, gaps of at most 12 um
+   * - north channel
+     - 12
+     - dispatch (about 165 wires west to east), returns and quota flags (about 80 east to west)
+   * - south channel
+     - 12
+     - fill bus (about 260 wires), clock trunks, resets, scan
+
+The width is 30 + 45 + 4 x 62 plus five gaps of up to 12 um, about 383
+to 390 um. The height is 175 um of partitions and two 12 um channels,
+about 200 um, for a ratio near 1.95.
+
+A bank holds its four macros (16.72 x 84 um each) in two stacked pairs.
+The pairs stand 168 um tall in the 175 um outline. The west pair is
+placed MY and the east pair R0, so every macro's pins (all on one edge)
+face a central logic column of about 62 - 2 x 16.72 - halos, or 26 um.
+``dsp_`` and ``ret_`` pins are on the bank's north edge, and ``fil_``,
+clock, reset and scan on its south edge.
+
+Utilization is standard-cell area, with buffers and taps, over core
+area less macro area. On the final drop it is 55% in a bank and 53% in
+``u_miss``, so the base starts near 51% and 49%. This is not signoff's
+``utilisation_pct``, which counts the macros too (a bank at 55% reads
+about 78% there), so our floorplan check measures it and both figures
+are recorded. Outlines are sized from the first run with the clock tree
+and hold repair, not from synthesis.
+
+Layers are M1 to M6 in the partitions and M1 to M7 at the top, with M8
+and M9 for power only. The top crosses partitions only north-south, on
+M7.
+
+Clock tree and power
+--------------------
+
+``core_clk`` runs from the southwest corner east along the south
+channel, with one tap per partition clock pin and a tree for the top
+zone. Each partition builds its own tree. Every kit macro input needs
+50 ps of hold, so macro clock pins are hung on the register tree after
+it is built and clocked slightly early, to avoid a wall of hold
+buffers. The top balances the partition pins against their internal
+latency, so every register of a domain is within 100 ps of skew and
+595 ps of insertion from its port. Port budgets count from the mean
+clock arrival at the port registers, which must sit within 30 ps of
+their mean. ``axi_clk`` serves only ``u_miss`` and the top's AXI reset
+synchroniser.
+
+Partitions have M1 and M2 rails under M5 vertical and M6 horizontal
+straps, with supply pins on M6 and macro grids on M5. The top has an M8
+and M9 mesh with via stacks through M7 to the partitions' M6 straps,
+and supply pins on M9. The static drop of 3% per rail is shared out as
+1.0% in a partition and 2.0% at the top, since the drops add, at macro
+powers of 3.0 mW per 256x128, 1.8 mW per 128x64 and 1.2 mW per 64x64.
+
+Test
+----
+
+The design has full scan, and no chain mixes clock domains. There are
+four chains in a bank, four core chains and one AXI chain in
+``u_miss``, and two core chains and one AXI chain at the top, 24 in all
+at the top's scan ports. Scan ports are declared in every level's RTL,
+and the flow stitches the chains by location. Wide registers (tags per
+slot, miss-status entries, completion staging, fill and pipeline data)
+are clock gated through the wrapper, with the gate's test enable on
+``scan_en``.
