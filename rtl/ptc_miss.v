@@ -1,6 +1,6 @@
 // Miss and admission partition: MSHR, replay queue, sketch, fill buffer and AXI read side.
 module ptc_miss #(
-    parameter MSHR_DEPTH = 32
+    parameter MSHR_DEPTH = 48
 ) (
     input  wire         clk,
     input  wire         rst_n,          // core reset, synchronous to clk
