@@ -1,0 +1,44 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
+
+export DESIGN_NAME = ptc_top
+export DESIGN_NICKNAME = ptc_top
+
+# SYNTHESIS
+# The partitions come in as views of their placed layouts (BLOCKS), so their RTL is not read here.
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/ptc_top*.v)) \
+                       $(PROJECT_ROOT)/rtl/ptc_clock_gate.v \
+                       $(PROJECT_ROOT)/rtl/ptc_reset_sync.v \
+                       $(PROJECT_ROOT)/rtl/ptc_rf_128x64.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ptc_top.func.sdc
+export BLOCKS = ptc_bank ptc_miss
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# TIMING CORNERS
+# Each partition gives one view per corner, written in a session of its own.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(ADDITIONAL_FAST_LIBS)
+
+# FLOORPLAN
+# The die follows the partition outlines: the 30 um top zone, a 12 um gap
+# before each partition, a 7 um east margin, and 12.4 um channels north and
+# south of the 175 um row.
+BANK_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(WORK_HOME)/results/$(PLATFORM)/ptc_top_ptc_bank/base/ptc_bank.lef)
+MISS_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(WORK_HOME)/results/$(PLATFORM)/ptc_top_ptc_miss/base/ptc_miss.lef)
+ifeq ($(and $(BANK_WIDTH),$(MISS_WIDTH)),)
+  $(error no partition views under $(WORK_HOME)/results/$(PLATFORM): make abstract-ptc_bank abstract-ptc_miss)
+endif
+TOP_DIE_WIDTH := $(shell awk 'BEGIN { print 30 + 12 + $(MISS_WIDTH) + 4 * (12 + $(BANK_WIDTH)) + 7 }')
+export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) 199.8
+export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN { print $(TOP_DIE_WIDTH) - 1.08 }') 198.72
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ptc_top/macro_place.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/ptc_top/pins.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/ptc_top/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/ptc_top/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS = core_clk core_clk axi_clk

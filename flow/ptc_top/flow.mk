@@ -1,0 +1,48 @@
+TOP_BLOCKS := ptc_bank ptc_miss
+
+top_block_views = build/flow/ptc_top/results/asap7/ptc_top_$(1)/base
+
+# One session per corner: with several corners loaded, write_timing_model gives
+# the fast view the slow clock-to-output and hides hold misses at the top.
+top_abstract = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow/ptc_top \
+	DESIGN_NICKNAME=ptc_top_$(1) \
+	NUM_CORES=$(FLOW_THREADS) \
+	ABSTRACT_SOURCE=3_place \
+	CORNERS=$(2) \
+	TYP_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
+	do-generate_abstract
+
+.PHONY: synth-ptc_top floorplan-ptc_top place-ptc_top timing-ptc_top
+
+# PARTITION VIEWS
+# The views come from the partition's placement. write_timing_model would count
+# the clock ports' driving cell into every arc, so the copied SDC leaves it out.
+define TOP_BLOCK_VIEWS
+.PHONY: abstract-$(1)
+
+abstract-$(1): place-$(1)
+	mkdir -p $(call top_block_views,$(1))
+	cp -p $(call flow_results,$(1))/3_place.odb $(call top_block_views,$(1))/3_place.odb
+	grep -v -E '^set_driving_cell .*\[get_ports \{a?clk\}\]$$$$' $(call flow_results,$(1))/3_place.sdc \
+		> $(call top_block_views,$(1))/3_place.sdc
+	$(call top_abstract,$(1),slow)
+	$(call top_abstract,$(1),fast)
+	$(call top_abstract,$(1),typ)
+endef
+
+$(foreach block,$(TOP_BLOCKS),$(eval $(call TOP_BLOCK_VIEWS,$(block))))
+
+# STAGES
+synth-ptc_top: $(TOP_BLOCKS:%=abstract-%)
+	$(call flow_orfs,ptc_top) synth
+
+floorplan-ptc_top: synth-ptc_top
+	$(call flow_orfs,ptc_top) floorplan
+
+place-ptc_top: floorplan-ptc_top
+	$(call flow_orfs,ptc_top) place
+
+timing-ptc_top: place-ptc_top
+	$(call flow_run,ptc_top,flow/common/placed_report.tcl,placed_report)
