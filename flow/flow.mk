@@ -1,0 +1,54 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PARTITIONS := ptc_bank ptc_miss
+
+# Runs repeat exactly only at a fixed thread count.
+FLOW_THREADS := 4
+
+# The platform resets DONT_USE_CELLS, so the list goes on make's command line.
+# DFFHQx4 has no scan twin and must never be mapped.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow/$(1) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+flow_run = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
+
+.PHONY: ci-flow check-floorplan
+
+# STAGES
+define FLOW_STAGES
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) checks-$(1) timing-$(1) check-floorplan-$(1) clean-flow-$(1)
+
+synth-$(1):
+	$$(call flow_orfs,$(1)) synth
+
+floorplan-$(1): synth-$(1)
+	$$(call flow_orfs,$(1)) floorplan
+
+place-$(1): floorplan-$(1)
+	$$(call flow_orfs,$(1)) place
+
+checks-$(1): place-$(1)
+	$$(call flow_run,$(1),flow/common/flow_checks.tcl,flow_checks)
+
+timing-$(1): place-$(1)
+	$$(call flow_run,$(1),flow/common/placed_report.tcl,placed_report)
+
+check-floorplan-$(1): place-$(1)
+	$$(call flow_run,$(1),scripts/check_floorplan.tcl,check_floorplan)
+
+# The stages track file dates only, so a changed setting needs a clean run.
+clean-flow-$(1):
+	rm -rf $(addprefix build/flow/$(1)/,results logs reports objects)
+endef
+
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call FLOW_STAGES,$(level))))
+
+# CI
+ci-flow: checks-ptc_bank timing-ptc_bank
+
+check-floorplan: ci-flow check-floorplan-ptc_bank
+include flow/ptc_top/flow.mk
