@@ -219,7 +219,9 @@ applied or rejected alone. The rules are:
   applied once.
 - An INV_MASK whose next beat on the lane is not an INV is rejected.
   The next beat is then taken as the start of a new unit, so a lookup
-  that follows a lone INV_MASK is served normally.
+  that follows a lone INV_MASK is served normally. The INV_MASK's result
+  (and every later result of that lane) waits until the lane's next beat
+  is accepted, since only that beat decides it.
 - An INV that does not follow an INV_MASK is rejected.
 - An unknown opcode is rejected.
 
@@ -320,7 +322,8 @@ for a block is selected by an 8-bit index whose bit *i* is the parity of
 
 Every AGE_INTERVAL misses, a background sweep halves every counter. The
 counters are cleared by a core reset. Because the sweep and the misses
-interleave, an estimate with aging on may be low by at most one halving.
+interleave, an estimate with aging on may differ from one halved at a
+single instant by one halving, either way.
 
 Each bank holds 32 blocks. A block maps to bank
 ``b = fold(vrf ^ root)``, the XOR of the eight 2-bit fields of the 16-bit
@@ -352,8 +355,8 @@ the block is in beat *i*/16, bits 16*(*i* % 16) + 15 to 16*(*i* % 16).
 ``axi_rid`` is ignored, since every burst has ID 0 and bursts return in
 order. A burst in which any beat has ``rresp`` of SLVERR or DECERR
 installs nothing, and every lookup waiting for it gets the error flag.
-``axi_rready`` may be low while the fill buffer is full. The number of
-bursts outstanding is at most the miss-status depth (32).
+``axi_rready`` may be low while the fill buffer is full. At most four
+bursts are outstanding, the number of blocks the fill buffer holds.
 
 Resets
 ------
@@ -375,16 +378,20 @@ every register is cleared, and lookups in flight return no result. The
 AXI side stops issuing AR, keeps ``axi_rready`` high and discards every
 beat until each burst that it had issued has ended. ``lkN_ready`` rises
 once the core is out of reset, the sketch has been cleared (128 cycles)
-and the AXI side has acknowledged. With ``aclk`` running this is within
-300 cycles of ``clk`` after ``rst_n`` rises.
+and the AXI side has acknowledged. The acknowledge waits for the last
+beat of every burst already issued (at most four, 64 beats), so the
+time depends on the memory's latency. With no burst outstanding it is
+under 200 cycles of ``clk`` after the later of the two resets ends.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
 
 The AXI side is cleared. Cached blocks and registers are kept. Every
 lookup that waits for a fetch, and every lookup that misses until the
-AXI side is out of reset and has acknowledged, gets the error flag. A
-started install is abandoned, and its block is not cached. Lookups that
+AXI side is out of reset and has acknowledged, gets the error flag. An
+install whose commit was not yet requested is ended with the stale bit,
+so its block is not cached. One whose commit was already requested
+completes. Lookups that
 hit are served throughout, and the lanes keep their ``ready``.
 
 Both resets

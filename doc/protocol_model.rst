@@ -1,8 +1,9 @@
 Protocol models
 ===============
 
-The miss, fill and invalidate protocol is checked with two Murphi models
-before the bank and miss RTL is written. Both are explicit-state models
+The miss, fill and invalidate protocol is checked with two Murphi models.
+They were written alongside the first bank and miss RTL, not ahead of
+it. Both are explicit-state models
 checked by rumur (Debian package ``rumur``) at the smallest size at which
 requests collide. They live in ``model/murphi``, and
 ``make -C model/murphi`` builds and runs them with four threads. The run
