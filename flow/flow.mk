@@ -8,11 +8,14 @@ FLOW_THREADS := 4
 # DFFHQx4 has no scan twin and must never be mapped.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS is not safe under a parallel make, so each level's stages run in one job.
+flow_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow/$(1) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+flow_results = build/flow/$(1)/results/asap7/$(1)/base
 
 flow_run = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
 
@@ -51,4 +54,5 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval $(call FLOW_STAGES,$(level))))
 ci-flow: checks-ptc_bank timing-ptc_bank
 
 check-floorplan: ci-flow check-floorplan-ptc_bank
+
 include flow/ptc_top/flow.mk

@@ -4,7 +4,7 @@ top_block_views = build/flow/ptc_top/results/asap7/ptc_top_$(1)/base
 
 # One session per corner: with several corners loaded, write_timing_model gives
 # the fast view the slow clock-to-output and hides hold misses at the top.
-top_abstract = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+top_abstract = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow/ptc_top \
 	DESIGN_NICKNAME=ptc_top_$(1) \
