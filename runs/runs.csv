@@ -1,0 +1,8 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,utilization_pct,placed_cells,note
+p1,15520c4+,ptc_bank,global placement,-160.9,-13973.4,,,,1512,32.0,9376,reset port not registered in the bank
+p1,6c49fc2+,ptc_miss,floorplan,,,,,,,,,MPL-0065 at 45 x 175 um (MSHR_DEPTH 32)
+p1,6c49fc2+,ptc_miss,global placement,-61.3,-2568.9,,,,,,28972,scratch outline 80 x 175 um; MSHR_DEPTH 32
+p1,6c49fc2+,ptc_top,global placement,116.1,0.0,,,,,,13891,placed views of p1 partitions
+p2,613f445,ptc_bank,global placement,-13.2,-13.2,,,,1519,32.2,9457,62 x 175 um
+p2,613f445,ptc_miss,global placement,-11.1,-51.1,,,,5417,48.8,35091,80 x 175 um; MSHR_DEPTH 48
+p2,613f445,ptc_top,global placement,131.6,0.0,,,,,,13936,die 425 x 199.8 um; placed views of p2 partitions
