@@ -45,5 +45,5 @@ an inverter and a buffer. The bank sits at 32% because it is about half
 the plan's size; its outline will be narrowed at RTL freeze, which makes
 room for the wider miss partition within the die's 2:1 shape.
 
-Placed logic cells are 83,900 in all (taps excluded), before clock trees
+Placed logic cells are 86,855 in all (taps excluded), before clock trees
 and hold repair. Hold, clock trees and routing were not run.
