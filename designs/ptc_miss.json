@@ -48,14 +48,28 @@
       "macros/fakeregfile_128x64.v",
       "macros/fakeregfile_64x64.v",
       "model/ptc_model.sv",
+      "tb/ptc_tb_pkg.sv",
+      "tb/ptc_axi_slave.sv",
       "tb/ptc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=basic +seed=1",
+      "+test=config +seed=2",
+      "+test=invalidate +seed=3",
+      "+test=replace +seed=4",
+      "+test=axi_error +seed=5",
+      "+test=queues +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=axi_reset +seed=8",
+      "+test=reset_min +seed=9 +verilator+rand+reset+2",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=workload +seed=12"
     ],
+    "timescale": "1ns/1ps",
     "instance": "dut.u_miss"
   },
   "spec": "doc/interface.rst",
