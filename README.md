@@ -26,7 +26,7 @@ figure is an estimate.
 | Clock, core | 1.0 GHz | placed at 1.0 GHz, WNS at SS: bank -13.2 ps, miss -11.1 ps, top +131.6 ps | p2 |
 | Clock, AXI | 750 MHz | constrained; included in the miss and top figures | p2 |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload` |
-| Hit latency | at most 12 cycles | 9 cycles as the bench measures it | bench `test=workload` |
+| Hit latency | at most 12 cycles | 8 cycles | bench `test=workload` |
 | Placed cells | about 108,000 | 86,855 logic cells before clock trees and hold repair | p2 |
 | Macros | 29 | 29 (16 + 9 + 4) | p2 |
 | Utilization (ours) | bank 55%, miss 53% at the final drop | bank 32.2%, miss 48.8% (base) | p2 |
