@@ -272,6 +272,21 @@ live until its commit has passed the bank's tag stage and every lookup
 that compared before it has reached ``u_miss``. Only then are its fill
 buffer rows freed.
 
+The protocol models (``protocol_model.rst``) settled eleven further
+rules, listed there under "Decisions for the specification". They are
+part of this plan: rows freed only at retirement and in order, the
+retire wait, the pointer order of the reset handshake, the acknowledge
+of a core reset, the flush on an AXI reset, the deadline of a stale
+mark, no merge into a stale entry, answers after the last beat, the
+bypass only at the lane head, one install at a time, and when a lookup
+may get the error flag.
+
+Installs are paced by the fill-op handshake. With one request in
+flight, each fill op takes at least four cycles, so an install (18 ops)
+takes at least 72 cycles, and the 16-cycle rule between FILL_ALLOC and
+FILL_COMMIT never binds. Installs are therefore limited to about one
+block in 72 cycles, well under what the AXI port could deliver.
+
 ``u_miss`` raises ``mst_hold`` while its staging and replay queue are
 within the round trip of full, and the top then dispatches no lookups.
 Fill, register and invalidate ops still flow, so the queues drain.
