@@ -302,10 +302,12 @@ module ptc_top_return (
     wire last0_hit = ret_hit_q[last0_bank];
     wire last1_hit = ret_hit_q[last1_bank];
 
+    // Every bank returns exactly where the delay line holds a lookup for it.
+    wire [3:0] return_expected = ({3'b000, last0_lookup} << last0_bank) | ({3'b000, last1_lookup} << last1_bank);
+
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!last0_lookup || ret_valid_q[last0_bank]);
-            assert (!last1_lookup || ret_valid_q[last1_bank]);
+            assert (ret_valid_q == return_expected);
         end
     end
 
