@@ -159,6 +159,7 @@ package ptc_model_pkg;
     bit       must_hit;
     bit       must_miss;
     bit       must_error;
+    bit       must_entry;
     bit       miss_means_error;
 
     bit [15:0] seen_nexthop;
@@ -619,6 +620,8 @@ package ptc_model_pkg;
           return "error result is not nexthop 0 with the error flag alone";
         if (beat.must_hit)
           return "error where the block is cached";
+        if (beat.must_entry)
+          return "error on a lookup accepted after the AXI side was back up";
         if (!error_permitted(beat, now))
           return "error flag with no failed fetch and no AXI reset";
         return "";

@@ -116,8 +116,8 @@ module ptc_axi_slave (
     bursts_open = open_bursts.size();
     if (bursts_open > bursts_open_peak)
       bursts_open_peak = bursts_open;
-    if (bursts_open > 32)
-      bench_fail($sformatf("%0d bursts outstanding, above the miss-status depth of 32", bursts_open), $realtime);
+    if (bursts_open > 4)
+      bench_fail($sformatf("%0d bursts outstanding, above the four the fill buffer holds", bursts_open), $realtime);
     ar_count[burst.block] = ar_count_of(burst.block) + 1;
     ar_total++;
   endtask
@@ -125,7 +125,9 @@ module ptc_axi_slave (
   task automatic finish_beat();
     if (open_bursts.size() == 0)
       return;
+    beats_taken++;
     if (beat == 15) begin
+      bursts_ended++;
       model.burst_end(open_bursts[0].block, open_bursts[0].ar_seq, open_bursts[0].origin_time,
                       !open_bursts[0].failed, $realtime);
       void'(open_bursts.pop_front());
@@ -142,7 +144,7 @@ module ptc_axi_slave (
     if (axi_rvalid && !axi_rready)
       return;
     if (open_bursts.size() == 0 || hold_r || cycle < open_bursts[0].due_cycle ||
-        !chance(rvalid_percent)) begin
+        (stall_beat >= 0 && beat >= stall_beat) || !chance(rvalid_percent)) begin
       axi_rvalid <= 1'b0;
       axi_rlast <= 1'b0;
       axi_rdata <= {8{random32()}};

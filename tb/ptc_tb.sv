@@ -122,6 +122,7 @@ module ptc_tb;
     bit        must_hit;
     bit        must_miss;
     bit        must_error;
+    bit        must_entry;
   } drive_item_t;
 
   drive_item_t drive_queue [2][$];
@@ -300,6 +301,7 @@ module ptc_tb;
     beat.must_hit = presented[lane].must_hit;
     beat.must_miss = presented[lane].must_miss;
     beat.must_error = presented[lane].must_error;
+    beat.must_entry = presented[lane].must_entry;
     beat.miss_means_error = !aresetn && $realtime - axi_assert_time >= 30.0;
     presenting[lane] = 0;
     holding[lane] = 0;
@@ -529,6 +531,47 @@ module ptc_tb;
   function automatic bit was_hit(int tag);
     return beat_of(tag).seen_flags[FLAG_HIT];
   endfunction
+
+  task automatic wait_accepted(int lane, int tag);
+    while (last_accepted_tag[lane] != tag)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_bursts_ended(longint count);
+    while (bursts_ended < count)
+      @(posedge aclk);
+  endtask
+
+  task automatic wait_beats_taken(longint count);
+    while (beats_taken < count)
+      @(posedge aclk);
+  endtask
+
+  task automatic wait_ar(block_t block, int count);
+    while (ar_count_of(block) < count)
+      @(posedge aclk);
+  endtask
+
+  // The acknowledge of an AXI reset alone has no stated bound, so a lookup
+  // must be answered from memory only once the model's margin has passed.
+  task automatic wait_axi_back();
+    #(ACK_MARGIN_NS);
+    @(negedge clk);
+  endtask
+
+  task automatic fetch_again(int lane, name_t name);
+    drive_item_t item;
+    item = lookup_item(name);
+    item.must_entry = 1;
+    send(lane, item);
+  endtask
+
+  task automatic expect_errors(int tags[$], string where);
+    foreach (tags[i])
+      if (!beat_of(tags[i]).seen_flags[FLAG_ERROR])
+        bench_fail($sformatf("lookup accepted at cycle %0d waited for a fetch cut by an AXI reset (%s) and got no error flag",
+                             beat_of(tags[i]).accept_cycle, where), $realtime);
+  endtask
 
   // Solves the row hash for a nonzero difference whose parity against each
   // listed mask is the given target bit, by Gaussian elimination over GF(2).
@@ -823,6 +866,30 @@ module ptc_tb;
       lookup(0, name, 0, 1);
       wait_quiet();
     end
+
+    step("lookups every cycle through an install, fill buffer full behind it");
+    latency_min = 2;
+    latency_max = 2;
+    arready_percent = 100;
+    rvalid_percent = 100;
+    for (int round = 0; round < 4; round++) begin
+      longint ended;
+      name = name_in_bank(round);
+      wait_quiet();
+      ended = bursts_ended;
+      lookup(0, name);
+      wait_bursts_ended(ended + 1);
+      @(negedge clk);
+      for (int i = 0; i < 4; i++)
+        lookup(1, random32());
+      for (int i = 0; i < 300; i++)
+        lookup(0, name);
+      wait_quiet();
+      lookup(1, name, 0, 1);
+      wait_quiet();
+    end
+    arready_percent = 80;
+    rvalid_percent = 85;
 
     step("mixed traffic at full rate");
     latency_min = 2;
@@ -1257,6 +1324,43 @@ module ptc_tb;
       wait_quiet();
     end
 
+    step("INV then a lookup in the next cycle, swept after a fetch");
+    latency_min = 4;
+    latency_max = 4;
+    for (int offset = 0; offset <= 100; offset += 5) begin
+      a = random32();
+      wait_quiet();
+      lookup(0, a);
+      wait_quiet();
+      wait_cycles(offset);
+      bump(a);
+      send(0, mask_item(32'hffffffff));
+      send(0, inv_item(a));
+      lookup(0, a);
+      wait_quiet();
+    end
+
+    step("INV overtaking a miss whose burst has one beat in");
+    for (int round = 0; round < 4; round++) begin
+      longint beats;
+      a = random32();
+      wait_quiet();
+      beats = beats_taken;
+      stall_beat = 1;
+      lookup(round % 2, a);
+      wait_beats_taken(beats + 1);
+      bump(a);
+      send(0, mask_item(32'hffffffff));
+      send(0, inv_item(a));
+      lookup(0, a);
+      wait_lanes_idle();
+      wait_cycles(40);
+      stall_beat = -1;
+      wait_quiet();
+      if (ar_count_of(block_now(a)) != 2)
+        bench_fail("lookup after an INV was served by the fetch issued before it", $realtime);
+    end
+
     step("invalidates mixed into running traffic");
     latency_min = 2;
     latency_max = 40;
@@ -1381,6 +1485,79 @@ module ptc_tb;
       probe(names, 1, 0);
       probe(extra, 1, 0);
     end
+
+    // Every new block is touched only by its own commit and one hit, so the
+    // victim walk visits each leaf of the tree once in 32 installs, and the
+    // 32 new blocks must replace exactly the 32 that filled the bank.
+    step("32 replacements cycle through a full bank");
+    latency_min = 4;
+    latency_max = 8;
+    for (int bank = 0; bank < 4; bank++) begin
+      invalidate(0, 32'h0, 32'h0);
+      wait_quiet();
+      names.delete();
+      for (int i = 0; i < BANK_SLOTS; i++)
+        names.push_back(name_in_bank(bank));
+      install(names, 600);
+      probe(names, 1, 0);
+      extra.delete();
+      for (int i = 0; i < BANK_SLOTS; i++) begin
+        extra.push_back(name_in_bank(bank));
+        lookup(i % 2, extra[i], 0, 0, 1);
+        wait_quiet();
+        wait_cycles(250);
+        lookup(1 - i % 2, extra[i], 0, 1);
+        wait_quiet();
+      end
+      write_register(0, REG_CONTROL, 48'd2);
+      wait_quiet();
+      probe(extra, 1, 0);
+      probe(names, 0, 1);
+      write_register(0, REG_CONTROL, 48'd3);
+      wait_quiet();
+    end
+
+    // Blocks that the installs evict are fetched and installed again, so the
+    // full bank must end with 32 of the 34 blocks.
+    step("back-to-back installs into a full bank under hits");
+    for (int bank = 0; bank < 4; bank++) begin
+      invalidate(0, 32'h0, 32'h0);
+      wait_quiet();
+      names.delete();
+      for (int i = 0; i < BANK_SLOTS; i++)
+        names.push_back(name_in_bank(bank));
+      install(names, 600);
+      extra.delete();
+      extra.push_back(name_in_bank(bank));
+      extra.push_back(name_in_bank(bank));
+      lookup(0, extra[0]);
+      lookup(0, extra[1], 1);
+      for (int i = 0; i < 400; i++)
+        lookup(1, names[(i * 7) % BANK_SLOTS]);
+      wait_quiet();
+      wait_cycles(600);
+      write_register(0, REG_CONTROL, 48'd2);
+      wait_quiet();
+      tags.delete();
+      foreach (names[i]) begin
+        item = lookup_item(names[i]);
+        tags.push_back(tag_item(item));
+        send(i % 2, item);
+      end
+      foreach (extra[i]) begin
+        item = lookup_item(extra[i]);
+        tags.push_back(tag_item(item));
+        send(i, item);
+      end
+      wait_quiet();
+      hits = 0;
+      foreach (tags[i])
+        hits += was_hit(tags[i]);
+      if (hits != BANK_SLOTS)
+        bench_fail($sformatf("bank %0d held %0d blocks after two installs into it when full", bank, hits), $realtime);
+      write_register(0, REG_CONTROL, 48'd3);
+      wait_quiet();
+    end
   endtask
 
   task automatic test_axi_error();
@@ -1429,6 +1606,10 @@ module ptc_tb;
   task automatic test_queues();
     name_t cached_names[$];
     name_t held[$];
+    name_t fetched[$];
+    drive_item_t item;
+    int tags[$];
+    int fetches[$];
     longint results_before;
 
     for (int i = 0; i < 8; i++)
@@ -1474,6 +1655,93 @@ module ptc_tb;
     wait_cycles(400);
     probe(held, 0, 1);
     write_register(0, REG_ADMIT_THRESHOLD, 48'd0);
+    wait_quiet();
+
+    // AR held, then R held
+    step("AXI reset with every miss-status entry busy");
+    write_register(0, REG_CONTROL, 48'd2);
+    arready_percent = 100;
+    rvalid_percent = 100;
+    latency_min = 2;
+    latency_max = 8;
+    for (int way = 0; way < 2; way++) begin
+      held.delete();
+      tags.delete();
+      fetches.delete();
+      hold_ar = way == 0;
+      hold_r = way == 1;
+      for (int i = 0; i < 64; i++) begin
+        held.push_back(random32());
+        item = lookup_item(held[i]);
+        item.must_error = 1;
+        tags.push_back(tag_item(item));
+        send(i % 2, item);
+      end
+      wait_lanes_idle();
+      wait_cycles(200);
+      pulse_resets(0, 1, min_reset_ns);
+      hold_ar = 0;
+      hold_r = 0;
+      wait_quiet();
+      expect_errors(tags, "miss-status table full");
+      wait_axi_back();
+      foreach (held[i]) begin
+        fetches.push_back(ar_count_of(block_now(held[i])));
+        fetch_again(i % 2, held[i]);
+      end
+      wait_quiet();
+      foreach (held[i])
+        if (ar_count_of(block_now(held[i])) != fetches[i] + 1) begin
+          bench_fail("lookup after an AXI reset with the miss-status table full was not fetched once", $realtime);
+          break;
+        end
+    end
+
+    // Four passes of 255 beats put a mask at every sequence position.
+    step("INV_MASK results at every position behind a held miss");
+    for (int pass = 0; pass < 4; pass++) begin
+      wait_quiet();
+      hold_r = 1;
+      for (int lane = 0; lane < 2; lane++) begin
+        lookup(lane, random32());
+        for (int i = 0; i < 127; i++) begin
+          send(lane, mask_item(i % 4 == 3 ? 32'hffffffff : random32()));
+          if (i % 4 == 3)
+            send(lane, inv_item(random32()));
+          else
+            lookup(lane, cached_names[(i + lane) % 8], 0, 1);
+        end
+      end
+      wait_lanes_idle();
+      wait_cycles(50);
+      hold_r = 0;
+      wait_quiet();
+    end
+
+    // Lane 0 asks in the reverse of lane 1's fetch order
+    step("miss answers out of lane order beside hits");
+    latency_min = 2;
+    latency_max = 12;
+    for (int round = 0; round < 8; round++) begin
+      fetched.delete();
+      for (int i = 0; i < 6; i++)
+        fetched.push_back(random32());
+      wait_quiet();
+      foreach (fetched[i])
+        lookup(1, fetched[i]);
+      for (int i = 5; i >= 0; i--) begin
+        lookup(0, fetched[i], i == 5 ? 1 : 0);
+        for (int j = 0; j < (round + i) % 4; j++)
+          lookup(0, cached_names[(round + i + j) % 8], 0, 1);
+      end
+      for (int i = 0; i < 120; i++) begin
+        lookup(0, cached_names[(round + i) % 8], 0, 1);
+        lookup(1, cached_names[(round + i + 3) % 8], 0, 1);
+      end
+      wait_quiet();
+    end
+    arready_percent = 80;
+    write_register(0, REG_CONTROL, 48'd3);
     wait_quiet();
 
     step("misses behind hits at full rate, answers landing in every parity");
@@ -1525,7 +1793,87 @@ module ptc_tb;
     end
     traffic_on = 0;
     wait_quiet();
+    step("core reset with two bursts held");
+    arready_percent = 100;
+    rvalid_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      name_t other;
+      name = random32();
+      other = random32();
+      wait_quiet();
+      hold_r = 1;
+      lookup(0, name);
+      lookup(1, other);
+      wait_ar(block_now(name), 1);
+      wait_ar(block_now(other), 1);
+      pulse_resets(1, 0, min_reset_ns + 40.0 * round);
+      wait_cycles(200);
+      if (lane_ready[0] === 1'b1 || lane_ready[1] === 1'b1)
+        bench_fail("lanes ready while bursts issued before a core reset were still open", $realtime);
+      hold_r = 0;
+      wait_ready(400);
+      fetch_again(round, name);
+      wait_quiet();
+      if (ar_count_of(block_now(name)) != 2)
+        bench_fail("block whose burst was drained by a core reset was not fetched again", $realtime);
+    end
+    arready_percent = 80;
+    rvalid_percent = 85;
+
     sweep_resets(1, 0, 60, min_reset_ns);
+  endtask
+
+  // A stall of -1 lets the burst run, and the edge then falls delay aclk
+  // cycles after its first beat.
+  task automatic half_written_reset(int stall, int delay, bit late_phase);
+    name_t name;
+    block_t block;
+    drive_item_t item;
+    int tags[$];
+    int entries[4];
+    int arrived;
+    longint beats;
+    longint ended;
+    bit cut;
+
+    name = random32();
+    block = block_now(name);
+    wait_quiet();
+    beats = beats_taken;
+    ended = bursts_ended;
+    stall_beat = stall;
+
+    // Waiters for beats in and beats missing
+    arrived = (stall < 0) ? delay + 1 : stall;
+    entries = '{random_range(0, 15), 16 * ((arrived > 0) ? arrived - 1 : 0) + random_range(0, 15),
+                16 * ((arrived < 16) ? arrived : 15) + random_range(0, 15), 240 + random_range(0, 15)};
+    for (int i = 0; i < 4; i++) begin
+      item = lookup_item(name, entries[i]);
+      tags.push_back(tag_item(item));
+      send(i % 2, item);
+    end
+
+    // Reset edge
+    wait_lanes_idle();
+    if (stall == 0)
+      wait_ar(block, 1);
+    else
+      wait_beats_taken(beats + ((stall < 0) ? 1 : stall));
+    repeat (delay) @(posedge aclk);
+    #(aclk_period * (late_phase ? 0.75 : 0.3));
+    cut = bursts_ended == ended;
+    pulse_resets(0, 1, min_reset_ns);
+    stall_beat = -1;
+
+    // Waiters, then a fresh fetch
+    wait_quiet();
+    if (cut)
+      expect_errors(tags, $sformatf("stall %0d, delay %0d", stall, delay));
+    wait_axi_back();
+    fetch_again(delay % 2, name);
+    wait_quiet();
+    if (cut && ar_count_of(block) != 2)
+      bench_fail("block whose burst was cut by an AXI reset was not fetched again", $realtime);
   endtask
 
   task automatic test_axi_reset();
@@ -1642,6 +1990,25 @@ module ptc_tb;
     end
     arready_percent = 80;
 
+    // R held from the AR, stopped after beat k, then running
+    step("AXI reset over a half-written block");
+    arready_percent = 100;
+    rvalid_percent = 100;
+    latency_min = 24;
+    latency_max = 24;
+    for (int point = 0; point < 82; point++) begin
+      if (point < 20)
+        half_written_reset(0, point, point % 2);
+      else if (point < 50)
+        half_written_reset(1 + (point - 20) / 2, point % 3, point % 2);
+      else
+        half_written_reset(-1, (point - 50) / 2, point % 2);
+    end
+    latency_min = 10;
+    latency_max = 60;
+    arready_percent = 80;
+    rvalid_percent = 85;
+
     traffic_names = cached_names;
     sweep_resets(0, 1, 60, min_reset_ns);
   endtask
@@ -1677,6 +2044,41 @@ module ptc_tb;
     end
     traffic_on = 0;
     wait_quiet();
+    // The bank is emptied first, so a slot lost to the reset shows as a block
+    // that never hits afterwards.
+    step("AXI reset swept across an install");
+    latency_min = 4;
+    latency_max = 4;
+    arready_percent = 100;
+    rvalid_percent = 100;
+    for (int delay = 0; delay < 160; delay += 4) begin
+      name_t name;
+      name_t other;
+      longint ended;
+      name = name_in_bank(delay / 4 % 4);
+      other = name_in_bank(delay / 4 % 4);
+      invalidate(0, 32'h0, 32'h0);
+      wait_quiet();
+      ended = bursts_ended;
+      lookup(delay / 4 % 2, name);
+      wait_bursts_ended(ended + 1);
+      @(posedge clk);
+      wait_cycles(delay);
+      #(clk_period * (0.1 + 0.2 * (delay / 4 % 5)));
+      pulse_resets(0, 1, min_reset_ns);
+      wait_quiet();
+      wait_axi_back();
+      fetch_again(0, other);
+      fetch_again(1, name);
+      wait_quiet();
+      wait_cycles(400);
+      lookup(1, other, 0, 1);
+      lookup(0, name, 0, 1);
+      wait_quiet();
+    end
+    arready_percent = 80;
+    rvalid_percent = 85;
+
     sweep_resets(1, 1, 60, min_reset_ns);
   endtask
 
@@ -1762,7 +2164,7 @@ module ptc_tb;
   endtask
 
   // MAIN
-  realtime watchdog_ns = 200000.0;
+  realtime watchdog_ns = 400000.0;
 
   initial begin
     string test_name;

@@ -53,6 +53,7 @@ package ptc_tb_pkg;
   int  error_percent = 0;
   bit  hold_ar = 0;
   bit  hold_r = 0;
+  int  stall_beat = -1;            // R stops at this beat of the head burst, -1 for never
   int  error_plan [block_t];       // {rresp, beat}, used by the next burst of the block
 
   // AXI SLAVE STATE
@@ -60,6 +61,8 @@ package ptc_tb_pkg;
   int  ar_total = 0;
   int  bursts_open = 0;
   int  bursts_open_peak = 0;
+  longint beats_taken = 0;
+  longint bursts_ended = 0;
 
   // CORE RESET DRAIN WINDOW
   realtime core_drain_from = -1.0;
