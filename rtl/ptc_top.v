@@ -511,6 +511,7 @@ module ptc_top (
     ptc_top_return u_return (
         .clk                 (clk),
         .rst_n               (core_rst_n),
+        .port_rst_n          (rst_n),
         .scan_en             (scan_en),
         .slot0_lookup        (slot0_lookup),
         .slot0_result        (slot0_result),

@@ -2,6 +2,7 @@
 module ptc_top_return (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         port_rst_n,     // raw core reset, for the return check only
     input  wire         scan_en,
 
     // DISPATCH REGISTER, SLOT 0
@@ -303,10 +304,12 @@ module ptc_top_return (
     wire last1_hit = ret_hit_q[last1_bank];
 
     // Every bank returns exactly where the delay line holds a lookup for it.
+    // The raw reset also gates the check, because the pipelined reset is
+    // itself unknown until the port reset has reached it.
     wire [3:0] return_expected = ({3'b000, last0_lookup} << last0_bank) | ({3'b000, last1_lookup} << last1_bank);
 
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && port_rst_n) begin
             assert (ret_valid_q == return_expected);
         end
     end
