@@ -88,4 +88,30 @@ level. Other targets:
 
 ## Open items
 
-Listed with their figures in `signoff/pending` and `tb/pending`.
+Nothing fails in the checks that CI runs, so `signoff/pending` and
+`tb/pending` hold no rows yet. What is open:
+
+- Clock trees, hold repair, routing, GDS, hand-off views and a whole
+  `signoff run` have not been run at any level. The scan shift
+  simulation, flat timing across the hierarchy and the own scripts for
+  clock insertion, skew and IR drop are not written yet.
+- The placed total is 86,855 logic cells before clock trees and hold
+  repair, against about 108,000 planned. The bank is about half the
+  plan's 20,000 cells. `MSHR_DEPTH` is at its largest accepted value, 48,
+  and nothing was added to reach a size (`runs/p1_first_placement.rst`).
+- Outlines are not frozen. `ptc_miss` needs 80 x 175 um, not the plan's
+  45 x 175, and the bank sits at 32% in 62 x 175 um, so the bank will be
+  narrowed when outlines are sized from the first run with clock trees.
+  The die is 425 x 199.8 um now.
+- Mutant survivors that no test catches yet, although both bars pass:
+  in the bank's draw, a pseudo-LRU exclusion term, the dropped-install
+  path (three mutants) and the fill-write valid reset; in the top's
+  draw, a synchroniser clear in the fetch path, one answer-blocking
+  term and one free-list node (`tests/cases/directed.rst` gives the
+  reasons the last three cannot be seen at the ports).
+- The Murphi models were written alongside the first bank and miss RTL,
+  not ahead of it.
+- The flow's stages are rebuilt by file date, as ORFS tracks them, not
+  by content. After a changed setting, run `make clean-flow-LEVEL`.
+- Coverage (99.8% of lines, 98.9% of branches on the top's run) is not
+  in CI yet.
