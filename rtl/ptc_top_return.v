@@ -306,7 +306,13 @@ module ptc_top_return (
     // Every bank returns exactly where the delay line holds a lookup for it.
     // The raw reset also gates the check, because the pipelined reset is
     // itself unknown until the port reset has reached it.
-    wire [3:0] return_expected = ({3'b000, last0_lookup} << last0_bank) | ({3'b000, last1_lookup} << last1_bank);
+    reg  [3:0] return_expected;
+    integer    bank;
+
+    always @(*) begin
+        for (bank = 0; bank < 4; bank = bank + 1)
+            return_expected[bank] = (last0_lookup && last0_bank == bank) || (last1_lookup && last1_bank == bank);
+    end
 
     always @(posedge clk) begin
         if (rst_n && port_rst_n) begin
