@@ -13,7 +13,7 @@ ci: function xcheck check-floorplan early
 function: $(LEVELS:%=function-%)
 
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/ci/$*/function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$*/function
 
 # FOUR-STATE RESET CHECK
 xcheck:

@@ -27,6 +27,7 @@ figure is an estimate.
 | Clock, AXI | 750 MHz | constrained; included in the miss and top figures | p2 |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload` |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload` |
+| Coverage | 90% of lines and branches | bank 100% / 100%, miss 99.7% / 98.5%, top 99.8% / 98.9% | `--only coverage` |
 | Placed cells | about 108,000 | 86,855 logic cells before clock trees and hold repair | p2 |
 | Macros | 29 | 29 (16 + 9 + 4) | p2 |
 | Utilization (ours) | bank 55%, miss 53% at the final drop | bank 32.2%, miss 48.8% (base) | p2 |
@@ -62,10 +63,11 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at every level, the
-four-state reset check, the bank's flow through global placement with
-its checks, the floorplan check, and `signoff run --early` at every
-level. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` at every
+level, the four-state reset check, the bank's flow through global
+placement with its checks, the floorplan check, and `signoff run
+--early` at every level. On a clean checkout with an empty HOME it took 11.5 minutes
+before coverage joined it. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -113,5 +115,3 @@ Nothing fails in the checks that CI runs, so `signoff/pending` and
   not ahead of it.
 - The flow's stages are rebuilt by file date, as ORFS tracks them, not
   by content. After a changed setting, run `make clean-flow-LEVEL`.
-- Coverage (99.8% of lines, 98.9% of branches on the top's run) is not
-  in CI yet.
