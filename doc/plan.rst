@@ -370,7 +370,7 @@ Partitions stand in one row between two 12 um channels.
      - 30 x 175
      - lane pins and registers, parser, arbiter, completion buffer macros in one column, pins facing east
    * - ``u_miss``
-     - 45 x 175
+     - 80 x 175
      - west edge to the top zone (``dsp_``, ``mrq_``, ``mrs_``, ``frq_``, ``mst_``, ``qst_``), AXI and ``fil_`` on the south edge
    * - ``u_bank0`` to ``u_bank3``
      - 62 x 175 each
@@ -382,9 +382,15 @@ Partitions stand in one row between two 12 um channels.
      - 12
      - fill bus (about 260 wires), clock trunks, resets, scan
 
-The width is 30 + 45 + 4 x 62 plus five gaps of up to 12 um, about 383
-to 390 um. The height is 175 um of partitions and two 12 um channels,
-about 200 um, for a ratio near 1.95.
+The plan began with ``u_miss`` at 45 x 175 um, which its logic does not
+fit (run p1: the macro placer stops with MPL-0065 at 45 um wide). At
+``MSHR_DEPTH`` 48 it needs 80 um for 48.8% utilization (run p2). The
+die is then 30 + 80 + 4 x 62 plus five 12 um gaps and a 7 um east
+margin, 425 um, by 175 um of partitions and two 12.4 um channels,
+199.8 um, a ratio of 2.1. The bank is about half the size the plan
+expected and sits at 32% in 62 um, so its width will come down when the
+outlines are sized from the first run with clock trees, which brings
+the die back towards 390 um.
 
 A bank holds its four macros (16.72 x 84 um each) in two stacked pairs.
 The pairs stand 168 um tall in the 175 um outline. The west pair is
