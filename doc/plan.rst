@@ -45,7 +45,10 @@ is ``MSHR_DEPTH`` (16 to 48, 32 planned, roughly 330 cells an entry). We
 count cells at the first synthesis, estimate the placed count from it
 (scan, clock tree, and the hold buffers on macro inputs), set
 ``MSHR_DEPTH`` to bring the placed total nearest 108,000, and count
-again after the first clock tree and hold repair.
+again after the first clock tree and hold repair. Run p2 measured 9,457
+placed logic cells in a bank, 35,091 in ``ptc_miss`` at ``MSHR_DEPTH`` 48
+and 13,936 in the top's own logic, 86,855 in all before clock trees and
+hold repair, so ``MSHR_DEPTH`` is set to 48, its largest accepted value.
 
 Clocks, resets and modes
 ------------------------
