@@ -1611,6 +1611,9 @@ module ptc_tb;
     int tags[$];
     int fetches[$];
     longint results_before;
+    name_t name;
+    int bank;
+    int fetches_before;
 
     for (int i = 0; i < 8; i++)
       cached_names.push_back(name_in_bank(i % 4));
@@ -1753,6 +1756,44 @@ module ptc_tb;
     traffic_on = 1;
     wait_cycles(5000);
     traffic_on = 0;
+    wait_quiet();
+
+    // The AR channel is held so that the first miss of X waits behind a full
+    // miss-status table and the second is served only after the fetch of X
+    // has retired. X is then fetched again while cached, and a bank that kept
+    // both installs would lose one of its 32 blocks.
+    step("install of a cached block dropped in a full bank");
+    latency_min = 2;
+    latency_max = 8;
+    arready_percent = 100;
+    rvalid_percent = 100;
+    invalidate(0, 32'h0, 32'h0);
+    wait_quiet();
+    bank = random_range(0, 3);
+    name = name_in_bank(bank);
+    held.delete();
+    for (int i = 0; i < BANK_SLOTS - 1; i++)
+      held.push_back(name_in_bank(bank));
+    install(held, 600);
+    fetches_before = ar_count_of(block_now(name));
+    hold_ar = 1;
+    for (int side = 0; side < 2; side++) begin
+      for (int i = 0; i < 48; i++)
+        lookup(0, name_in_bank((bank + 1 + i % 3) % 4));
+      lookup(0, name, 0, 0, 1);
+    end
+    wait_lanes_idle();
+    wait_cycles(200);
+    hold_ar = 0;
+    wait_quiet(60000);
+    wait_cycles(600);
+    if (ar_count_of(block_now(name)) != fetches_before + 2)
+      bench_fail($sformatf("block fetched %0d times for two misses 49 apart, the step needs two fetches",
+                           ar_count_of(block_now(name)) - fetches_before), $realtime);
+    write_register(0, REG_CONTROL, 48'd2);
+    held.push_back(name);
+    probe(held, 1, 0);
+    write_register(0, REG_CONTROL, 48'd3);
     wait_quiet();
   endtask
 

@@ -105,12 +105,15 @@ Nothing fails in the checks that CI runs, so `signoff/pending` and
   45 x 175, and the bank sits at 32% in 62 x 175 um, so the bank will be
   narrowed when outlines are sized from the first run with clock trees.
   The die is 425 x 199.8 um now.
-- Mutant survivors that no test catches yet, although both bars pass:
-  in the bank's draw, a pseudo-LRU exclusion term, the dropped-install
-  path (three mutants) and the fill-write valid reset; in the top's
-  draw, a synchroniser clear in the fetch path, one answer-blocking
-  term and one free-list node (`tests/cases/directed.rst` gives the
-  reasons the last three cannot be seen at the ports).
+- Mutant survivors, although both bars pass at every level: in the
+  bank's draw, a pseudo-LRU exclusion term and the fill-write valid
+  reset; in the top's draw, a synchroniser clear in the fetch path, one
+  answer-blocking term and one free-list node. `tests/cases/directed.rst`
+  gives the reasons none of them can be seen at the ports.
+- The bench step "install of a cached block dropped in a full bank"
+  requires its block to be fetched twice. That holds for this RTL, but
+  the specification would also allow a design that merges the second
+  miss, which would fail the step's own guard.
 - The Murphi models were written alongside the first bank and miss RTL,
   not ahead of it.
 - The flow's stages are rebuilt by file date, as ORFS tracks them, not
