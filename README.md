@@ -17,9 +17,9 @@ been run yet.
 ## Targets and measured results
 
 Figures come from run p2 (commit 613f445, `runs/p2_placement.rst`) for
-layout and from the testbench run on the RTL (`make function`) for
-function. Macro paths rest on typical-only macro models, so every timing
-figure is an estimate.
+layout, and from `make function` at commit ea8ab63 (the CI run on a
+clean checkout) for function, bench and coverage. Macro paths rest on
+typical-only macro models, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,6 +28,7 @@ figure is an estimate.
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload` |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload` |
 | Coverage | 90% of lines and branches | bank 100% / 100%, miss 99.7% / 98.5%, top 99.8% / 98.9% | `--only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | bank 96.7% / 95%, miss 93.3% / 95%, top 96.7% / 90% | `--only mutants` |
 | Placed cells | about 108,000 | 86,855 logic cells before clock trees and hold repair | p2 |
 | Macros | 29 | 29 (16 + 9 + 4) | p2 |
 | Utilization (ours) | bank 55%, miss 53% at the final drop | bank 32.2%, miss 48.8% (base) | p2 |
@@ -66,8 +67,8 @@ The test command, which CI runs on a clean checkout:
 It runs `signoff run --only lock,design,bench,coverage,mutants` at every
 level, the four-state reset check, the bank's flow through global
 placement with its checks, the floorplan check, and `signoff run
---early` at every level. On a clean checkout with an empty HOME it took 11.5 minutes
-before coverage joined it. Other targets:
+--early` at every level. On a clean checkout with an empty HOME it took 12.4 minutes at
+commit ea8ab63. Other targets:
 
 | Target | What it does |
 |---|---|
