@@ -3,7 +3,9 @@ p1: first placement of every level
 
 The first placement of each level, on the first complete RTL, at
 1.0 GHz with scan flops swapped in and stitched, SS corner, 5% OCV and
-the specification's uncertainty.
+the specification's uncertainty. The runs used the work tree while the RTL
+was landing, so ``runs.csv`` gives the nearest commit followed by a
+``+``.
 
 Bank reset
 ----------
