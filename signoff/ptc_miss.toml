@@ -96,6 +96,52 @@ from = ["aresetn"]
 to = ["u_fetch.arvalid_reg", "u_fetch.rready_reg"]
 reason = "raw AXI reset clears axi_arvalid and axi_rready from its first instant; both flops take 0 on D until the synchronised arst_n rises five aclk edges after aresetn, so the release is never sampled against a changing input"
 
+# Ports that the partition drives constant or never reads, each for its stated reason.
+[[allow]]
+what = "constant_output"
+names = ["axi_arid[*]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]"]
+reason = "every AR carries ID 0 and a 512-byte aligned block address, so the ID and address bits 8 to 0 are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen[*]", "axi_arsize[*]", "axi_arburst[*]"]
+reason = "every AR is one 16-beat INCR burst of 32-byte beats: length 15, size 5, burst INCR"
+
+[[allow]]
+what = "constant_output"
+names = ["frq_op[2]"]
+reason = "the partition sends only fill operations (4 to 6), whose bit 2 is set"
+
+[[allow]]
+what = "constant_output"
+names = ["mrs_flags[0]", "mrs_flags[3]"]
+reason = "an answer from the miss partition never carries the hit or the configuration flag"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid[*]"]
+reason = "every AR carries ID 0, so R data returns in order with ID 0 and its ID is not compared"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "bit 1 of RRESP marks SLVERR and DECERR; bit 0 only tells EXOKAY from OKAY, and both are a good beat"
+
+[[allow]]
+what = "unread_input"
+names = ["dsp0_bank[*]", "dsp1_bank[*]"]
+reason = "the partition computes a block's bank from the key's folded hash, as the top does, so the dispatched bank index is not read"
+
+[[allow]]
+what = "unread_input"
+names = ["dsp0_class[*]", "dsp1_class[*]", "qst_full[*]"]
+reason = "tenant class and per-bank quota status, read only by the final drop's quota admission; the base revision carries the ports so that no partition port changes"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no test mux; scan_en alone shifts its chains, and the port stays for the same scan interface at every level"
+
 [files]
 synth = "build/flow/ptc_miss/results/asap7/ptc_miss/base/1_2_yosys.v"
 odb = "build/flow/ptc_miss/results/asap7/ptc_miss/base/6_final.odb"

@@ -51,7 +51,7 @@ that the figure meets the target where it was measured, not more.
 | Level | Picture |
 |---|---|
 | `ptc_bank` | <img src="doc/images/ptc_bank_routed.png" width="120"> (routed, r2 at 665850e) |
-| `ptc_miss` | <img src="doc/images/ptc_miss_global_route.png" width="150"> (global route, r2 at 3923d04) |
+| `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed in r2 at 3923d04, finished in r3) |
 | `ptc_top` | <img src="doc/images/ptc_top_global_route.png" width="450"> (global route, r2 at 20b4413) |
 
 ## Tools
