@@ -81,6 +81,9 @@ puts "clock tree: $hung macro clock pins hung on the register tree"
 # TREE BALANCE
 source $::env(FLOW_COMMON)/clock_balance.tcl
 
+# PARTITION CLOCK TRUNK
+source $::env(FLOW_COMMON)/partition_clock.tcl
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean clock arrival at the registers, which the
 # SDC can measure only now.

@@ -45,6 +45,15 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/ptc_top/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = core_clk core_clk axi_clk
 
+# CLOCK TREE
+# The partitions' core clock pins get a trunk of their own along the south
+# channel (flow/common/partition_clock.tcl), balanced against their views'
+# internal latency.
+export PARTITION_CLOCK_PINS = u_miss/clk u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk
+# Registers and clock gates east of u_miss's middle hang on that trunk too, so
+# that the top's own tree stays in the top zone and its channels by u_miss.
+export FAR_CLOCK_SINK_X = 100
+
 # ROUTING
 # With global-route parasitics the top's clock trunk nets came about 100 ps
 # slower than the tree step estimated (clkbuf_0_clk 115 ps at FF), and the
