@@ -186,6 +186,7 @@ foreach box $boxes {
 lappend columns [expr { ($west + [$core xMax]) / 2 }]
 set climb [expr { 60 * $dbu }]
 set group 0
+set gated_buffers 0
 foreach entry $far {
   lassign $entry sinks x y
   set column [lindex $columns 0]
@@ -224,6 +225,45 @@ foreach entry $far {
   foreach sink $sinks {
     [lindex $sink 0] connect $output
   }
+  # The tree builder never reached a held-back clock gate, so its registers
+  # hang on the gate itself; one ICGx1 left 706 ps of slew on registers in
+  # the north channel. Each such gate drives a buffer at its registers' centre.
+  foreach sink $sinks {
+    set gate [[lindex $sink 0] getInst]
+    if { ![string match ICG* [[$gate getMaster] getName]] } {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if { $gated == "NULL" } {
+      continue
+    }
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach load [$gated getITerms] {
+      if { [$load isInputSignal] } {
+        lappend loads $load
+        set box [[$load getInst] getBBox]
+        incr sum_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        incr sum_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+    }
+    if { ![llength $loads] } {
+      continue
+    }
+    set name partition_clock_far_gate_$gated_buffers
+    set buffer [odb::dbInst_create $block $masters(tap) $name]
+    set buffer_net [odb::dbNet_create $block $name]
+    $buffer_net setSigType CLOCK
+    foreach load $loads {
+      $load disconnect
+      $load connect $buffer_net
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $buffer_net
+    place_centred $buffer [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]
+    incr gated_buffers
+  }
   set registers [registers_below $output]
   puts [format "partition clock: far group %d, %d sinks and %d registers about (%.1f, %.1f) um" \
     $group [llength $sinks] [llength $registers] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
@@ -232,7 +272,7 @@ foreach entry $far {
   }
   incr group
 }
-puts "partition clock: [llength $spine] spine buffers, [llength $taps] taps"
+puts "partition clock: [llength $spine] spine buffers, [llength $taps] taps, $gated_buffers buffers behind far clock gates"
 
 # BALANCE
 # First the pins are matched to the latest of them, one delay buffer ahead of

@@ -55,8 +55,8 @@ export PARTITION_CLOCK_PINS = u_miss/clk u_bank0/clk u_bank1/clk u_bank2/clk u_b
 export FAR_CLOCK_SINK_X = 100
 
 # ROUTING
-# With global-route parasitics the top's clock trunk nets came about 100 ps
-# slower than the tree step estimated (clkbuf_0_clk 115 ps at FF), and the
-# repair after global route stalled at -125 ps of hold for 500 rounds. The
-# top skips that repair, and sign-off reports what is left.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Nets that cross a partition go round it at global route, so the repair
+# after global route runs, on the worst fifth of the failing endpoints. (In
+# r2, with the stock clock tree, it stalled at -125 ps of hold and was
+# skipped.)
+export TNS_END_PERCENT = 20
