@@ -62,12 +62,15 @@ proc place_centred { inst x y } {
   $inst setPlacementStatus PLACED
 }
 
-# A buffer of MASTER goes between ITERM and the net that drove it.
+# A buffer of MASTER goes between ITERM and the net that drove it. Every net
+# made here is named after its driver with _net added: a net named like an
+# instance makes SPEF nodes (net:N) read as instance pins, and Verilator
+# refuses the netlist.
 proc insert_ahead { iterm master name x y } {
   set block [ord::get_db_block]
   set net [$iterm getNet]
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   $iterm disconnect
   $iterm connect $output
@@ -148,7 +151,7 @@ set driver_net $root
 for { set x $first_x } { [llength $spine] == 0 || $x <= $last_x } { incr x $spacing } {
   set index [llength $spine]
   set buffer [odb::dbInst_create $block $masters(spine) partition_clock_spine_$index]
-  set net [odb::dbNet_create $block partition_clock_spine_$index]
+  set net [odb::dbNet_create $block partition_clock_spine_${index}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $driver_net
   [$buffer findITerm Y] connect $net
@@ -163,7 +166,7 @@ foreach entry $pins {
   set spine_net [[[lindex $spine $index 0] findITerm Y] getNet]
   set name partition_clock_tap_[$inst getName]
   set tap [odb::dbInst_create $block $masters(tap) $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$tap findITerm A] connect $spine_net
   [$tap findITerm Y] connect $net
@@ -198,7 +201,7 @@ foreach entry $far {
   set index [expr { min([llength $spine] - 1, max(0, ($column - $first_x) / $spacing)) }]
   set spine_net [[[lindex $spine $index 0] findITerm Y] getNet]
   set tap [odb::dbInst_create $block $masters(tap) partition_clock_far_tap_$group]
-  set net [odb::dbNet_create $block partition_clock_far_tap_$group]
+  set net [odb::dbNet_create $block partition_clock_far_tap_${group}_net]
   $net setSigType CLOCK
   [$tap findITerm A] connect $spine_net
   [$tap findITerm Y] connect $net
@@ -208,7 +211,7 @@ foreach entry $far {
   while { $y - $level > $climb } {
     set level [expr { $level + $climb }]
     set repeater [odb::dbInst_create $block $masters(spine) partition_clock_far_${group}_climb_$step]
-    set climb_net [odb::dbNet_create $block partition_clock_far_${group}_climb_$step]
+    set climb_net [odb::dbNet_create $block partition_clock_far_${group}_climb_${step}_net]
     $climb_net setSigType CLOCK
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $climb_net
@@ -217,7 +220,7 @@ foreach entry $far {
     incr step
   }
   set driver [odb::dbInst_create $block $masters(spine) partition_clock_far_$group]
-  set output [odb::dbNet_create $block partition_clock_far_$group]
+  set output [odb::dbNet_create $block partition_clock_far_${group}_net]
   $output setSigType CLOCK
   [$driver findITerm A] connect $net
   [$driver findITerm Y] connect $output
@@ -253,7 +256,7 @@ foreach entry $far {
     }
     set name partition_clock_far_gate_$gated_buffers
     set buffer [odb::dbInst_create $block $masters(tap) $name]
-    set buffer_net [odb::dbNet_create $block $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
     $buffer_net setSigType CLOCK
     foreach load $loads {
       $load disconnect
@@ -335,7 +338,7 @@ foreach phase { match offset } {
     } elseif { $offset < -$delay_estimate / 2.0 } {
       # The top's own tree waits for the partitions.
       set buffer [odb::dbInst_create $block $masters(delay) partition_clock_tree_delay_$inserted]
-      set output [odb::dbNet_create $block partition_clock_tree_delay_$inserted]
+      set output [odb::dbNet_create $block partition_clock_tree_delay_${inserted}_net]
       $output setSigType CLOCK
       foreach iterm [$root getITerms] {
         if { [$iterm isInputSignal] && [$iterm getInst] != $trunk_head } {
