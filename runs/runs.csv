@@ -15,3 +15,9 @@ r2,9717844,ptc_top,global route,-204.4,,-126.6,,,,,,trial against 4_cts views in
 r2,665850e,ptc_bank,GDS,-26.2,,-35.7,0,0,1663,36.0,11118,signoff FAIL only on the stale gatesim row (now OPEN: slack electrical); 62 x 175 um
 r2,3923d04,ptc_miss,global route,-5.0,-7.8,-21.7,0,,,48.5,42096,89.2 x 175 um; slack at global route; detailed route clean in 3 h 10 min; finishing steps not completed
 r2,20b4413,ptc_top,global route,-199.5,-72487.0,-151.8,0,,,,19319,die 434.2 x 198.968 um; global-route views; repair after global route skipped; detailed route stopped at 10220 violations after pass 0
+r3,1da53df,ptc_miss,GDS,-34.2,,-15.1,0,0,,48.5,42096,finished from r2's routed database (3923d04); signoff FAIL on slack and electrical (structure passes with its [[allow]] entries); scan PASS; targets 8 pass
+r3,a7989e7~,ptc_top,global route,-267.6,-35601.5,-266.3,0,,,,,final partition views; stock tree: gated branches by way of the die's middle and register branches round u_miss on M2/M3
+r3,a7989e7~,ptc_top,global route,-322.5,-153377.9,-48.7,0,,,,,partition trunk with far sinks but no repeaters: 707 ps clock slew in the north channel
+r3,a7989e7,ptc_top,global route,-285.1,-125723.8,-31.6,0,,,,,repeaters up a channel; 706 ps slew behind far clock gates; no repair after global route
+r3,167e61d,ptc_top,global route,5.8,0.0,10.0,0,,,,,buffers behind far clock gates; repair after global route on the worst fifth; detailed route started
+r3,b491cb1,ptc_top,GDS,-9.5,,-8.2,0,12,2596,,18192,detailed route 0 violations in 49 min; signoff FAIL: ir drc lvs slack clocks electrical levels; flat SS -34.2/-2.6 FF hold -10.0; insertion 638.0 ps; skew 320.7 ps

@@ -27,7 +27,9 @@ top_abstract = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # PARTITION VIEWS
 # write_timing_model would count the clock ports' driving cell into every arc,
 # so the copied SDC leaves it out. The final views carry the partition's GDS
-# for the top's merge and its extracted parasitics for the timing model.
+# for the top's merge, with its via cells renamed after the partition so that
+# the merge cannot join two levels' vias of one name, and its extracted
+# parasitics for the timing model.
 define TOP_BLOCK_VIEWS
 .PHONY: abstract-$(1)
 
@@ -38,6 +40,7 @@ abstract-$(1): $(call block_view_prerequisite,$(1))
 	grep -v -E '^set_driving_cell .*\[get_ports \{a?clk\}\]$$$$' $(call flow_results,$(1))/$(call view_stage,$(1)).sdc \
 		> $(call top_block_views,$(1))/$(call view_stage,$(1)).sdc
 	$(if $(filter 6_final,$(call view_stage,$(1))),cp -p $(call flow_results,$(1))/6_final.gds $(call flow_results,$(1))/6_final.spef $(call top_block_views,$(1))/)
+	$(if $(filter 6_final,$(call view_stage,$(1))),$(or $(PYTHON_EXE),python3) flow/common/unique_gds_cells.py $(call top_block_views,$(1))/6_final.gds $(1))
 	$(call top_abstract,$(1),slow)
 	$(call top_abstract,$(1),fast)
 	$(call top_abstract,$(1),typ)

@@ -10,41 +10,44 @@ three levels: `ptc_top`, four placed copies of `ptc_bank`, and
 
 <img src="doc/images/ptc_bank_routed.png" width="120" alt="ptc_bank routed">
 
-**Status: not signed off.** Run r2 takes every level at the frozen
-outlines through clock trees, hold repair, routing and GDS, and runs
-`signoff run` whole at each level. Its misses stand in `signoff/pending`
-with their figures. The RTL is frozen (see "RTL freeze" in
-`doc/plan.rst`): a later change needs a reason from a report, a review
-or a failing test, named in its commit.
+**Status: not signed off.** Every level is routed, with GDS, and
+`signoff run` has run whole at each level: the bank in run r2, the miss
+partition and the top in run r3. Their misses stand in
+`signoff/pending` with their figures. The RTL is frozen (see "RTL
+freeze" in `doc/plan.rst`): a later change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Targets and measured results
 
-Run r2 (`runs/r2_frozen_outlines.rst`) made the layout figures: the
-bank at commit 665850e (routed, whole sign-off run), the miss partition
-at 3923d04 and the top at 20b4413 (both read at global route, neither
-signed off). Macro paths rest on typical-only macro models, so every
-timing figure is an estimate. Nothing is signed off: "met" below means
-that the figure meets the target where it was measured, not more.
+Runs r2 (`runs/r2_frozen_outlines.rst`) and r3
+(`runs/r3_top_clock_trunk.rst`) made the layout figures: the bank at
+commit 665850e (r2), the miss partition routed at 3923d04 (r2) and
+finished and signed off at 1da53df (r3), and the top at 167e61d with its
+nets renamed at b491cb1 (r3). Flat timing ran in r3 on the three final
+netlists with each copy's SPEF (`make flat-slow`, `make flat-fast`).
+Macro paths rest on typical-only macro models, so every timing figure is
+an estimate. Nothing is signed off: "met" below means that the figure
+meets the target where it was measured, not more.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, core | 1.0 GHz | setup WNS at SS: bank -26 ps (sign-off), miss partition -5 ps and top -200 ps (global route) | r2: 665850e, 3923d04, 20b4413 | open |
-| Clock, AXI | 750 MHz | constrained in the miss partition and the top; no AXI path in the bank; not judged at sign-off | r2 | open |
-| Hold at SS and FF | no violation | bank -36 ps at FF on the dispatch inputs (sign-off); miss partition -22 ps and top -152 ps (global route) | r2: 665850e, 3923d04, 20b4413 | open |
+| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: bank -26 ps, miss partition -34 ps, top -9.5 ps; flat -34.2 ps (the miss partition's and banks' own paths) | r2: 665850e; r3: 1da53df, b491cb1 | open |
+| Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
+| Hold at SS and FF | no violation | sign-off at FF: bank -36 ps (dispatch inputs), miss partition -15 ps, top -8.2 ps; flat at FF -10.0 ps (51 endpoints into the miss partition's staging inputs) | r2: 665850e; r3: 1da53df, b491cb1 | open |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 665850e | met |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload`, bank sign-off at 665850e | met |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9% | CI trial at 8e49b0a | met |
 | Mutants | 26 of 30, and 14 of 20 in control | all / control: bank 96.7% / 90%, miss 93.3% / 95%, top 93.3% / 90% | CI trial at 8e49b0a | met, with survivors listed below |
-| Cells | about 108,000 placed | 105,887 after the tree and hold repair: 4 x 11,118 (bank, routed), 42,096 (miss), 19,319 (top, both at global route) | r2: 665850e, 3923d04, 20b4413 | met |
+| Cells | about 108,000 placed | 104,760 in the final databases, tap and fill left out: 4 x 11,118 (bank), 42,096 (miss), 18,192 (top) | r2: 665850e; r3: 1da53df, b491cb1 | met |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
-| Utilization (ours) | bank 55%, miss 53% at the final drop | bank 36.0% at 62 x 175 um, whose outline is set by routing ("RTL freeze" in the plan); miss 48.5% at 89.2 x 175 um (global route) | r2: 665850e, 3923d04 | bank open, miss met |
-| SLVT share | at most 28% | bank 8.3% (final), miss 10.0% and top 9.5% (global route) | r2: 665850e, 3923d04, 20b4413 | met |
-| Top channels | at most 12 um | gaps 11.968 to 11.984 um, north and south 12.000 um (global route) | r2: 20b4413 | met |
-| Clock insertion | at most 595 ps | near 800 ps at SS: partition clock pins at 414 to 534 ps at global route plus about 280 ps in a bank (an estimate); flat timing not run | r2: 20b4413 | open |
-| Clock skew | at most 100 ps | not measured: flat timing not run | none | open |
-| DRC, LVS | clean | bank clean (sign-off); miss partition and top have no final GDS | r2: 665850e | bank met, others open |
-| Static IR drop | 1.0% partitions, 2.0% top | bank passes (sign-off); others not run | r2: 665850e | bank met, others open |
-| Scan shift | every chain | bank: 4 chains pass; miss partition and top not run | r2: 665850e | bank met, others open |
+| Utilization (ours) | bank 55%, miss 53% at the final drop | bank 36.0% at 62 x 175 um, whose outline is set by routing ("RTL freeze" in the plan); miss 48.5% at 89.2 x 175 um | r2: 665850e; r3: 1da53df | bank open, miss met |
+| SLVT share | at most 28% | bank 8.3%, miss 10.0%, top 10.3% | r2: 665850e; r3: 1da53df, b491cb1 | met |
+| Top channels | at most 12 um | gaps 11.968 to 11.984 um, north and south 12.000 um | r3: b491cb1 | met |
+| Clock insertion | at most 595 ps | 638.0 ps at SS (flat): far-group top registers at 638 ps, bank registers up to 612.6 ps, miss up to 600.5 ps; 405.6 ps at FF | r3: b491cb1 | open |
+| Clock skew | at most 100 ps | 320.7 ps at SS and 187.3 ps at FF (flat), set by top registers in the channels east of `u_miss`; each partition alone spans at most 54 ps | r3: b491cb1 | open |
+| DRC, LVS | clean | bank and miss partition clean (sign-off). Top (sign-off): 12 markers of M6.AUX.3 in the top zone, and `ptc_miss` not drawn as in its own GDS, because the top's merge joined the levels' via cells of one name, so LVS did not trace; with the views' via cells renamed per partition, LVS passes on the re-merged GDS (`--only lvs,drc`, DRC not ended) | r2: 665850e; r3: 1da53df, b491cb1 | open |
+| Static IR drop | 1.0% partitions, 2.0% top | bank and miss partition pass (sign-off); top 2.66% on VDD and 2.47% on VSS, worst inside `u_miss` (sign-off) | r2: 665850e; r3: 1da53df, b491cb1 | top open |
+| Scan shift | every chain | bank 4 chains, miss partition 5 chains, top 24 chains across the hierarchy: all pass | r2: 665850e; r3: 1da53df, b491cb1 | met |
 
 ## Layout
 
@@ -52,7 +55,7 @@ that the figure meets the target where it was measured, not more.
 |---|---|
 | `ptc_bank` | <img src="doc/images/ptc_bank_routed.png" width="120"> (routed, r2 at 665850e) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed in r2 at 3923d04, finished in r3) |
-| `ptc_top` | <img src="doc/images/ptc_top_global_route.png" width="450"> (global route, r2 at 20b4413) |
+| `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (routed, r3 at b491cb1) |
 
 ## Tools
 
@@ -114,27 +117,44 @@ measure, and each was shown failing on a bad input
 Each miss of a sign-off run stands in `signoff/pending` with its figure
 and cause. What is open:
 
-- `ptc_miss` and `ptc_top` were not signed off in run r2. The miss
-  partition's detailed route ended clean after 3 hours 10 minutes, but
-  its finishing steps did not complete. The top's detailed route was
-  stopped after its first pass (10,220 violations). Neither has a final
-  database, GDS, sign-off run, scan shift or flat-timing result from
-  r2, and their figures above come from global route.
+- The top's clock (run r3): the partitions' clock pins and the top's
+  registers and clock gates east of `u_miss` hang on a trunk of our own
+  (`flow/common/partition_clock.tcl`). The far-group registers are the
+  earliest (317 ps, directly on a group driver) and latest (638 ps,
+  behind a far clock gate) of the top at SS, which sets the skew and
+  insertion misses, and their scan hops miss hold by 8 ps at FF. One
+  BUFx16f drives 34 registers and 4 clock gates of the larger group.
+  Balancing each far gate's registers, not only the group's mean, and
+  splitting the groups into clusters of at most 16 sinks is the next
+  step.
+- 47 clock pins of the top have 135 ps of slew at TT against 60 ps:
+  leaves of the register tree in the north channel over `u_miss`, such
+  as `clkbuf_2_3__f_clk_regs` with 10 registers.
+- The `qst_full` nets from the banks into the top are constant in the
+  base revision and held at 0 by the SDC, so the flow never buffered
+  them: 1.145 ns of slew at SS on 178 pins. They need buffers inserted
+  by hand (`insert_buffer`), as `buffer_ports` and repair skip nets
+  under case analysis.
+- Flat hold at FF: -10.0 ps on 51 paths from the top's `u_return`
+  registers into the miss partition's staging inputs, which the
+  partition closed against a 0 ps minimum input delay from its own
+  clock mean.
+- The top's whole sign-off run (r3, at b491cb1): 22 checks pass;
+  `ir`, `drc`, `lvs`, `slack`, `clocks`, `electrical` and `levels`
+  fail, each with its row in `signoff/pending`. After it, the
+  partitions' via cells in the views were renamed
+  (`flow/common/unique_gds_cells.py`, now part of `make abstract-LEVEL`)
+  and the top's GDS merged again. On that GDS, `signoff run --only
+  lvs,drc` passed LVS (every item but the then stale pending row); its
+  DRC had not ended when the run was stopped, and a whole sign-off run
+  on it has not run.
+- r3's top database was built before `partition_clock.tcl` named its
+  nets with `_net`; `runs/r3_rename_nets.tcl` renamed those 61 nets in
+  the routed database (names only) before the finishing steps ran
+  again. A rebuild from the committed flow names them directly.
 - ORFS tracks hook scripts by date, so a changed hook reruns its stage
   and every later one: after a hook edit, a routed partition's
   `make finish-LEVEL` starts global and detailed route again.
-- The top was routed against the partitions' global-route views
-  (`VIEW_STAGE_LEVEL=5_1_grt`), so its GDS merge and sign-off must
-  follow `make top-final-views`, which has not run yet. Whether the partitions' final LEF
-  obstructions equal the global-route ones was not compared.
-- The top's clock trunk nets are about 100 ps slower with global-route
-  parasitics than the tree step estimates, which left -200 ps of setup
-  and -152 ps of hold at global route in r2. The top skips the repair
-  after global route (`SKIP_INCREMENTAL_REPAIR`), so these stand until
-  its trunk is rebuilt with its long nets buffered.
-- Clock insertion is near 800 ps at SS, over the 595 ps target: with
-  global-route parasitics the partitions' clock pins are reached at 414
-  to 534 ps, and a bank adds about 280 ps inside.
 - Bank timing at its ports (run r2): setup -26 ps at the tag clock-gate
   enables, and hold -36 ps on the dispatch inputs, whose leaf stands
   about 30 ps after the mean clock arrival. A hold buffer that covers FF
