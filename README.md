@@ -79,7 +79,8 @@ placement with its checks, the floorplan check, and `signoff run
 --early` at every level. On a clean checkout with an empty HOME it took 12.4 minutes at
 commit ea8ab63 and 19.0 minutes at commit 221c0c3 on an idle machine,
 and 37.5 minutes at commit 8e49b0a at low priority beside two detailed
-routes. Other targets:
+routes, and 51.8 minutes at commit 167e61d on three cores at low priority
+beside a detailed route. Other targets:
 
 | Target | What it does |
 |---|---|
