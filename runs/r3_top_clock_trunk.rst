@@ -138,7 +138,8 @@ on it::
     FAIL  lvs          7 of 8 items passed, 992 s
             fail pending/gds/cells: nothing fails under the pending row ptc_top:lvs:gds/cells: remove the row
 
-so LVS passes and the row was removed. Its DRC had not ended when the
+so LVS passes, and the rows for ``gds/cells`` under ``lvs`` and under
+``drc`` (the same comparison) were removed. Its DRC had not ended when the
 run was stopped, and a whole sign-off run on that GDS did not run.
 
 Flat timing (``make flat-slow``, ``make flat-fast``), every level's

@@ -146,9 +146,10 @@ and cause. What is open:
   partitions' via cells in the views were renamed
   (`flow/common/unique_gds_cells.py`, now part of `make abstract-LEVEL`)
   and the top's GDS merged again. On that GDS, `signoff run --only
-  lvs,drc` passed LVS (every item but the then stale pending row); its
-  DRC had not ended when the run was stopped, and a whole sign-off run
-  on it has not run.
+  lvs,drc` passed LVS, whose `gds/cells` comparison had failed in both
+  `lvs` and `drc` before, so neither pending row stands; its DRC had
+  not ended when the run was stopped, and a whole sign-off run on it
+  has not run.
 - r3's top database was built before `partition_clock.tcl` named its
   nets with `_net`; `runs/r3_rename_nets.tcl` renamed those 61 nets in
   the routed database (names only) before the finishing steps ran
