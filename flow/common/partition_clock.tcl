@@ -62,21 +62,36 @@ proc place_centred { inst x y } {
   $inst setPlacementStatus PLACED
 }
 
-# A buffer of MASTER goes between ITERM and the net that drove it. Every net
-# made here is named after its driver with _net added: a net named like an
-# instance makes SPEF nodes (net:N) read as instance pins, and Verilator
+# A buffer of MASTER named NAME, driven from the net INPUT and placed about
+# (X, Y). Its output net is named after it with _net added: a net named like
+# an instance makes SPEF nodes (net:N) read as instance pins, and Verilator
 # refuses the netlist.
-proc insert_ahead { iterm master name x y } {
+proc add_buffer { master name input x y } {
   set block [ord::get_db_block]
-  set net [$iterm getNet]
   set buffer [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $output
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
   place_centred $buffer $x $y
+  return $buffer
+}
+
+proc output_net { buffer } {
+  return [[$buffer findITerm Y] getNet]
+}
+
+proc move_loads { iterms net } {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# A buffer of MASTER goes between ITERM and the net that drove it.
+proc insert_ahead { iterm master name x y } {
+  set buffer [add_buffer $master $name [$iterm getNet] $x $y]
+  move_loads [list $iterm] [output_net $buffer]
   return $buffer
 }
 
@@ -149,29 +164,16 @@ dict for { key sinks } $far_groups {
 set spine {}
 set driver_net $root
 for { set x $first_x } { [llength $spine] == 0 || $x <= $last_x } { incr x $spacing } {
-  set index [llength $spine]
-  set buffer [odb::dbInst_create $block $masters(spine) partition_clock_spine_$index]
-  set net [odb::dbNet_create $block partition_clock_spine_${index}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $driver_net
-  [$buffer findITerm Y] connect $net
-  place_centred $buffer $x $spine_y
+  set buffer [add_buffer $masters(spine) partition_clock_spine_[llength $spine] $driver_net $x $spine_y]
   lappend spine [list $buffer $x]
-  set driver_net $net
+  set driver_net [output_net $buffer]
 }
 set taps {}
 foreach entry $pins {
   lassign $entry inst iterm x latency
   set index [expr { min([llength $spine] - 1, max(0, ($x - $first_x) / $spacing)) }]
-  set spine_net [[[lindex $spine $index 0] findITerm Y] getNet]
-  set name partition_clock_tap_[$inst getName]
-  set tap [odb::dbInst_create $block $masters(tap) $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$tap findITerm A] connect $spine_net
-  [$tap findITerm Y] connect $net
-  $iterm connect $net
-  place_centred $tap $x $tap_y
+  set tap [add_buffer $masters(tap) partition_clock_tap_[$inst getName] [output_net [lindex $spine $index 0]] $x $tap_y]
+  $iterm connect [output_net $tap]
   set pin_name [$inst getName]/[[$iterm getMTerm] getName]
   lappend taps [list $pin_name $tap $x $latency [list $pin_name]]
 }
@@ -199,32 +201,18 @@ foreach entry $far {
     }
   }
   set index [expr { min([llength $spine] - 1, max(0, ($column - $first_x) / $spacing)) }]
-  set spine_net [[[lindex $spine $index 0] findITerm Y] getNet]
-  set tap [odb::dbInst_create $block $masters(tap) partition_clock_far_tap_$group]
-  set net [odb::dbNet_create $block partition_clock_far_tap_${group}_net]
-  $net setSigType CLOCK
-  [$tap findITerm A] connect $spine_net
-  [$tap findITerm Y] connect $net
-  place_centred $tap $column $tap_y
+  set tap [add_buffer $masters(tap) partition_clock_far_tap_$group [output_net [lindex $spine $index 0]] $column $tap_y]
+  set net [output_net $tap]
   set level $tap_y
   set step 0
   while { $y - $level > $climb } {
     set level [expr { $level + $climb }]
-    set repeater [odb::dbInst_create $block $masters(spine) partition_clock_far_${group}_climb_$step]
-    set climb_net [odb::dbNet_create $block partition_clock_far_${group}_climb_${step}_net]
-    $climb_net setSigType CLOCK
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $climb_net
-    place_centred $repeater $column $level
-    set net $climb_net
+    set repeater [add_buffer $masters(spine) partition_clock_far_${group}_climb_$step $net $column $level]
+    set net [output_net $repeater]
     incr step
   }
-  set driver [odb::dbInst_create $block $masters(spine) partition_clock_far_$group]
-  set output [odb::dbNet_create $block partition_clock_far_${group}_net]
-  $output setSigType CLOCK
-  [$driver findITerm A] connect $net
-  [$driver findITerm Y] connect $output
-  place_centred $driver $x $y
+  set driver [add_buffer $masters(spine) partition_clock_far_$group $net $x $y]
+  set output [output_net $driver]
   foreach sink $sinks {
     [lindex $sink 0] connect $output
   }
@@ -254,17 +242,9 @@ foreach entry $far {
     if { ![llength $loads] } {
       continue
     }
-    set name partition_clock_far_gate_$gated_buffers
-    set buffer [odb::dbInst_create $block $masters(tap) $name]
-    set buffer_net [odb::dbNet_create $block ${name}_net]
-    $buffer_net setSigType CLOCK
-    foreach load $loads {
-      $load disconnect
-      $load connect $buffer_net
-    }
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm Y] connect $buffer_net
-    place_centred $buffer [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]
+    set buffer [add_buffer $masters(tap) partition_clock_far_gate_$gated_buffers $gated \
+      [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]]
+    move_loads $loads [output_net $buffer]
     incr gated_buffers
   }
   set registers [registers_below $output]
@@ -337,18 +317,15 @@ foreach phase { match offset } {
       set trunk_head $buffer
     } elseif { $offset < -$delay_estimate / 2.0 } {
       # The top's own tree waits for the partitions.
-      set buffer [odb::dbInst_create $block $masters(delay) partition_clock_tree_delay_$inserted]
-      set output [odb::dbNet_create $block partition_clock_tree_delay_${inserted}_net]
-      $output setSigType CLOCK
+      set loads {}
       foreach iterm [$root getITerms] {
         if { [$iterm isInputSignal] && [$iterm getInst] != $trunk_head } {
-          $iterm disconnect
-          $iterm connect $output
+          lappend loads $iterm
         }
       }
-      [$buffer findITerm A] connect $root
-      [$buffer findITerm Y] connect $output
-      place_centred $buffer [expr { $port_x + 4 * $dbu }] [expr { $spine_y + 2 * $dbu }]
+      set buffer [add_buffer $masters(delay) partition_clock_tree_delay_$inserted $root \
+        [expr { $port_x + 4 * $dbu }] [expr { $spine_y + 2 * $dbu }]]
+      move_loads $loads [output_net $buffer]
     } else {
       break
     }
