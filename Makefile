@@ -25,6 +25,7 @@ model:
 
 include flow/flow.mk
 include eco/eco.mk
+include tests/proofs.mk
 
 # EARLY SIGN-OFF
 # The bank is judged on its placed database. The miss partition and the top

@@ -293,7 +293,12 @@ Installs and admission
 
 A miss fetches its block (16 beats of 256 bits, one AR burst). Every
 miss to a block whose fetch is under way and not marked stale by an
-invalidate shares that fetch. When the block has arrived, the block is
+invalidate shares that fetch. A miss that finds every miss-status entry
+busy waits, in order of acceptance, and looks for a fetch of its block
+only when it leaves the wait. Two misses to one block that both waited
+may therefore share one fetch, or the second may start a fetch of its
+own once the first has ended. A block is never fetched more often than
+it is looked up. When the block has arrived, the block is
 installed in its bank if install enable is 1 and either admission
 enable is 0 or the block is admitted. After an install has finished,
 lookups to the block hit until it is replaced or invalidated.
@@ -328,8 +333,8 @@ single instant by one halving, either way.
 Each bank holds 32 blocks. A block maps to bank
 ``b = fold(vrf ^ root)``, the XOR of the eight 2-bit fields of the 16-bit
 value. Replacement takes an invalid slot first, then the slot that a
-tree pseudo-LRU names. An install of a block that is already cached is
-dropped.
+tree pseudo-LRU names. An install of a block that is already cached in
+its bank is dropped, so a bank never holds two copies of one block.
 
 AXI read port
 -------------
@@ -394,6 +399,46 @@ so its block is not cached. One whose commit was already requested
 completes. Lookups that
 hit are served throughout, and the lanes keep their ``ready``.
 
+The acknowledge comes no later than the latest of the three times below.
+A lookup accepted after that time is served from memory, and gets the
+error flag only for an error response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counted from
+     - ``aclk`` cycles
+     - ``clk`` cycles
+     - func
+   * - ``aresetn`` rises
+     - 8
+     - 5
+     - 15.7 ns
+   * - the last result of a lookup accepted before ``aresetn`` fell
+       leaves
+     - 5
+     - 6
+     - 12.7 ns
+   * - ``aresetn`` falls
+     - 9
+     - 59
+     - 71.0 ns
+
+The first row is the release path. The AXI side sees the release after
+the three-flop reset synchroniser, the two-stage reset pipeline and the
+input register of ``u_miss``, and drops its request one edge later. The
+core side sees that through a two-flop synchroniser, drops its
+acknowledge and then raises its link, so the path is at most 7 ``aclk``
+and 4 ``clk`` cycles. One cycle of each clock is added as margin. The
+second row covers a flush that ends after the release. The core side
+acknowledges two ``clk`` edges after its last waiter has been answered,
+which is before that waiter's result leaves. The request then takes 4
+``aclk`` edges to fall and the link 4 ``clk`` edges to rise, and one
+``aclk`` cycle is added as margin. The third
+row covers an install that was started before ``u_miss`` saw the reset.
+Its FILL_COMMIT can be requested only 16 cycles after its start, and the
+install ends after the commit's grant and the retirement watch.
+
 Both resets
 ~~~~~~~~~~~
 
@@ -418,8 +463,11 @@ Where requests meet
      - either version of the block
    * - miss answer and hit for the same lane in one cycle
      - no effect at the ports; results leave in lane order
-   * - two misses to one block in flight
+   * - two misses to one block, the second accepted while the first one's
+       fetch is under way
      - one fetch, both answered from it
+   * - two misses to one block, both waiting for a free miss-status entry
+     - one fetch or two; the block is cached once
    * - two invalidates on both lanes, interleaved beats
      - each pair is formed on its own lane and applied once
    * - REG_WRITE and lookup, same cycle
@@ -430,13 +478,18 @@ Where requests meet
 Per-class quota (final drop)
 ----------------------------
 
-In the final drop each bank counts its valid blocks per tenant class,
-and each of the 16 classes can be held to a quota of blocks in every
-bank. The class of a block is the ``tclass`` of the lookup whose miss
-allocated the fetch that installed it. Lookups of every class hit the
-block alike, and a hit changes no count. The quota decides only which
-blocks are installed and which are evicted, so every rule on results
-above still holds.
+In the final drop each of the 16 tenant classes can be held to a quota of
+blocks in every bank. The class of a block is the ``tclass`` of the
+lookup whose miss allocated the fetch that installed it. Lookups of every
+class hit the block alike. The quota decides only which blocks are
+installed and which are evicted, so every rule on results above still
+holds.
+
+A class below its quota in a bank installs as in the base revision. A
+class at its quota still installs, but each install then replaces one of
+the class's own blocks in that bank. The class thus keeps renewing its
+blocks as its traffic moves, and never grows past its quota. A class
+whose quota is 0 installs nothing.
 
 Quota registers
 ~~~~~~~~~~~~~~~
@@ -455,94 +508,53 @@ Quota registers
      - 63
      - blocks that class *c* = index - 0x10 may hold in each bank
 
-A quota of 0 means that the class may not install. A quota from 1 to 32
-limits the class to that many blocks in each bank. A quota above 32
-never binds, since a bank holds 32 blocks, so at the reset value the
-design behaves as the base revision does.
+A quota from 1 to 32 limits the class to that many blocks in each bank.
+A quota above 32 never binds, since a bank holds 32 blocks, so at the
+reset value the design behaves as the base revision does.
 
 A REG_WRITE to 0x10 to 0x1F is applied and answered like one to the
-registers above. Data bits 47 to 6 are ignored. Indices 0x04 to 0x0F
-and 0x20 to 0xFF are still rejected (the base revision also rejects
-0x10 to 0x1F). The top sends the write on the dispatch bus as a REG op,
-which every bank takes whatever its bank field, so each bank holds its
-own copy of all 16 quotas and writes it two cycles after the dispatch.
-Quotas are kept through an AXI reset alone and return to 63 on a core
-reset.
+registers above. Data bits 47 to 6 are ignored. Indices 0x04 to 0x0F and
+0x20 to 0xFF are still rejected (the base revision also rejects 0x10 to
+0x1F). The top sends the write on the dispatch bus as a REG op, which
+every bank and ``u_miss`` take whatever its bank field. Each bank holds
+its own copy of all 16 quotas, and ``u_miss`` keeps a copy of which
+quotas are 0. Quotas are kept through an AXI reset alone and return to
+63 on a core reset.
 
-Block counts
-~~~~~~~~~~~~
-
-Each bank keeps a 6-bit count per class:
-
-- The count rises by one at the FILL_COMMIT of an install of the class
-  that sets its slot valid, in the cycle in which the slot becomes
-  valid.
-- A FILL_COMMIT that is stale, cancelled by an invalidate, dropped (key
-  already valid) or declined changes no count.
-- A block that leaves the bank, cleared by an invalidate or evicted as a
-  victim, is taken out of its class's count when the bank next recounts
-  that class. The bank recounts one class per cycle, in turn from 0 to
-  15. In the cycle of a FILL_ALLOC it recounts the FILL_ALLOC's class
-  instead and the turn waits one cycle, so a block is out of its count
-  at most 17 cycles after it left.
-- A recount sets the count to the class's valid blocks, plus one for a
-  commit of the class in the same cycle.
-- A core reset clears every count. An AXI reset alone keeps them, as it
-  keeps the blocks.
-
-A count is therefore never below the class's valid blocks in the bank,
-and above them only for blocks that left in the last 17 cycles.
-
-Class *c* is at quota in a bank while its count is at least QUOTA_c,
-which always holds for a quota of 0. The bank drives this as
-``qst_full[c]`` from a register, one cycle after its count or quota
-changes, and the top and ``u_miss`` register it again on its way (see
-"Status" in the partition interfaces).
-
-Admission check
-~~~~~~~~~~~~~~~
+Installs
+~~~~~~~~
 
 ``u_miss`` installs a fetched block under the base conditions (install
-enable, admission, no error response, not stale, AXI side up) and one
-more: the block's class must not be at quota in the block's bank, as
-``u_miss``'s copy of ``qst_full`` shows it when the block is picked for
-install. If the flag is high, no install is started and nothing is sent
-to the bank. The MSHR entry retires once its waiters are answered.
-
-The check is made once per fetch. A flag that rises after the install
-has started does not stop it, and the bank then decides at FILL_ALLOC
-as below. A flag that falls after a block was passed over does not
-bring the block back.
-
-``u_miss``'s copy lags the bank's count by at most five cycles, and
-``u_miss`` starts an install no earlier than nine cycles after the
-previous FILL_COMMIT was dispatched, so the check always counts the
-previous install. A block that left its bank may still count against
-its class in checks made up to 24 cycles after it left. A quota write
-counts in every check made after its configuration result has left.
+enable, admission, no error response, not stale, AXI side up). A block
+whose class has quota 0 in ``u_miss``'s copy, read when the block is
+picked for install, is passed over. No install is started, nothing is
+sent to the bank, and the MSHR entry retires once its waiters are
+answered. Every other install is started, whether or not its class is at
+quota in the block's bank.
 
 Bank at FILL_ALLOC
 ~~~~~~~~~~~~~~~~~~
 
-For a FILL_ALLOC of class *c* whose key is not valid in the bank:
+For a FILL_ALLOC of class *c* whose key is not valid in the bank, the
+bank counts the class's valid blocks as they stood before an INV of the
+same cycle, and then:
 
 1. If QUOTA_c is 0, the install is declined.
-2. Otherwise, if *c* is at quota (the bank's own ``qst_full[c]``
-   register) and holds at least one valid block in the bank, the victim
-   is chosen among those blocks by the rule below.
+2. Otherwise, if the count is at least QUOTA_c, the victim is chosen
+   among those blocks by the rule below. It may be a block that an INV of
+   the same cycle clears.
 3. Otherwise the base rule applies: an invalid slot first, then the slot
    that the tree pseudo-LRU names. The victim may hold a block of any
-   class, and that class's count falls at its next recount.
+   class.
 
-In case 2 the class's blocks are taken as they stood before an INV of
-the same cycle. A declined install writes no tag and leaves no slot
-filling. The bank ignores its FILL_WRITEs, and its FILL_COMMIT changes
-no slot, no count and no pseudo-LRU state, as for a dropped install.
+A declined install caches nothing. The bank ignores its FILL_WRITEs, and
+its FILL_COMMIT changes no slot and no pseudo-LRU state, as for a dropped
+install. Case 1 is reached only when QUOTA_c is written to 0 after
+``u_miss`` has started the install.
 
-Since ``u_miss`` does not start an install of a class at quota, cases 1
-and 2 are reached only when the flag rises after the check, in practice
-when a quota is written below the class's count, or to 0, while an
-install of the class is under way.
+An install therefore never leaves a class with more blocks in a bank
+than the larger of the quota that its FILL_ALLOC used and the blocks
+that the class held at that FILL_ALLOC.
 
 Victim among a class's blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,25 +575,85 @@ bank answers its waiters exactly as an installed one does. Each waiter
 gets the entry of the fetched block without the hit flag, with the
 exception flag if the entry is 16'hFFFF, or the error flag where the
 base rules give it (error response, AXI reset). Nothing is cached, so a
-later lookup of the block misses and fetches it again.
+later lookup of the block misses and fetches it again. With QUOTA_c = 0,
+a block missed only by lookups of class *c* is never cached.
 
-At the ports this shows as follows. After QUOTA_c = *n* (1 to 32) blocks
-of class *c* are cached in one bank, a miss of class *c* to another
-block of that bank is answered from its fetch and leaves the block
-uncached, as long as the *n* blocks stay. With QUOTA_c = 0, a block
-missed only by lookups of class *c* is never cached.
+At the ports this shows as follows. Once QUOTA_c = *n* (1 to 32) blocks
+of class *c* are cached in one bank, a miss of class *c* to another block
+of that bank is installed in place of one of the *n* blocks, the one that
+the walk above names. The blocks of other classes in that bank are not
+evicted by it.
 
 Quota below the count
 ~~~~~~~~~~~~~~~~~~~~~
 
 Writing a quota below a class's count evicts nothing. The class's blocks
-stay cached and keep hitting. While the count is at or above the quota,
-``u_miss`` starts no install of the class in that bank, and an install
-that was already started takes its victim from the class's own blocks,
-so the count does not grow. The count falls only as the class's blocks
-are invalidated or evicted by installs of other classes, and the class
-installs again once its count is below the quota. A quota of 0 differs
-only in that an install already started is declined.
+stay cached and keep hitting. While the class holds its quota or more,
+each of its installs replaces one of its own blocks, so its count does
+not grow. The count falls as the class's blocks are invalidated or
+evicted by installs of other classes, and the class takes free slots and
+other classes' blocks again once it is below its quota. Writing 0 stops
+the class's installs, and its cached blocks stay until they are
+invalidated or evicted.
+
+Status flags
+~~~~~~~~~~~~
+
+Each bank also keeps a 6-bit count of blocks per class and drives
+``qst_full[c]`` from a register while the count is at least QUOTA_c. A
+commit adds to the count at once. A block that leaves is taken out at
+the class's next recount, at most 18 cycles later, so the count is never
+below the class's valid blocks. No rule at the ports depends on these
+flags, and ``u_miss`` does not read them.
+
+Quota timing at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result of a configuration beat leaves like that of a hit. A beat
+accepted at edge *a* that is dispatched without waiting, and whose lane
+has no older result pending, has ``rsN_valid`` high at edge *a* + 8,
+and later otherwise. A REG_WRITE or INV accepted at edge *a* whose
+result leaves at edge *r* is applied in the banks and in ``u_miss`` at
+an edge from *a* + 4 to *r* - 4.
+
+The table gives the windows for a fetch whose install is the only one
+waiting, with no install under way and the AXI side up. Edges are
+counted on ``clk`` from the handshake of the fetch's last R beat, the
+first edge after it being edge 1. A request whose result leaves at or
+before the edge in the third column has its effect. A request accepted
+at or after the edge in the fourth column has none. Between the two,
+either outcome is allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Effect on the fetch's install
+     - Effect if the result leaves by edge
+     - No effect if accepted from edge
+   * - QUOTA_c written to 0
+     - the block is not cached
+     - 14
+     - 13
+   * - QUOTA_c written from 0 to 1 or more
+     - the block is installed
+     - 9
+     - 4
+   * - QUOTA_c changed between values of 1 or more
+     - the victim is chosen under the new quota
+     - 14
+     - 13
+   * - INV clearing a block of class *c* in the block's bank
+     - the FILL_ALLOC counts the class's blocks without it
+     - 14
+     - 13
+
+``u_miss`` picks the block 6 or 7 edges after the last R beat, or 8 when
+the pointer synchroniser resolves late, and reads its copy of the zero
+quotas as it stood one edge before. The FILL_ALLOC is requested in the
+next cycle and reaches the bank's tag stage 4 to 8 edges after the pick,
+since the top may hold a fill op for up to four cycles. The bank thus
+reads its quotas and counts the class's blocks at an edge from 10 to 16.
 
 Where quota requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -591,25 +663,27 @@ Where quota requests meet
 
    * - Case
      - Outcome
-   * - INV clearing a block of class *c* in the cycle of a FILL_ALLOC of class *c*
-     - the FILL_ALLOC uses the flag and *c*'s blocks as they stood before
-       the INV; at quota its victim may be the block that the INV clears;
-       the INV applies to every later lookup as in the base, and the
-       cleared block leaves *c*'s count at its next recount
+   * - INV clearing a block of class *c* in the cycle of a FILL_ALLOC of
+       class *c*
+     - The FILL_ALLOC counts *c*'s blocks as they stood before the INV,
+       and at quota its victim may be the block that the INV clears. The
+       INV applies to every later lookup as in the base.
    * - quota write meeting an install in flight
-     - order is free; ``u_miss``'s decision stands, and the bank uses the
-       old or the new quota at FILL_ALLOC (the new one for a FILL_ALLOC
-       dispatched two or more cycles after the REG); nothing cached is
-       evicted
+     - The order is free inside the windows above. ``u_miss`` and the
+       bank may each use the old or the new quota, and the write itself
+       evicts nothing.
    * - two installs of one class in one bank, back to back
-     - the second is decided with the first's commit counted; if the
-       first brought the class to its quota, the second is not started
-       and its waiters are answered from its fetch
+     - The second FILL_ALLOC counts the first's block. If the first
+       brought the class to its quota, the second replaces one of the
+       class's blocks, which may be the first one.
    * - AXI reset alone during a declined install
-     - the install is ended as in the base (FILL_COMMIT with the stale
+     - The install is ended as in the base (FILL_COMMIT with the stale
        bit, or the commit already requested completes), and the bank
-       ignores it as declined; nothing is cached, no count changes, and
-       every lookup still waiting gets the error flag
+       ignores it as declined. Nothing is cached, and every lookup still
+       waiting gets the error flag.
+   * - AXI reset alone during an install that replaces one of its
+       class's blocks
+     - The victim stays evicted. If the commit carries the stale bit,
+       nothing takes its place, as for any victim in the base.
    * - quota write and lookup in one cycle
-     - the lookup's result is as in the base; only installs decided after
-       the write see the new quota
+     - The lookup's result is as in the base.

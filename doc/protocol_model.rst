@@ -437,3 +437,52 @@ lane in order.
 - Expected: no result leaves for X or Y. ``lk0_ready`` and ``lk1_ready``
   rise after the last beat of the second burst, within 300 ``clk`` cycles.
   A lookup of X after that issues an AR and returns the entry of X.
+
+Quota model (final drop)
+------------------------
+
+The final drop's pipeline model adds the per-class quota of "Per-class
+quota (final drop)" in the interface specification, still one ``clk``
+edge per step:
+
+- ``u_miss`` passes over a block only when its class has quota 0, and
+  its entry then retires once its waiters are answered. Every other
+  install is started.
+- At FILL_ALLOC the bank counts the class's valid blocks, as they stood
+  before an INV of the same cycle. It declines for a quota of 0 and takes
+  one of the class's own blocks when the count is at or above the quota.
+
+The quota of class 0 is chosen at the start state, 0 or 1, and held for
+the run. Two checks are added: a class never holds more blocks than its
+quota, and no install starts for a class whose quota is 0.
+
+The broken rule ``VICTIM_FROM_COUNT`` decides the own-block victim from
+the bank's count register instead of the count made at FILL_ALLOC. The
+model stops with "own block taken while the class is below its quota"
+after 709,136 states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+   * - ``ptc_pipeline``, final drop
+     - 2,953,468
+     - 282 s, 3 threads
+   * - ``ptc_messages``, unchanged
+     - 10,305,264
+     - as in the base
+
+The pipeline model's time is close to the Makefile's 300 s limit, which
+assumes four threads.
+
+What the quota model leaves out:
+
+- One class and one slot. The walk over a class's own blocks and the
+  eviction of another class's block are not modelled.
+- Quota writes. A write meeting an install and an AXI reset during a
+  declined install are not reached. The quota of none is the base's
+  behaviour, which the base model checks.
+- An INV beside a FILL_ALLOC of the same class is covered only as the
+  base's INV beside a fill op.

@@ -32,12 +32,19 @@ package ptc_model_pkg;
   // Margins in ns for events whose cycle the specification leaves open. They
   // only widen what the model accepts, never what it demands. A failed fetch
   // is still answering its waiters for a while after its last beat, so a
-  // lookup accepted up to ERROR_MARGIN_NS later may share its error. The
-  // acknowledge after an AXI reset alone has no stated bound, so misses up
-  // to ACK_MARGIN_NS after the release may still get the error flag.
+  // lookup accepted up to ERROR_MARGIN_NS later may share its error.
   localparam realtime CONTROL_MARGIN_NS = 100.0;
   localparam realtime ERROR_MARGIN_NS   = 2000.0;
-  localparam realtime ACK_MARGIN_NS     = 1000.0;
+
+  // ACKNOWLEDGE OF AN AXI RESET ALONE
+  // Cycles of aclk and clk after each of three events, the latest of which
+  // bounds the acknowledge.
+  localparam int ACK_RELEASE_ACLK = 8;      // aresetn rises
+  localparam int ACK_RELEASE_CLK  = 5;
+  localparam int ACK_DRAINED_ACLK = 5;      // last result of a lookup accepted before aresetn fell
+  localparam int ACK_DRAINED_CLK  = 6;
+  localparam int ACK_ASSERT_ACLK  = 9;      // aresetn falls, for an install under way
+  localparam int ACK_ASSERT_CLK   = 59;
 
   // ROW HASH
   localparam bit [31:0] ROW_MASK [4][8] = '{
@@ -194,6 +201,8 @@ package ptc_model_pkg;
   typedef struct {
     realtime assert_time;
     realtime release_time;   // negative while asserted
+    longint  drain_count[2]; // results that leave before the flush can end
+    realtime drained_time;   // negative until they have left
   } reset_window_t;
 
   // REFERENCE MODEL
@@ -218,7 +227,8 @@ package ptc_model_pkg;
     setting_t      threshold_history[$];
     burst_t        bursts[block_t][$];
     reset_window_t axi_resets[$];
-    bit            requested[name_t];
+    int            lookups_of[name_t];
+    int            fetches_of[name_t];
     address_t      all_bases[$];
 
     longint    upper_sum[4][256];
@@ -228,6 +238,9 @@ package ptc_model_pkg;
     longint result_count[2];
     longint lost_count;
     realtime late_error_ns;        // latest miss error after an AXI reset ended
+    realtime ack_slack_ns;         // least time left to the bound at a miss error after a release
+    realtime clk_ns;
+    realtime aclk_ns;
 
     function new();
       memory = new();
@@ -235,6 +248,9 @@ package ptc_model_pkg;
       seq_counter = 0;
       lost_count = 0;
       late_error_ns = 0.0;
+      ack_slack_ns = 1.0e9;
+      clk_ns = 1.0;
+      aclk_ns = 1.333;
       for (int lane = 0; lane < 2; lane++)
         result_count[lane] = 0;
       core_reset(0.0);
@@ -252,6 +268,9 @@ package ptc_model_pkg;
     // RESETS
     function void core_reset(realtime now);
       reset_seq = next_seq();
+      foreach (axi_resets[i])
+        if (axi_resets[i].drained_time < 0.0)
+          axi_resets[i].drained_time = now;
       for (int lane = 0; lane < 2; lane++) begin
         lost_count += lanes[lane].size();
         lanes[lane].delete();
@@ -277,7 +296,43 @@ package ptc_model_pkg;
     endfunction
 
     function void axi_reset_assert(realtime now);
-      axi_resets.push_back('{assert_time: now, release_time: -1.0});
+      reset_window_t window;
+      window.assert_time = now;
+      window.release_time = -1.0;
+      window.drained_time = -1.0;
+      for (int lane = 0; lane < 2; lane++)
+        window.drain_count[lane] = result_count[lane] + lanes[lane].size();
+      axi_resets.push_back(window);
+      note_drained(now);
+    endfunction
+
+    function void note_drained(realtime now);
+      foreach (axi_resets[i])
+        if (axi_resets[i].drained_time < 0.0 && result_count[0] >= axi_resets[i].drain_count[0] &&
+            result_count[1] >= axi_resets[i].drain_count[1])
+          axi_resets[i].drained_time = now;
+    endfunction
+
+    // Time after which a miss is served from memory again, or a far time
+    // while the release or the last waiting result is still to come.
+    function realtime ack_deadline(int index);
+      reset_window_t window;
+      realtime deadline;
+      window = axi_resets[index];
+      if (window.release_time < 0.0 || window.drained_time < 0.0)
+        return 1.0e12;
+      deadline = window.release_time + ACK_RELEASE_ACLK * aclk_ns + ACK_RELEASE_CLK * clk_ns;
+      if (window.assert_time + ACK_ASSERT_ACLK * aclk_ns + ACK_ASSERT_CLK * clk_ns > deadline)
+        deadline = window.assert_time + ACK_ASSERT_ACLK * aclk_ns + ACK_ASSERT_CLK * clk_ns;
+      if (window.drained_time + ACK_DRAINED_ACLK * aclk_ns + ACK_DRAINED_CLK * clk_ns > deadline)
+        deadline = window.drained_time + ACK_DRAINED_ACLK * aclk_ns + ACK_DRAINED_CLK * clk_ns;
+      return deadline;
+    endfunction
+
+    function realtime last_ack_deadline();
+      if (axi_resets.size() == 0)
+        return 0.0;
+      return ack_deadline(axi_resets.size() - 1);
     endfunction
 
     function void axi_reset_release(realtime now);
@@ -477,21 +532,38 @@ package ptc_model_pkg;
       beat.name = name_of(vrf, addr);
       beat.entry = addr[15:8];
       beat.floor_seq = floor_for(beat.name);
-      requested[beat.name] = 1;
+      lookups_of[beat.name] = lookups_of.exists(beat.name) ? lookups_of[beat.name] + 1 : 1;
       upper_add(beat.name, len);
       return beat;
     endfunction
 
     // AXI EVENTS
+    // Misses to one block may share a fetch or not, depending on whether the
+    // later one waited for a miss-status entry, so the model does not count
+    // fetches per miss. It only holds the fetches of a block to the lookups
+    // of it, since each miss starts at most one.
     function string check_ar(address_t address);
+      bit known;
       if (address[8:0] != 9'b0)
         return $sformatf("araddr %h is not 512-byte aligned", address);
+      known = 0;
       foreach (all_bases[i]) begin
         address_t offset;
+        name_t name;
         offset = address - all_bases[i];
-        if (offset[47:41] == 7'b0 && requested.exists(offset[40:9]))
+        name = offset[40:9];
+        if (offset[47:41] != 7'b0 || !lookups_of.exists(name))
+          continue;
+        known = 1;
+        if (!fetches_of.exists(name))
+          fetches_of[name] = 0;
+        if (fetches_of[name] < lookups_of[name]) begin
+          fetches_of[name]++;
           return "";
+        end
       end
+      if (known)
+        return $sformatf("araddr %h fetched more often than its block was looked up", address);
       return $sformatf("araddr %h belongs to no accepted lookup", address);
     endfunction
 
@@ -544,16 +616,17 @@ package ptc_model_pkg;
             return 1;
         end
       permitted = 0;
-      lateness = ACK_MARGIN_NS;
+      lateness = 1.0e12;
       foreach (axi_resets[i])
-        if (axi_resets[i].assert_time <= now &&
-            (axi_resets[i].release_time < 0.0 ||
-             beat.accept_time <= axi_resets[i].release_time + ACK_MARGIN_NS)) begin
+        if (axi_resets[i].assert_time <= now && beat.accept_time <= ack_deadline(i)) begin
           permitted = 1;
           if (axi_resets[i].release_time < 0.0 || beat.accept_time <= axi_resets[i].release_time)
             lateness = 0.0;
-          else if (beat.accept_time - axi_resets[i].release_time < lateness)
+          else if (beat.accept_time - axi_resets[i].release_time < lateness) begin
             lateness = beat.accept_time - axi_resets[i].release_time;
+            if (ack_deadline(i) - beat.accept_time < ack_slack_ns)
+              ack_slack_ns = ack_deadline(i) - beat.accept_time;
+          end
         end
       if (permitted && lateness > late_error_ns)
         late_error_ns = lateness;
@@ -665,6 +738,7 @@ package ptc_model_pkg;
       beat = lanes[lane].pop_front();
       last_beat = beat;
       result_count[lane]++;
+      note_drained(now);
       beat.seen_nexthop = nexthop;
       beat.seen_flags = flags;
       beat.result_cycle = cycle;

@@ -145,7 +145,8 @@ module ptc_tb;
   // Ready may drop for flow control in any cycle, and a lane with many
   // results outstanding may be held by misses queued before an AXI reset.
   // Only a run of READY_HELD low cycles with fewer than READY_BACKLOG
-  // results outstanding counts as the lane being held by the reset.
+  // results outstanding counts as the lane being held by the reset, and the
+  // watch ends at the acknowledge bound, after which misses flow again.
   localparam int READY_BACKLOG = 32;
   localparam int READY_HELD = 16;
   int      axi_ready_run [2];
@@ -345,7 +346,7 @@ module ptc_tb;
         if (axi_ready_run[lane] > axi_ready_low[lane])
           axi_ready_low[lane] = axi_ready_run[lane];
       end
-      if (aresetn && cycle - axi_release_cycle >= 300)
+      if (aresetn && (cycle - axi_release_cycle >= 300 || $realtime > model.last_ack_deadline()))
         end_axi_alone();
     end
     if (measuring && !(lane_valid[0] && lane_ready[0] && lane_valid[1] && lane_ready[1]))
@@ -552,11 +553,20 @@ module ptc_tb;
       @(posedge aclk);
   endtask
 
-  // The acknowledge of an AXI reset alone has no stated bound, so a lookup
-  // must be answered from memory only once the model's margin has passed.
+  // A lookup must be served from memory once the acknowledge bound of the
+  // last AXI reset has passed. The bound is known once every lookup accepted
+  // before the reset has returned its result.
   task automatic wait_axi_back();
-    #(ACK_MARGIN_NS);
-    @(negedge clk);
+    int waited;
+    waited = 0;
+    while ($realtime <= model.last_ack_deadline()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 40000) begin
+        bench_fail("lookups accepted before an AXI reset never all returned", $realtime);
+        return;
+      end
+    end
   endtask
 
   task automatic fetch_again(int lane, name_t name);
@@ -1306,6 +1316,35 @@ module ptc_tb;
           bench_fail("INV and lookup not accepted in one cycle while the lanes were idle", $realtime);
       end
 
+    // The INV is dispatched in the younger slot, beside a hit on lane 0, and
+    // its key differs from the block being fetched in one bit, so the fetch
+    // must not be marked stale and the block must be installed.
+    step("INV of a neighbouring key beside a fetch under way, each key bit");
+    latency_min = 4;
+    latency_max = 4;
+    names.delete();
+    for (int i = 0; i < 4; i++)
+      names.push_back(random32());
+    install(names, 300);
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      a = random32();
+      wait_quiet();
+      hold_r = 1;
+      lookup(0, a);
+      wait_ar(block_now(a), 1);
+      @(negedge clk);
+      lookup(0, names[bit_index % 4], 0, 1);
+      lookup(0, names[(bit_index + 1) % 4], 0, 1);
+      send(1, mask_item(32'hffffffff));
+      send(1, inv_item(a ^ (32'h1 << bit_index)));
+      wait_lanes_idle();
+      hold_r = 0;
+      wait_quiet();
+      wait_cycles(300);
+      lookup(bit_index % 2, a, 0, 1);
+      wait_quiet();
+    end
+
     step("invalidate swept across an install");
     latency_min = 4;
     latency_max = 4;
@@ -1614,6 +1653,7 @@ module ptc_tb;
     name_t name;
     int bank;
     int fetches_before;
+    int fetch_count;
 
     for (int i = 0; i < 8; i++)
       cached_names.push_back(name_in_bank(i % 4));
@@ -1758,10 +1798,11 @@ module ptc_tb;
     traffic_on = 0;
     wait_quiet();
 
-    // The AR channel is held so that the first miss of X waits behind a full
-    // miss-status table and the second is served only after the fetch of X
-    // has retired. X is then fetched again while cached, and a bank that kept
-    // both installs would lose one of its 32 blocks.
+    // The AR channel is held so that both misses of X wait behind a full
+    // miss-status table. The second may share the first fetch of X or, once
+    // that fetch has retired, fetch X again while it is cached. That install
+    // must be dropped, since a bank that kept both would hold two copies of X
+    // and lose one of its 32 blocks.
     step("install of a cached block dropped in a full bank");
     latency_min = 2;
     latency_max = 8;
@@ -1787,9 +1828,11 @@ module ptc_tb;
     hold_ar = 0;
     wait_quiet(60000);
     wait_cycles(600);
-    if (ar_count_of(block_now(name)) != fetches_before + 2)
-      bench_fail($sformatf("block fetched %0d times for two misses 49 apart, the step needs two fetches",
-                           ar_count_of(block_now(name)) - fetches_before), $realtime);
+    fetch_count = ar_count_of(block_now(name)) - fetches_before;
+    if (fetch_count < 1 || fetch_count > 2)
+      bench_fail($sformatf("block fetched %0d times for two misses 49 apart", fetch_count), $realtime);
+    if (fetch_count == 1)
+      $display("bench: both misses of the block shared one fetch, so no install was dropped");
     write_register(0, REG_CONTROL, 48'd2);
     held.push_back(name);
     probe(held, 1, 0);
@@ -2031,6 +2074,52 @@ module ptc_tb;
     end
     arready_percent = 80;
 
+    // Lane 0 misses on a new block in every cycle from the release until
+    // past the acknowledge bound, with the reset landing on an idle miss
+    // side, on held bursts with waiters, and across installs.
+    step("acknowledge of an AXI reset within its bound");
+    arready_percent = 100;
+    rvalid_percent = 100;
+    latency_min = 4;
+    latency_max = 4;
+    for (int round = 0; round < 8; round++) begin
+      longint ended;
+      int after;
+      wait_quiet();
+      if (round == 1) begin
+        hold_r = 1;
+        for (int i = 0; i < 12; i++)
+          lookup(i % 2, random32());
+        wait_lanes_idle();
+        wait_cycles(20);
+      end else if (round >= 2) begin
+        ended = bursts_ended;
+        lookup(1, random32());
+        wait_bursts_ended(ended + 1);
+        wait_cycles(6 * (round - 2));
+      end
+      pulse_resets(0, 1, min_reset_ns);
+      hold_r = 0;
+      after = 0;
+      for (int i = 0; after < 20; i++) begin
+        @(negedge clk);
+        if (drive_queue[0].size() < 2)
+          lookup(0, random32());
+        if ($realtime > model.last_ack_deadline())
+          after++;
+        if (i == 20000) begin
+          bench_fail("lookups accepted before an AXI reset never all returned", $realtime);
+          break;
+        end
+      end
+      wait_quiet();
+      wait_axi_back();
+      fetch_again(round % 2, random32());
+      wait_quiet();
+    end
+    latency_min = 10;
+    latency_max = 60;
+
     // R held from the AR, stopped after beat k, then running
     step("AXI reset over a half-written block");
     arready_percent = 100;
@@ -2226,6 +2315,8 @@ module ptc_tb;
     random_seed(seed);
     random_start = test_name == "reset_min";
     model = new();
+    model.clk_ns = clk_period;
+    model.aclk_ns = aclk_period;
     for (int lane = 0; lane < 2; lane++) begin
       presenting[lane] = 0;
       holding[lane] = 0;
@@ -2273,6 +2364,9 @@ module ptc_tb;
              model.lost_count, ar_total, bursts_open_peak);
     $display("bench: hit latency peak %0d, ready %0d cycles after reset, miss error %0.0f ns after an AXI reset",
              hit_latency_peak, ready_rise_peak, model.late_error_ns);
+    if (model.ack_slack_ns < 1.0e9)
+      $display("bench: latest miss error after an AXI reset came %0.1f ns before the acknowledge bound",
+               model.ack_slack_ns);
     if (failures == 0)
       $display("BENCH PASS");
     else
