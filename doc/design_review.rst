@@ -127,17 +127,17 @@ drop's quota and of the bank's floorplan at 54.8 um.
      - QUOTA_3 is 2. Class 3 installs blocks A and B in bank 1, and the other 30 slots hold blocks of other classes that keep hitting. Class 3 traffic then moves to blocks C and D of bank 1. Each miss to C or D is fetched, finds ``qst_full[3]`` high at the check, is passed over and is answered uncached. No install reaches bank 1, so nothing evicts A or B, and class 3 misses on C and D for as long as the traffic lasts. The bank's own-block victim (case 2), which the requirements name first, is reached only in a quota-write race.
      - serious
      - Start an admitted install of a class at quota and let the bank take its victim among the class's own blocks. Pass over only a class whose quota is 0. If declining at quota is kept instead, the interface and the integration notes state the lock-out so that the customer approves it knowingly.
-     - to be written: bench quota test, a class at quota whose lookups move to new blocks of one bank
+     - pipeline model (a class never holds more blocks than its quota, and no install starts for a class with quota 0); to be written: bench quota test, a class at quota whose lookups move to new blocks of one bank, and the bench's quota tests recast for installs at quota, since those written for the lock-out now fail on the new rule
    * - Q3
      - QUOTA_5 is 3, bank 0 holds A and B of class 5 (count 2), and an install of C of class 5 has passed the check. An INV clears A, and then QUOTA_5 is written to 2. At C's FILL_ALLOC, five cycles after the INV, class 5 has not been recounted, so its count is still 2 and ``qst_full[5]`` is high. Case 2 evicts B, the class's only valid block, while A's slot is free, and class 5 ends with one block under a quota of two. The recount made in the FILL_ALLOC cycle would give 1, but the decision reads the flag register, which comes from earlier counts. Whether B survives depends on the recount phase, which no port shows.
      - minor
      - Decide case 2 from the recount of the FILL_ALLOC cycle (the class's valid blocks before the INV against QUOTA_c) instead of ``qst_full``. Otherwise the interface must allow either victim within 18 cycles of a block leaving. This matters more if Q2's fix makes case 2 the normal path.
-     - to be written: bench quota test, an INV and a quota write during an install of the same class, swept over 16 cycles; bank assertion that case 2 is taken only when the class's valid blocks reach its quota
+     - pipeline model (the VICTIM_FROM_COUNT variant, which decides from the count register, fails with an own block taken while the class is below its quota); bank assertion that a FILL_ALLOC at quota has one block of its class as victim; to be written: bench quota test, an INV and a quota write during an install of the same class, swept over 16 cycles
    * - Q4
      - The quota's timing rules are given at internal instants: the check "when the block is picked for install", a block counting in checks "up to 24 cycles after it left", and a quota write counting after "its configuration result has left", a latency the interface does not give. With QUOTA_5 at 1 and block A of class 5 in bank 0, an INV of A is accepted while the last beats of a class-5 fetch of C (bank 0) arrive. Whether C is cached, and so whether later lookups of C hit, depends on when ``u_miss`` picked it, so the testbench cannot tell a correct result from a wrong one.
      - minor
      - State each window at the ports, from the acceptance of the INV or REG_WRITE to the handshake of the fetch's last R beat, with either outcome allowed inside a stated number of cycles and one outcome outside it. Give the latency of a configuration result.
-     - to be written: bench quota test sweeping an INV and a quota write across the last beat of a fetch
+     - windows in Yecla-PTC interface, "Quota timing at the ports"; to be written: bench quota test sweeping an INV and a quota write across the last beat of a fetch and judging each outcome by those windows
    * - F1
      - The kit's 256x128 macro has every pin on one M4 edge: read data from 0 to 37 um above its south end, write data from 39 to 76 um, then address, enables and clock up to 84 um. With the upper macros from about 89 um up, the bank's north third (above 116.7 um) holds about 171 pins of an unflipped upper macro (32 read, 128 write, 11 address and control) but about 188 of a flipped one (128 read, 60 write). The flip raises the macro pins there from about 342 to 376 and moves the upper macros' entry selects into the same region, which reached 85 to 100% density in r2 and failed legalization at 54.8 um.
      - serious

@@ -152,8 +152,9 @@ described above.
 Each bank drives ``qst_full[c]`` high while class *c* holds its quota of
 blocks in that bank. The top registers the four banks' vectors and
 forwards them to ``u_miss`` as ``qst_full[16*b+15:16*b]``. The base
-revision has no quota, so the banks drive zero and ``u_miss`` ignores
-the port. The port exists in the base so that the final drop changes no
+revision has no quota, so the banks drive zero. ``u_miss`` ignores the
+port in both revisions, since the final drop decides an install at quota
+in the bank. The port exists in the base so that the final drop changes no
 partition port.
 
 Resets

@@ -297,17 +297,16 @@ Fill, register and invalidate ops still flow, so the queues drain.
 Tenant quota (final drop)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The final drop counts each bank's blocks per tenant class (16 classes).
-The count and the victim choice sit in the bank. At FILL_ALLOC a class
-at its quota takes its victim from its own blocks or declines, and the
-bank then ignores that install's writes and commit. The admission check
-in ``u_miss`` also reads each bank's at-quota flags, so that it does
-not start a fetch-and-install that the bank would decline. The flags
-cross the top on ``qst_`` ports that the base revision already has and
-drives to zero, so no partition port changes at the final drop. The
-quota logic is therefore shared between the banks (counters, victim
-choice) and ``u_miss`` (admission), and each outline is sized from its
-own partition's final content.
+The final drop holds each tenant class (16 classes) to a quota of
+blocks in every bank. The victim choice sits in the bank. At FILL_ALLOC
+the bank counts the class's valid blocks, and a class at its quota takes
+its victim from its own blocks, so it keeps renewing its blocks as its
+traffic moves. ``u_miss`` passes over only the installs of a class whose
+quota is 0, from its own copy of the configuration writes. The per-class
+counts still drive the ``qst_`` ports, which the base revision already
+has and drives to zero, so no partition port changes at the final drop.
+The quota logic therefore sits almost wholly in the banks, and each
+outline is sized from its own partition's final content.
 
 Memories
 --------
@@ -491,9 +490,9 @@ final drop keeps them and every pin position.
    * - ``ptc_bank``
      - 62 x 175
      - 1,771
-     - 2,250
+     - 2,169
      - 58 x 175
-     - 44% / 56%
+     - 44% / 54%
    * - ``ptc_miss``
      - 80 x 175
      - 6,223
@@ -511,8 +510,8 @@ Each partition keeps its 1.08 um core margin and its macro columns, so
 its free area is the core less the macro boxes (5,618 um2 of macros in
 a bank, leaving 4,033 um2 at 58 um, and 2,341 um2 of macros in
 ``u_miss``, leaving 12,703 um2). The bank's final-drop estimate is the
-quota revision's synthesized cell area, 27% above the base's (run r4),
-not the 8% that the requirements expected. The miss figure comes from r1's global-route
+quota revision's cell area at global route, 22% above the base's (runs
+r4_f58a and r5_quota), not the 8% that the requirements expected. The miss figure comes from r1's global-route
 database, since detailed routing adds no cells. The top's die follows
 from the 30 um top zone, five 12 um gaps, the partitions and a 7 um
 east margin, which gives a ratio of 2.18, and both channels stay at

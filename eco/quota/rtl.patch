@@ -30,17 +30,28 @@
      // Fields of the tag-using op
      wire [31:0] op_key = tag_op_in1 ? in1_key : in0_key;
      wire [7:0]  op_index = tag_op_in1 ? in1_index : in0_index;
-@@ -156,6 +164,9 @@
+@@ -156,6 +164,12 @@
      wire [31:0] match0;
      wire [31:0] match1;
      wire [31:0] tag_write;
++    wire [31:0] victim_clear;       // victim of the FILL_ALLOC one cycle back
 +    wire [31:0] own_member;         // slots whose block is of the tag op's class
 +    wire [31:0] turn_member;        // slots whose block is of the class whose turn it is
 +    reg  [3:0]  recount_turn;
++    reg  [31:0] install_key;
++    reg  [3:0]  install_class;
  
      // TAG COMPARE
      // Each dispatch slot has its own comparator. An INV compares under its
-@@ -180,6 +191,8 @@
+@@ -174,12 +188,14 @@
+             );
+ 
+             always @(posedge tag_clk) begin
+-                tag <= op_key;
+-                tenant_class <= op_class;
++                tag <= install_key;
++                tenant_class <= install_class;
+             end
  
              assign match0[s] = ((tag ^ in0_key) & care0) == 32'h0;
              assign match1[s] = ((tag ^ in1_key) & care1) == 32'h0;
@@ -49,8 +60,30 @@
          end
      endgenerate
  
-@@ -197,7 +210,8 @@
-     wire        commit_cancelled = install_cancelled || (|(clear0 & slot_filling));
+@@ -188,16 +204,26 @@
+     wire [31:0] clear0 = inv0 ? match0 : 32'h0;
+     wire [31:0] clear1 = inv1 ? match1 : 32'h0;
+     wire [31:0] seen_valid = slot_valid & ~clear0;
+-    wire [31:0] op_hit = (tag_op_in1 ? match1 : match0) & seen_valid;
+-    wire        key_present = |op_hit;
++    wire [31:0] key_match = (tag_op_in1 ? match1 : match0) & seen_valid;
++    wire        key_present = |key_match;
++
++    // The victim's valid bit clears only at the end of the cycle after its
++    // FILL_ALLOC, so a lookup in that cycle is kept off it here.
++    wire [31:0] op_hit = key_match & ~victim_clear;
+ 
+     // INSTALL
+-    wire        inv_hits_install = |((clear0 | clear1) & slot_filling);
++    // The filling slot's tag is written a cycle after FILL_ALLOC, so an INV
++    // is matched against the install's key register instead.
++    wire        install_open = |slot_filling;
++    wire        inv0_covers_install = inv0 && ((install_key ^ in0_key) & in0_mask) == 32'h0;
++    wire        inv1_covers_install = inv1 && ((install_key ^ in1_key) & in1_mask) == 32'h0;
++    wire        inv_hits_install = install_open && (inv0_covers_install || inv1_covers_install);
+     wire        inv_hits_new_key = inv1 && alloc0 && ((in0_key ^ in1_key) & in1_mask) == 32'h0;
+-    wire        commit_cancelled = install_cancelled || (|(clear0 & slot_filling));
++    wire        commit_cancelled = install_cancelled || (install_open && inv0_covers_install);
      wire        commit_stale = op_index[0];
      wire        commit_take = commit && !commit_stale && !commit_cancelled && !install_dropped;
 -    wire        alloc_take = alloc && !key_present;
@@ -59,18 +92,24 @@
      wire        write_take = fill_write && !install_dropped;
  
      // VICTIM CHOICE
-@@ -210,6 +224,9 @@
+@@ -210,7 +236,10 @@
      wire [31:0] first_free;
      wire [31:0] lru_victim;
      wire [31:0] lru_touch;
+-    wire [31:0] victim;
 +    wire [31:0] own_blocks;
 +    wire [31:0] own_victim;
-+    wire        own_only;
-     wire [31:0] victim;
++    wire        own_only;           // valid with tag_load
++    wire [31:0] base_victim;
  
      assign first_free[0] = free[0];
-@@ -223,20 +240,25 @@
-     assign lru_touch = (lookup ? op_hit : 32'h0) | (commit ? slot_filling : 32'h0);
+ 
+@@ -220,25 +249,124 @@
+         end
+     endgenerate
+ 
+-    assign lru_touch = (lookup ? op_hit : 32'h0) | (commit ? slot_filling : 32'h0);
++    assign lru_touch = (lookup ? op_hit : 32'h0) | ((commit && !install_dropped) ? slot_filling : 32'h0);
  
      ptc_bank_lru u_lru (
 -        .clk     (clk),
@@ -85,31 +124,9 @@
 +        .own        (own_blocks),
 +        .victim     (lru_victim),
 +        .own_victim (own_victim)
-     );
- 
--    assign victim = any_free ? first_free : lru_victim;
-+    assign victim = own_only ? own_victim : any_free ? first_free : lru_victim;
-     assign tag_write = alloc_take ? victim : 32'h0;
- 
-     // STATE UPDATE
-     // Only a victim named by the pseudo-LRU can be valid, so the valid clear
-     // does not wait for the free-slot priority.
--    wire [31:0] valid_clear = (alloc_take && !any_free) ? lru_victim : 32'h0;
-+    wire [31:0] valid_clear = !alloc_take ? 32'h0 :
-+                              own_only ? own_victim :
-+                              any_free ? 32'h0 :
-+                                         lru_victim;
-     wire [31:0] valid_set = commit_take ? slot_filling : 32'h0;
-     wire [31:0] valid_after_op = (seen_valid & ~valid_clear) | valid_set;
- 
-@@ -264,10 +286,109 @@
-             if (commit)
-                 install_dropped <= 1'b0;
-             else if (alloc)
--                install_dropped <= key_present;
-+                install_dropped <= key_present || alloc_declined;
-+        end
-+    end
++    );
++
++    assign base_victim = any_free ? first_free : lru_victim;
 +
 +    // QUOTA REGISTERS
 +    // Every bank takes every REG, whatever its bank field. Slot 1 is younger,
@@ -135,14 +152,12 @@
 +        end
 +    endgenerate
 +
-+    // CLASS COUNTS
-+    // One class is recounted from the valid bits each cycle, in turn, and a
-+    // FILL_ALLOC takes the turn for its own class. A count therefore rises
-+    // at once on a commit but keeps a block that left until its class's
-+    // next recount, which only ever makes the class look fuller.
-+    reg  [3:0]  install_class;
-+    reg  [15:0] at_quota;
++    assign alloc_declined = quota_zero[op_class];
 +
++    // CLASS RECOUNT
++    // One class is recounted from the valid bits each cycle, in turn. A
++    // FILL_ALLOC takes the turn for its own class, counting the blocks as they
++    // stood before an INV of the same cycle.
 +    assign own_blocks = slot_valid & own_member;
 +
 +    wire [3:0]  recount_class = alloc ? op_class : recount_turn;
@@ -164,7 +179,7 @@
 +        end
 +        for (s = 0; s < 4; s = s + 1) begin : g_sum3
 +            assign sum3[4 * s +: 4] = {1'b0, sum2[6 * s +: 3]} + {1'b0, sum2[6 * s + 3 +: 3]};
-         end
++        end
 +        for (s = 0; s < 2; s = s + 1) begin : g_sum4
 +            assign sum4[5 * s +: 5] = {1'b0, sum3[8 * s +: 4]} + {1'b0, sum3[8 * s + 4 +: 4]};
 +        end
@@ -179,16 +194,105 @@
 +            recount_turn <= recount_turn + 4'd1;
 +    end
 +
-+    always @(posedge clk) begin
-+        if (alloc_take)
-+            install_class <= op_class;
++    // TAG WRITE
++    // FILL_ALLOC registers its class's recount and quota, the class walk's
++    // candidate and the key. The victim is picked, its valid bit cleared and
++    // its tag written in the next cycle, so that neither the walk nor the
++    // recount reaches the tag gate enables. Lookups in that cycle are kept off
++    // the victim, so at the ports the FILL_ALLOC still takes its victim at once.
++    reg         tag_load;
++    reg  [5:0]  own_count;
++    reg  [5:0]  own_quota;
++    reg  [31:0] own_candidate;
++    wire        install_clk;
++
++    ptc_clock_gate u_install_gate (
++        .clk         (clk),
++        .enable      (alloc),
++        .test_enable (scan_en),
++        .gated_clk   (install_clk)
+     );
+ 
+-    assign victim = any_free ? first_free : lru_victim;
+-    assign tag_write = alloc_take ? victim : 32'h0;
++    always @(posedge install_clk) begin
++        install_key <= op_key;
++        install_class <= op_class;
++        own_count <= recount_value;
++        own_quota <= quota[6 * op_class +: 6];
++        own_candidate <= own_victim;
++    end
++
++    // A class at its quota replaces one of its own blocks
++    assign own_only = own_count >= own_quota;
++
++    wire [31:0] victim = own_only ? own_candidate : slot_filling;
++
++    assign victim_clear = tag_load ? victim : 32'h0;
++    assign tag_write = victim_clear;
+ 
+     // STATE UPDATE
+-    // Only a victim named by the pseudo-LRU can be valid, so the valid clear
+-    // does not wait for the free-slot priority.
+-    wire [31:0] valid_clear = (alloc_take && !any_free) ? lru_victim : 32'h0;
+     wire [31:0] valid_set = commit_take ? slot_filling : 32'h0;
+-    wire [31:0] valid_after_op = (seen_valid & ~valid_clear) | valid_set;
++    wire [31:0] valid_after_op = (seen_valid & ~victim_clear) | valid_set;
+ 
+     always @(posedge clk) begin
+         if (!reset_n) begin
+@@ -246,12 +374,18 @@
+             slot_filling <= 32'h0;
+             install_cancelled <= 1'b0;
+             install_dropped <= 1'b0;
++            tag_load <= 1'b0;
+         end else begin
+             slot_valid <= valid_after_op & ~clear1;
++            tag_load <= alloc_take;
+ 
++            // A dropped or declined install also holds its slot until the
++            // commit, which keeps the key compare off this register.
+             if (commit)
+                 slot_filling <= 32'h0;
+-            else if (alloc_take)
++            else if (alloc)
++                slot_filling <= base_victim;
++            else if (tag_load)
+                 slot_filling <= victim;
+ 
+             if (commit)
+@@ -264,10 +398,47 @@
+             if (commit)
+                 install_dropped <= 1'b0;
+             else if (alloc)
+-                install_dropped <= key_present;
++                install_dropped <= key_present || alloc_declined;
+         end
      end
  
++    // CLASS COUNTS
++    // The counts drive only qst_full, so a recount is written a cycle after it
++    // is made, with a commit of its class in that cycle added on top. A block
++    // that left stays in its class's count until the next recount, which only
++    // ever makes the class look fuller.
++    reg  [5:0]  count_recount;
++    reg  [3:0]  count_class;
++    reg         count_added;
++    reg  [15:0] at_quota;
++
++    always @(posedge clk) begin
++        count_recount <= recount_value;
++        count_class <= recount_class;
++        count_added <= commit_take && install_class == recount_class;
++    end
++
++    wire [5:0]  count_base = count_recount + {5'd0, count_added};
++
 +    generate
 +        for (c = 0; c < 16; c = c + 1) begin : g_count
 +            reg  [5:0] value;
 +
-+            wire [5:0] counted = recount_class == c ? recount_value : value;
++            wire [5:0] counted = count_class == c ? count_base : value;
 +            wire       added = commit_take && install_class == c;
 +
 +            always @(posedge clk) begin
@@ -203,17 +307,19 @@
 +        end
 +    endgenerate
 +
-+    // QUOTA AT FILL_ALLOC
-+    // A class at quota replaces one of its own blocks, taken as they stood
-+    // before a slot-0 INV of this cycle, so the choice stays off the
-+    // compare. Quota 0 declines.
-+    assign alloc_declined = quota_zero[op_class];
-+    assign own_only = at_quota[op_class] && (|own_blocks);
-+
      // SLOT REGISTER
      // One-hot to slot number
      function [4:0] slot_number;
-@@ -440,7 +561,7 @@
+@@ -308,7 +479,7 @@
+             write_valid <= 1'b0;
+         end else begin
+             look_valid <= lookup;
+-            look_hit <= lookup && key_present;
++            look_hit <= lookup && (|op_hit);
+             write_valid <= write_take;
+         end
+     end
+@@ -420,7 +591,7 @@
      assign ret_data = return_data;
  
      // STATUS AND SCAN
@@ -222,14 +328,21 @@
      assign scan_out = 4'h0;
  
      // Assertions judge state only once the registered reset has been seen low: from a random start the
-@@ -455,6 +576,7 @@
+@@ -434,8 +605,12 @@
+     // INVARIANTS
      always @(posedge clk) begin
          if (checks_armed && reset_n) begin
-             assert (!(alloc_take && (|(victim & slot_filling))));
-+            assert (!(alloc_take && own_only && !(|(victim & own_blocks))));
-             assert (!((fill_write || commit) && !(|slot_filling) && !install_dropped));
+-            assert (!(alloc_take && (|(victim & slot_filling))));
+-            assert (!((fill_write || commit) && !(|slot_filling) && !install_dropped));
++            assert (!(alloc_take && (|(base_victim & slot_filling))));
++            assert (!(tag_load && own_only && (own_candidate & (own_candidate - 32'h1)) != 32'h0));
++            assert (!(tag_load && own_only && own_candidate == 32'h0));
++            assert (!(tag_load && (slot_filling & (slot_filling - 32'h1)) != 32'h0));
++            assert (!(tag_load && (alloc || fill_write || commit)));
++            assert (!((fill_write || commit) && !(|slot_filling)));
          end
      end
+ 
 --- a/rtl/ptc_bank_lru.v
 +++ b/rtl/ptc_bank_lru.v
 @@ -4,7 +4,9 @@
@@ -286,37 +399,25 @@
 +    endgenerate
 +
  endmodule
---- a/rtl/ptc_top_lane.v
-+++ b/rtl/ptc_top_lane.v
-@@ -77,7 +77,7 @@
-     wire is_reg = in_cfg & (in_tclass == 4'd0);
-     wire is_mask = in_cfg & (in_tclass == 4'd1);
-     wire is_inv = in_cfg & (in_tclass == 4'd2);
--    wire reg_defined = (in_len[7:2] == 6'd0);
-+    wire reg_defined = (in_len[7:2] == 6'd0) | (in_len[7:4] == 4'h1);
- 
-     reg [1:0] entry_op;
- 
 --- a/rtl/ptc_miss.v
 +++ b/rtl/ptc_miss.v
-@@ -117,8 +117,14 @@
-     localparam [7:0] RECORD_MARGIN = 8'd28;
- 
-     // PORT REGISTERS
--    reg mrs_ready_q;
--    reg frq_grant_q;
-+    reg        mrs_ready_q;
-+    reg        frq_grant_q;
-+    reg [63:0] qst_full_q;
-+
-+    // The flags are read only by an install check, which reset keeps idle.
-+    always @(posedge clk) begin
-+        qst_full_q <= qst_full;
-+    end
- 
-     always @(posedge clk) begin
-         if (!core_reset_n) begin
-@@ -396,6 +402,7 @@
+@@ -136,6 +136,7 @@
+     wire [47:9] table_base;
+     wire [31:0] admit_threshold;
+     wire [15:0] age_interval;
++    wire [15:0] quota_zero;
+     wire        inv_valid;
+     wire [31:0] inv_key;
+     wire [31:0] inv_mask;
+@@ -161,6 +162,7 @@
+         .table_base       (table_base),
+         .admit_threshold  (admit_threshold),
+         .age_interval     (age_interval),
++        .quota_zero       (quota_zero),
+         .inv_valid        (inv_valid),
+         .inv_key          (inv_key),
+         .inv_mask         (inv_mask)
+@@ -396,6 +398,7 @@
      wire                   install_pick_valid;
      wire [ENTRY_WIDTH-1:0] install_pick_entry;
      wire [1:0]             install_pick_slot;
@@ -324,7 +425,7 @@
      wire                   install_stale;
      wire                   live_any;
      wire                   free_any;
-@@ -483,6 +490,7 @@
+@@ -483,6 +486,7 @@
          .install_busy       (install_busy),
          .install_entry      (install_entry),
          .install_start      (install_start),
@@ -332,56 +433,93 @@
          .install_pick_valid (install_pick_valid),
          .install_pick_entry (install_pick_entry),
          .install_pick_slot  (install_pick_slot),
-@@ -500,6 +508,7 @@
+@@ -500,6 +504,7 @@
      wire        ring_busy;
      wire [31:0] install_key;
      wire [3:0]  install_class;
-+    wire        install_quota_full;
++    wire        install_barred;
  
      ptc_miss_ring #(
          .MSHR_DEPTH  (MSHR_DEPTH),
-@@ -532,6 +541,8 @@
+@@ -532,6 +537,8 @@
          .install_slot     (install_pick_slot),
          .install_key      (install_key),
          .install_class    (install_class),
-+        .qst_full         (qst_full_q),
-+        .install_full     (install_quota_full),
++        .quota_zero       (quota_zero),
++        .install_barred   (install_barred),
          .busy             (ring_busy)
      );
  
-@@ -590,7 +601,9 @@
+@@ -590,7 +597,9 @@
          .pick_slot        (install_pick_slot),
          .pick_key         (install_key),
          .pick_class       (install_class),
-+        .pick_full        (install_quota_full),
++        .pick_barred      (install_barred),
          .start            (install_start),
 +        .skip             (install_skip),
          .busy             (install_busy),
          .entry            (install_entry),
          .entry_stale      (install_stale),
+--- a/rtl/ptc_miss_dispatch.v
++++ b/rtl/ptc_miss_dispatch.v
+@@ -26,6 +26,7 @@
+     output reg  [47:9] table_base,
+     output reg  [31:0] admit_threshold,
+     output reg  [15:0] age_interval,
++    output reg  [15:0] quota_zero,      // QUOTA_c is 0
+ 
+     // INVALIDATE, ONE PER CYCLE
+     output wire        inv_valid,
+@@ -40,6 +41,7 @@
+     localparam [7:0] REG_TABLE_BASE      = 8'h01;
+     localparam [7:0] REG_ADMIT_THRESHOLD = 8'h02;
+     localparam [7:0] REG_AGE_INTERVAL    = 8'h03;
++    localparam [3:0] REG_QUOTA           = 4'h1;   // QUOTA_0 to QUOTA_15 at 0x10 to 0x1F
+ 
+     // INPUT REGISTERS
+     reg        reg0_valid;
+@@ -123,6 +125,19 @@
+         end
+     end
+ 
++    // QUOTAS
++    // Only whether a quota is 0 matters here. The banks keep the values.
++    always @(posedge clk) begin
++        if (!rst_n) begin
++            quota_zero <= 16'h0;
++        end else begin
++            if (reg0_valid && slot0_index[7:4] == REG_QUOTA)
++                quota_zero[slot0_index[3:0]] <= slot0_mask[5:0] == 6'd0;
++            if (reg1_valid && slot1_index[7:4] == REG_QUOTA)
++                quota_zero[slot1_index[3:0]] <= slot1_mask[5:0] == 6'd0;
++        end
++    end
++
+     // INVALIDATES, ONE PER CYCLE
+     // The MSHR table has one masked comparator per entry. An INV that cannot
+     // be applied at once waits in the pending register, and two that would
 --- a/rtl/ptc_miss_install.v
 +++ b/rtl/ptc_miss_install.v
 @@ -14,7 +14,9 @@
      input  wire [1:0]             pick_slot,
      input  wire [31:0]            pick_key,
      input  wire [3:0]             pick_class,
-+    input  wire                   pick_full,       // class at quota in the block's bank
++    input  wire                   pick_barred,     // class has quota 0
      output wire                   start,
 +    output wire                   skip,
      output wire                   busy,
      output reg  [ENTRY_WIDTH-1:0] entry,
      input  wire                   entry_stale,
-@@ -75,8 +77,12 @@
+@@ -75,8 +77,11 @@
      wire old_enough  = age[4];
      wire writes_done = beats_sent[4];
  
-+    // A block whose class is at quota in its bank is passed over, and its
-+    // entry retires without an install. WATCH keeps every check at least
-+    // nine cycles behind the last commit, by when the flag counts it.
++    // A block of a class with quota 0 is passed over, and its entry retires
++    // without an install.
      assign busy  = (state != IDLE);
 -    assign start = (state == IDLE) & pick_valid & fetch_up;
-+    assign start = (state == IDLE) & pick_valid & fetch_up & !pick_full;
-+    assign skip  = (state == IDLE) & pick_valid & fetch_up & pick_full;
++    assign start = (state == IDLE) & pick_valid & fetch_up & !pick_barred;
++    assign skip  = (state == IDLE) & pick_valid & fetch_up & pick_barred;
  
      wire send_write  = (state == FILL) & !waiting & !abort & !writes_done & prefetch_valid;
      wire send_commit = (state == FILL) & !waiting & (abort | writes_done) & old_enough;
@@ -391,8 +529,8 @@
      input  wire [1:0]             install_slot,
      output wire [31:0]            install_key,
      output wire [3:0]             install_class,
-+    input  wire [63:0]            qst_full,           // registered, bank b in bits 16b+15 to 16b
-+    output wire                   install_full,       // install slot's class at quota in its bank
++    input  wire [15:0]            quota_zero,
++    output wire                   install_barred,     // install slot's class has quota 0
  
      output wire                   busy
  );
@@ -400,7 +538,7 @@
      // SLOT KEYS FOR INSTALLS
      wire [31:0] slot_key   [0:3];
      wire [3:0]  slot_class [0:3];
-+    wire [3:0]  slot_full;
++    wire [3:0]  slot_barred;
      wire [3:0]  complete_now;
  
      genvar s;
@@ -408,34 +546,29 @@
              wire       slot_clk;
              reg [31:0] key;
              reg [3:0]  tenant;
-+            reg        full;
++            reg        barred;
  
              wire [1:0] offset = s - free_pointer[1:0];
  
-@@ -175,14 +179,26 @@
+@@ -175,14 +179,21 @@
                  tenant <= read_class;
              end
  
-+            // QUOTA FLAG
 +            // Picked per slot a cycle ahead, so the install check reads a flop.
-+            wire [15:0] folded = key[31:16] ^ key[15:0];
-+            wire [1:0]  bank   = folded[1:0] ^ folded[3:2] ^ folded[5:4] ^ folded[7:6]
-+                               ^ folded[9:8] ^ folded[11:10] ^ folded[13:12] ^ folded[15:14];
-+
 +            always @(posedge clk) begin
-+                full <= qst_full[{bank, tenant}];
++                barred <= quota_zero[tenant];
 +            end
 +
              assign slot_key[s]      = key;
              assign slot_class[s]    = tenant;
-+            assign slot_full[s]     = full;
++            assign slot_barred[s]   = barred;
              assign complete_now[s]  = ({1'b0, offset} < outstanding) & ({1'b0, offset} < written);
          end
      endgenerate
  
      assign install_key   = slot_key[install_slot];
      assign install_class = slot_class[install_slot];
-+    assign install_full  = slot_full[install_slot];
++    assign install_barred = slot_barred[install_slot];
  
      // Completion is registered to keep the pointer arithmetic out of the
      // answer selection. A freed slot is reassigned two edges after its free
@@ -458,3 +591,14 @@
              wire admit_here    = result_to_entry & result_admit & (result_entry == e);
              wire complete      = issued & slot_complete[slot];
              wire merging       = m2_valid & m2_match[e];
+--- a/rtl/ptc_top_lane.v
++++ b/rtl/ptc_top_lane.v
+@@ -77,7 +77,7 @@
+     wire is_reg = in_cfg & (in_tclass == 4'd0);
+     wire is_mask = in_cfg & (in_tclass == 4'd1);
+     wire is_inv = in_cfg & (in_tclass == 4'd2);
+-    wire reg_defined = (in_len[7:2] == 6'd0);
++    wire reg_defined = (in_len[7:2] == 6'd0) | (in_len[7:4] == 4'h1);
+ 
+     reg [1:0] entry_op;
+ 
