@@ -288,6 +288,26 @@ def stale(args, reason):
         os.utime(result_path(args, name), ns=(10 ** 9, 10 ** 9))
 
 
+# EARLIER STAGES
+# ORFS rebuilds a result that is older than any of its inputs, down the whole
+# chain, so a hook that was edited or checked out again while a level was in
+# detailed route sent its finishing step back to global route. Each check
+# therefore dates again, in order, the results of every earlier stage that
+# still match their stamp.
+def redate_earlier(args, clock):
+    for stage in STAGES[:STAGES.index(args.stage)]:
+        try:
+            _, outputs = read_stamp(stamp_path(args, stage))
+        except (OSError, ValueError):
+            continue
+        for name, digest in outputs:
+            path = result_path(args, name)
+            if os.path.isfile(path) and file_hash(path) == digest:
+                clock += 1000
+                os.utime(path, ns=(clock, clock))
+    return clock
+
+
 def check(args, paths):
     os.makedirs(args.stamps, exist_ok=True)
     pending = os.path.join(args.stamps, args.stage + ".pending")
@@ -295,6 +315,7 @@ def check(args, paths):
         os.remove(pending)
 
     lines, hashed = input_lines(args, paths)
+    clock = redate_earlier(args, max([time.time_ns()] + [os.stat(path).st_mtime_ns for path in hashed]))
     touched = []
     try:
         recorded, outputs = read_stamp(stamp_path(args, args.stage))
@@ -319,7 +340,7 @@ def check(args, paths):
             else:
                 # Each result is dated after every input and after the one
                 # before, in the order in which ORFS wrote them.
-                newest = max([time.time_ns()] + [os.stat(path).st_mtime_ns for path in hashed])
+                newest = clock
                 for step, name in enumerate(names, 1):
                     stamp = newest + step * 1000
                     os.utime(result_path(args, name), ns=(stamp, stamp))

@@ -60,3 +60,4 @@ export FAR_CLOCK_SINK_X = 100
 # r2, with the stock clock tree, it stalled at -125 ps of hold and was
 # skipped.)
 export TNS_END_PERCENT = 20
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/ptc_top/global_route.tcl
