@@ -33,3 +33,6 @@ r4,fa8832f~,ptc_miss,global route,-32.0,-97622.9,-17.4,0,,,,,install choice regi
 r4,fa8832f,ptc_bank,global route,-21.0,-10260.1,-34.7,0,,1772,44.0,13402,58 x 175 um with M5 adjustment 0.10 (r4_f58a); detailed route on ten threads
 r4,fa8832f+eco,ptc_bank,global route,-162.5,-20956.4,-23.0,0,,2238,55.5,16775,final drop's quota bank at 58 x 175 um (r4_quota); tag clock-gate enables behind the victim walk
 r4,0e8c1bc,ptc_bank,GDS,-71.5,,-27.1,0,0,1772,44.0,12111,58 x 175 um; detailed route 0 violations in 45 min on ten threads; signoff FAIL: clocks (65.6 ps slew on 2 pins); open: slack electrical goals
+r5,0e8c1bc+eco,ptc_bank,ECO (not routed),1.7,,-33.3,,,,,,ECO session on r4's final database with extracted parasitics: three long nets split and sizing; estimate with split nets unannotated; detailed route of the ECO failed three ways (runs/r5_bank_eco.rst)
+r5,4f399e7+eco,ptc_bank,global route,2.8,0.0,-36.5,0,,2169,53.8,15842,final drop's quota bank at 58 x 175 um (r5_quota); victim decided a cycle after FILL_ALLOC; hold on the dispatch inputs
+r5,38bd9f0,ptc_top,global route,6.7,0.0,9.7,0,,2869,,27926,top trial (r5_trial) on bank r4 final and miss r4 global-route views; bank clock pins at 389 to 397 ps and top registers 351.5 to 676.0 ps at SS; qst_full slew repaired
