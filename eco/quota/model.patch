@@ -1,5 +1,6 @@
---- a/model/ptc_model.sv
-+++ b/model/ptc_model.sv
+diff -ruN a/model/ptc_model.sv b/model/ptc_model.sv
+--- a/model/ptc_model.sv	2026-12-24 09:29:46.383678553 +0000
++++ b/model/ptc_model.sv	2026-12-24 09:29:46.392249261 +0000
 @@ -25,6 +25,8 @@
    localparam bit [7:0] REG_TABLE_BASE      = 8'h01;
    localparam bit [7:0] REG_ADMIT_THRESHOLD = 8'h02;
@@ -9,16 +10,28 @@
  
    localparam int LANE_DEPTH = 256;
    localparam int BANK_SLOTS = 32;
-@@ -216,6 +218,8 @@
-     base_change_t  bases[$];
-     setting_t      control_history[$];
+@@ -191,6 +193,11 @@
+   } setting_t;
+ 
+   typedef struct {
++    realtime  time_ns;
++    bit [3:0] tclass;
++  } class_seen_t;
++
++  typedef struct {
+     longint  ar_seq;
+     realtime origin_time;    // first acceptance of a lookup it could serve
+     longint  end_seq;
+@@ -227,6 +234,8 @@
      setting_t      threshold_history[$];
-+    setting_t      quota_history[16][$];
-+    bit [15:0]     requested_classes[name_t];
      burst_t        bursts[block_t][$];
      reset_window_t axi_resets[$];
++    setting_t      quota_history[16][$];
++    class_seen_t   classes_of[name_t][$];
      int            lookups_of[name_t];
-@@ -269,6 +273,11 @@
+     int            fetches_of[name_t];
+     address_t      all_bases[$];
+@@ -287,6 +296,11 @@
        control_history.push_back('{time_ns: now, value: 32'd3});
        threshold_history.delete();
        threshold_history.push_back('{time_ns: now, value: 32'd0});
@@ -26,28 +39,38 @@
 +        quota_history[c].delete();
 +        quota_history[c].push_back('{time_ns: now, value: 32'(QUOTA_RESET)});
 +      end
-+      requested_classes.delete();
++      classes_of.delete();
        for (int row = 0; row < 4; row++)
          for (int i = 0; i < 256; i++) begin
            upper_sum[row][i] = 0;
-@@ -318,6 +327,25 @@
+@@ -372,6 +386,35 @@
        return 1;
      endfunction
  
-+    // A class with quota 0 installs nothing, so a block looked up only by
-+    // such classes since its fetch began cannot be cached.
-+    function bit quota_blocks_install_since(name_t name, realtime from_time);
-+      bit [15:0] classes;
-+      if (!requested_classes.exists(name))
++    // QUOTA
++    function int quota(int tclass);
++      return int'(quota_history[tclass][$].value);
++    endfunction
++
++    // The class of a block is that of the miss which allocated its fetch,
++    // which is one of the lookups of the block accepted while the fetch was
++    // under way. The install is passed over or declined only if each such
++    // class had quota 0 throughout, up to the margin after the last beat.
++    function bit quota_blocks_install(name_t name, realtime from_time, realtime to_time);
++      if (!classes_of.exists(name))
 +        return 0;
-+      classes = requested_classes[name];
-+      for (int c = 0; c < 16; c++) begin
-+        if (!classes[c])
++      for (int i = classes_of[name].size() - 1; i >= 0; i--) begin
++        int c;
++        if (classes_of[name][i].time_ns > to_time)
 +          continue;
++        if (classes_of[name][i].time_ns < from_time)
++          break;
++        c = classes_of[name][i].tclass;
 +        if (setting_at(quota_history[c], from_time) != 0)
 +          return 0;
-+        foreach (quota_history[c][i])
-+          if (quota_history[c][i].time_ns > from_time && quota_history[c][i].value != 0)
++        foreach (quota_history[c][j])
++          if (quota_history[c][j].time_ns > from_time && quota_history[c][j].time_ns <= to_time &&
++              quota_history[c][j].value != 0)
 +            return 0;
 +      end
 +      return 1;
@@ -56,7 +79,7 @@
      function bit [31:0] lowest_threshold_since(realtime from_time);
        bit [31:0] lowest;
        lowest = setting_at(threshold_history, from_time);
-@@ -418,7 +446,9 @@
+@@ -472,7 +515,9 @@
            age_interval = data[15:0];
            misses_since_sweep = 0;
          end
@@ -67,7 +90,7 @@
        endcase
      endfunction
  
-@@ -459,7 +489,7 @@
+@@ -513,7 +558,7 @@
        if (cfg) begin
          case (tclass)
            OP_REG_WRITE: begin
@@ -76,22 +99,22 @@
                apply_register(len[7:0], {vrf, addr}, beat.seq, now);
                beat.expected_flags = FLAGS_CONFIG_APPLIED;
              end else
-@@ -479,6 +509,9 @@
+@@ -533,6 +578,9 @@
        beat.entry = addr[15:8];
        beat.floor_seq = floor_for(beat.name);
        lookups_of[beat.name] = lookups_of.exists(beat.name) ? lookups_of[beat.name] + 1 : 1;
-+      if (!requested_classes.exists(beat.name))
-+        requested_classes[beat.name] = '0;
-+      requested_classes[beat.name][tclass] = 1'b1;
++      classes_of[beat.name].push_back('{time_ns: now, tclass: tclass});
++      if (classes_of[beat.name].size() > 4096)
++        void'(classes_of[beat.name].pop_front());
        upper_add(beat.name, len);
        return beat;
      endfunction
-@@ -604,6 +637,10 @@
+@@ -659,6 +707,10 @@
              reason = "install enable was off since the block was fetched";
              continue;
            end
-+          if (quota_blocks_install_since(beat.name, from_time)) begin
-+            reason = "every class that looked the block up has had quota 0 since it was fetched";
++          if (quota_blocks_install(beat.name, from_time, burst.end_time + CONTROL_MARGIN_NS)) begin
++            reason = "every class that looked the block up during its fetch had quota 0";
 +            continue;
 +          end
            if (admission_enforced_since(from_time) &&
