@@ -24,14 +24,14 @@ ptc_miss,core_area_um2,15032.6
 ptc_miss,die_area_um2,15610
 ptc_miss,excepted_endpoints,244
 ptc_miss,exceptions,14
-ptc_miss,hold_slack_ns,-0.015068
+ptc_miss,hold_slack_ns,-0.012748
 ptc_miss,max_delays_ns,1
 ptc_miss,period_ns,1
-ptc_miss,power_mw,68.3261
-ptc_miss,setup_slack_ns,-0.034167
-ptc_miss,synth_cells,33029
+ptc_miss,power_mw,68.2668
+ptc_miss,setup_slack_ns,-0.02498
+ptc_miss,synth_cells,32924
 ptc_miss,timed_endpoints,29072
-ptc_miss,wire_length_um,344338
+ptc_miss,wire_length_um,352201
 ptc_top,bench_hit_latency_cycles,8
 ptc_top,bench_hit_lookups_per_kcycle,2000
 ptc_top,bench_workload_from_ns,3614

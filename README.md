@@ -11,10 +11,11 @@ three levels: `ptc_top`, four placed copies of `ptc_bank`, and
 <img src="doc/images/ptc_top_routed.png" width="450" alt="ptc_top routed (run r3)">
 
 **Status: not signed off.** Every level has been routed, with GDS, and
-`signoff run` has run whole at each level: the miss partition and the
-top in run r3, and the bank at its new 58 x 175 um outline in run r4.
-Their misses stand in `signoff/pending` with their figures. The top
-and the miss partition have not yet been rebuilt on the 58 um bank. The
+`signoff run` has run whole at each level: the top in run r3, the bank
+at its new 58 x 175 um outline in run r4, and the miss partition in run
+r5. Their misses stand in `signoff/pending` with their figures. The top
+has not yet been rebuilt on the 58 um bank and the r5 miss partition;
+run r5 took a top trial on those views to global route. The
 RTL is frozen (see "RTL freeze" in `doc/plan.rst`): a later change needs
 a reason from a report, a review or a failing test, named in its
 commit. The final drop (per-class quota) is specified in
@@ -23,10 +24,11 @@ eco-quota`); it is not signed off at any level.
 
 ## Targets and measured results
 
-Runs r3 (`runs/r3_top_clock_trunk.rst`) and r4
-(`runs/r4_bank_outline.rst`, `runs/r4_miss.rst`) made the layout
-figures: the miss partition routed at 3923d04 (r2) and finished and
-signed off at 1da53df (r3), the top at 167e61d with its nets renamed at
+Runs r3 (`runs/r3_top_clock_trunk.rst`), r4
+(`runs/r4_bank_outline.rst`, `runs/r4_miss.rst`) and r5
+(`runs/r5_miss_quota_top.rst`, `runs/r5_bank_eco.rst`) made the layout
+figures: the miss partition routed, finished and signed off at 93a900b
+(r5), the top at 167e61d with its nets renamed at
 b491cb1 (r3, on r2's 62 um banks), and the bank at 58 x 175 um at
 0e8c1bc (r4). Flat timing ran in r3 on the three final netlists of that
 run with each copy's SPEF (`make flat-slow`, `make flat-fast`). Macro
@@ -36,32 +38,33 @@ meets the target where it was measured, not more.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: bank -72 ps (tag clock-gate enables), miss partition -34 ps, top -9.5 ps; flat -34.2 ps (r3) | r4: 0e8c1bc; r3: 1da53df, b491cb1 | open |
+| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: bank -72 ps (tag clock-gate enables), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs, top -9.5 ps; flat -34.2 ps (r3) | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
-| Hold at SS and FF | no violation | sign-off at FF: bank -27 ps (dispatch inputs), miss partition -15 ps, top -8.2 ps; flat at FF -10.0 ps (51 endpoints into the miss partition's staging inputs) | r4: 0e8c1bc; r3: 1da53df, b491cb1 | open |
+| Hold at SS and FF | no violation | sign-off at FF: bank -27 ps (dispatch inputs), miss partition -12.7 ps (staging inputs), top -8.2 ps; flat at FF -10.0 ps (51 endpoints into the miss partition's staging inputs, r3) | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | open |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 665850e | met |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload`, bank sign-off at 665850e | met |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9% | CI trial at 8e49b0a | met |
-| Mutants | 26 of 30, and 14 of 20 in control | all / control: bank 96.7% / 90%, miss 93.3% / 95%, top 93.3% / 90% | CI trial at 8e49b0a | met, with survivors listed below |
-| Cells | about 108,000 placed | bank 12,111 at 58 um (r4); 42,096 (miss, r3) and 18,192 (top, r3); with four r4 banks about 108,700, tap and fill left out | r4: 0e8c1bc; r3: 1da53df, b491cb1 | estimate, not measured on one build |
+| Mutants | 26 of 30, and 14 of 20 in control | all / control: bank 96.7% / 90%, miss 96.7% / 95%, top 96.7% / 90% | `signoff run --only coverage,mutants` at 515ab15 | met, with survivors listed below |
+| Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
-| Utilization (ours) | bank 55%, miss 53% at the final drop | bank 44.0% at 58 x 175 um (base, final database) and 55.5% for the final drop's bank there (global route, `r4_quota`); miss 48.5% at 89.2 x 175 um (base) | r4: 0e8c1bc; r3: 1da53df | open: the final drop is not built |
-| SLVT share | at most 28% | bank 10.1%, miss 10.0%, top 10.3% | r4: 0e8c1bc; r3: 1da53df, b491cb1 | met |
+| Utilization (ours) | bank 55%, miss 53% at the final drop | bank 44.0% at 58 x 175 um (base, final database) and 53.8% for the final drop's bank there (global route, `r5_quota`); miss 48.4% at 89.2 x 175 um (base, final database, r5) | r5: 4f399e7, 93a900b; r4: 0e8c1bc | open: the final drop is not routed |
+| SLVT share | at most 28% | bank 10.1%, miss 8.2%, top 10.3% | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | met |
 | Top channels | at most 12 um | gaps 11.968 to 11.984 um, north and south 12.000 um | r3: b491cb1 | met |
 | Clock insertion | at most 595 ps | 638.0 ps at SS (flat): far-group top registers at 638 ps, bank registers up to 612.6 ps, miss up to 600.5 ps; 405.6 ps at FF | r3: b491cb1 | open |
 | Clock skew | at most 100 ps | 320.7 ps at SS and 187.3 ps at FF (flat), set by top registers in the channels east of `u_miss`; each partition alone spans at most 54 ps | r3: b491cb1 | open |
-| DRC, LVS | clean | bank (r4) and miss partition (r3) clean in sign-off. Top (r3): 12 markers of M6.AUX.3 in the top zone; LVS passes on the top's GDS merged again with the views' via cells renamed (`--only lvs,drc`, DRC not ended) | r4: 0e8c1bc; r3: 1da53df, b491cb1 | open |
-| Static IR drop | 1.0% partitions, 2.0% top | bank (r4) and miss partition (r3) pass in sign-off; top 2.66% on VDD and 2.47% on VSS, worst inside `u_miss` (r3) | r4: 0e8c1bc; r3: 1da53df, b491cb1 | top open |
+| DRC, LVS | clean | bank (r4) and miss partition (r5) clean in sign-off. Top (r3): 12 markers of M6.AUX.3 in the top zone; LVS passes on the top's GDS merged again with the views' via cells renamed (`--only lvs,drc`, DRC not ended) | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | open |
+| Static IR drop | 1.0% partitions, 2.0% top | bank (r4) and miss partition (r5) pass in sign-off; top 2.66% on VDD and 2.47% on VSS, worst inside `u_miss` (r3) | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | top open |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,210 for the 418.2 um die that the 58 um banks give (not yet built; r3's die was 86,394) | r4: 0e8c1bc; r3 | bank and top open, miss met |
-| Scan shift | every chain | bank 4 chains (r4), miss partition 5 chains (r3), top 24 chains across the hierarchy (r3): all pass | r4: 0e8c1bc; r3: 1da53df, b491cb1 | met |
+| Scan shift | every chain | bank 4 chains (r4), miss partition 5 chains (r5), top 24 chains across the hierarchy (r3): all pass | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | met |
 
 ## Layout
 
 | Level | Picture |
 |---|---|
 | `ptc_bank` | <img src="doc/images/ptc_bank_routed.png" width="120"> (routed, r4 at 0e8c1bc, 58 x 175 um) |
-| `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed in r2 at 3923d04, finished in r3) |
+| `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished in r5 at 93a900b) |
 | `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (routed, r3 at b491cb1) |
+| `ptc_top`, trial | <img src="doc/images/r5_top_global_route.png" width="450"> (global route, r5 at 38bd9f0, on the 58 um banks) |
 
 ## Tools
 
@@ -71,7 +74,8 @@ Required, all on this machine's PATH:
   this repository copies, wraps or tests its checks.
 - OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform,
   OpenROAD, Yosys (with `read_slang`), Verilator 5, Icarus Verilog 13.
-- `rumur` (Debian package) for `make model`, which runs outside CI.
+- `rumur` (Debian package) for `make model`, and SymbiYosys with
+  yices for `make proofs`, both outside CI.
 
 ## Use
 
@@ -101,6 +105,8 @@ runs. Other targets:
 | `make targets-LEVEL` | own target checks on a final database: SLVT share, utilization, outline, pin sides, channels, routing layers |
 | `make flat-slow`, `flat-fast` | flat timing with every level's netlist and each copy's SPEF, with clock insertion and skew across the hierarchy |
 | `make model` | Murphi models of the protocol (about 5 minutes) |
+| `make proofs` | equivalence proofs of mutant survivors in their context (SymbiYosys with yices), each with its expected verdict; an undecided proof fails |
+| `make eco-quota` | the final drop's sources in `build/eco/quota`, patched from `eco/quota` |
 | `make timing-LEVEL` | placement and placed timing of a level |
 | `make check-floorplan-LEVEL` | the floorplan and scan check on a placed level |
 
@@ -141,50 +147,55 @@ Each miss of a sign-off run stands in `signoff/pending` with its figure
 and cause. What is open:
 
 - The bank's outline (run r4): at 54.8 um, the outline of the final
-  drop's 55%, no macro arrangement tried made global route converge.
-  Flipping the upper macros and selecting the entry beside each macro
-  cut r2's overflow from 4,459 congested gcells to about 800, all where
-  the four macros' write and address pins meet; the bank is frozen at
-  58 x 175 um, where the final drop's bank measures 55.5% at global
-  route. The top's die grows from the goal's 405.4 um to 418.2 um.
-- The top and the miss partition are not yet rebuilt on the 58 um bank
-  (the miss partition's r4 detailed route was stopped after its third
-  pass). Its r4 global route shows -32 ps on the `fil_data` outputs and
-  -17 ps of hold on the staging inputs.
-- Port hold in the partitions (bank -27 ps, miss partition -15 ps at
-  FF): the port budget counts from a reference register on a gated
-  branch, and the input registers' leaf trails it by up to 52 ps at FF
-  while leading it at SS. A hold buffer sized for FF then breaks setup
-  at SS. The clock latency budget across the hierarchy is the next step.
-- The bank's setup at the tag clock-gate enables: -72 ps at 58 um (r4),
-  -26 ps at 62 um (r2).
-- The top's clock (run r3): the far-group registers east of `u_miss`
-  set the skew (320.7 ps) and insertion (638.0 ps) misses, and their
-  scan hops miss hold by 8 ps at FF. Balancing each far gate's
-  registers and splitting the groups into clusters of at most 16 sinks
-  is the next step. 47 clock pins have 135 ps of slew at TT against
-  60 ps in the north channel over `u_miss`.
-- The `qst_full` nets from the banks into the top are held at 0 by the
-  SDC in the base, so the flow never buffered them: 1.145 ns of slew on
-  178 pins (r3). They need buffers inserted by `insert_buffer`.
-- The top's whole sign-off run (r3): `ir` (2.66%), `drc` (M6.AUX.3),
-  `slack`, `clocks`, `electrical` and `levels` fail with their rows.
-- The final drop: the quota logic makes the bank 27% larger at
-  synthesis, not 8%, and the quota bank misses setup by 162 ps at global
-  route (r4). The review of the quota (Q1 to Q4 in
-  `doc/design_review.rst`) found that a class at quota never renews its
-  blocks under the chosen rule. Its testbench, sign-off configurations
-  and layout are not done.
-- Mutant survivors: in the bank's draw, a pseudo-LRU exclusion term, the
-  fill-write valid reset and `in1_valid` stuck at 1; in the top's draw, a
-  synchroniser clear in the fetch path, one answer-blocking term and one
-  free-list node. `tests/cases/directed.rst` gives the reasons none of
-  them can be seen at the ports.
-- The bench step "install of a cached block dropped in a full bank"
-  requires its block to be fetched twice. That holds for this RTL, but
-  the specification would also allow a design that merges the second
-  miss, which would fail the step's own guard.
-- The specification does not bound the acknowledge time after an AXI
-  reset alone. The bench allows 1,000 ns.
+  drop's 55%, no macro arrangement tried made global route converge, so
+  the bank is frozen at 58 x 175 um. The final drop's bank measures
+  53.8% there at global route (r5). The top's die grows from the goal's
+  405.4 um to 418.2 um.
+- The bank's sign-off misses (r4, traced in `runs/r5_bank_eco.rst`):
+  - Setup at the tag clock-gate enables (-72 ps) and the slew miss on
+    six pins have one cause, a high-fanout net from the INV input
+    register that detailed route stretched far beyond its global route
+    (105 ps of wire delay).
+  - Hold at the dispatch inputs (-27 ps at FF): half the input
+    registers' leaves hang one buffer below the others, 38 ps later at
+    SS. The port paths have 15 to 29 ps of setup at SS, and a hold
+    buffer costs about 1.8 times its FF delay at SS, so ten endpoints
+    cannot be mended by buffers. Moving those leaves up broke setup by
+    72 ps at `in0_inv`, whose input path decodes the op.
+  - Clock slew on two registers 70 um from their leaf buffer.
+  - An ECO on the routed database (split nets, copied leaf buffers,
+    sizing) could not be routed: the router reroutes every net that has
+    a guide over the wires in place, and with the other guides cleared
+    it stopped on a pin without access. No scripted ECO stage exists.
+- The miss partition (r5): setup -15.1 ps into the waiter register
+  file's read address (an estimate), -25.0 ps on the `fil_data`
+  outputs, and hold -12.7 ps at FF on the staging inputs, the same port
+  budget fault as the bank's.
+- The top is not rebuilt on the 58 um bank and the r5 miss partition.
+  A trial to global route (r5) has no overflow and repairs the
+  `qst_full` nets, but reaches the banks' clock pins at 389 to 397 ps
+  and the top's registers between 351.5 and 676.0 ps at SS, so the
+  latency budget across the hierarchy (595 ps insertion, 100 ps skew)
+  is still to be built. Two far-group clock pins have 354 and 371 ps of
+  slew. The top's r3 sign-off misses (`ir` 2.66%, `drc` M6.AUX.3,
+  `slack`, `clocks`, `electrical`, `levels`) stand.
+- The final drop: the quota rule now lets a class at quota renew its
+  blocks (review rows Q2 to Q4), its bench passes all twelve runs, and
+  its bank meets setup at global route (r5). Its flow variant
+  (`FLOW_VARIANT=quota` with `RTL_ROOT` at the patched copy), routing,
+  views, and sign-off runs with `signoff/ptc_bank_quota.toml` and
+  `signoff/ptc_miss_quota.toml` (`[frozen]` pins, pin order and outline
+  against the base) are not run, and the top's quota configuration is
+  not written: the base top's SDC holds `qst_full` by case analysis.
+  The twelve quota runs take 56 s together against the bench's 40 s.
+- Mutant survivors (`make proofs`, `tests/cases/directed.rst`):
+  - proved equivalent in context: the bank's `in1_valid` stuck at 1 and
+    the pseudo-LRU exclusion term;
+  - undecided, so `make proofs` fails: the bank's fill-write valid reset
+    and the fetch path's synchroniser clear;
+  - surviving: the top's answer-blocking term (it only delays a fetched
+    result, which the specification does not bound) and one free-list
+    node (seen only with 126 waiter records in use);
+  - the miss partition's `g_entry[46].key[26]` and `frq_op[2]` mutants.
 - The Murphi models were written alongside the first bank and miss RTL,
   not ahead of it.
