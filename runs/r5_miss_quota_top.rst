@@ -1,5 +1,5 @@
-r5: the miss partition routed and signed off, the quota bank and a top trial at global route
-==========================================================================================
+r5: the miss partition routed and through sign-off, the quota bank and a top trial at global route
+==================================================================================================
 
 Miss partition
 --------------

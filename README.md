@@ -15,7 +15,7 @@ three levels: `ptc_top`, four placed copies of `ptc_bank`, and
 at its new 58 x 175 um outline in run r4, and the miss partition in run
 r5. Their misses stand in `signoff/pending` with their figures. The top
 has not yet been rebuilt on the 58 um bank and the r5 miss partition;
-run r5 took a top trial on those views to global route. The
+run r5 took a top trial on the 58 um bank's views to global route. The
 RTL is frozen (see "RTL freeze" in `doc/plan.rst`): a later change needs
 a reason from a report, a review or a failing test, named in its
 commit. The final drop (per-class quota) is specified in
@@ -27,7 +27,7 @@ eco-quota`); it is not signed off at any level.
 Runs r3 (`runs/r3_top_clock_trunk.rst`), r4
 (`runs/r4_bank_outline.rst`, `runs/r4_miss.rst`) and r5
 (`runs/r5_miss_quota_top.rst`, `runs/r5_bank_eco.rst`) made the layout
-figures: the miss partition routed, finished and signed off at 93a900b
+figures: the miss partition routed, finished and run through sign-off at 93a900b
 (r5), the top at 167e61d with its nets renamed at
 b491cb1 (r3, on r2's 62 um banks), and the bank at 58 x 175 um at
 0e8c1bc (r4). Flat timing ran in r3 on the three final netlists of that
@@ -91,8 +91,9 @@ commit ea8ab63 and 19.0 minutes at commit 221c0c3 on an idle machine,
 and 37.5 minutes at commit 8e49b0a at low priority beside two detailed
 routes, and 51.8 minutes at commit 167e61d on three cores at low priority
 beside a detailed route, and 24.2 minutes at commit 0e8c1bc beside a
-bank sign-off run, and 26.6 minutes at commit 4eb1abe beside test
-runs. Other targets:
+bank sign-off run, 26.6 minutes at commit 4eb1abe beside test
+runs, and 36.7 minutes at commit f4f0abe beside a sign-off run and a
+detailed route on eight threads. Other targets:
 
 | Target | What it does |
 |---|---|
