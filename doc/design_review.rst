@@ -122,22 +122,22 @@ drop's quota and of the bank's floorplan at 54.8 um.
      - The quota as specified sits almost wholly in the banks. A bank adds a 4-bit class for each of 32 slots, 16 six-bit counts, 16 six-bit quotas, 16 flags and the recount turn, about 350 scan flops (126 um2 at 0.3645 um2 each), plus the recount, the compares and the class walk (about 1,000 gates), about 230 um2 or 13% of a bank. ``u_miss`` adds the 64 flag copies and at most a 4-bit class per entry, about 150 um2 or 2%. The frozen outlines add 8% to each (141 um2 to a bank, 498 um2 to ``u_miss``), so ``u_miss`` at 89.2 x 175 um lands near 50% instead of 53%, and a bank at 54.8 um lands near 57%.
      - serious
      - Size each outline from a count of the quota as specified, not a uniform 8%. ``u_miss`` then needs about 85 um for 53%, with its base near 52%, and a bank about 2,000 um2 of cells. The plan's RTL freeze section records the split.
-     - to be written: synthesis of both revisions with each partition's cell area against the estimate, before the outlines freeze
+     - the final drop's bank at global route, 2,169 um2 with taps and 53.8% at 58 x 175 um (run r5_quota); not yet measured for ``u_miss``
    * - Q2
      - QUOTA_3 is 2. Class 3 installs blocks A and B in bank 1, and the other 30 slots hold blocks of other classes that keep hitting. Class 3 traffic then moves to blocks C and D of bank 1. Each miss to C or D is fetched, finds ``qst_full[3]`` high at the check, is passed over and is answered uncached. No install reaches bank 1, so nothing evicts A or B, and class 3 misses on C and D for as long as the traffic lasts. The bank's own-block victim (case 2), which the requirements name first, is reached only in a quota-write race.
      - serious
      - Start an admitted install of a class at quota and let the bank take its victim among the class's own blocks. Pass over only a class whose quota is 0. If declining at quota is kept instead, the interface and the integration notes state the lock-out so that the customer approves it knowingly.
-     - pipeline model (a class never holds more blocks than its quota, and no install starts for a class with quota 0); to be written: bench quota test, a class at quota whose lookups move to new blocks of one bank, and the bench's quota tests recast for installs at quota, since those written for the lock-out now fail on the new rule
+     - pipeline model (a class never holds more blocks than its quota, and no install starts for a class with quota 0); bench ``+quota=traffic`` (a class at quota 4 moving through 24 new blocks of one bank) and the other quota steps for installs at quota, all passing at 48fa691
    * - Q3
      - QUOTA_5 is 3, bank 0 holds A and B of class 5 (count 2), and an install of C of class 5 has passed the check. An INV clears A, and then QUOTA_5 is written to 2. At C's FILL_ALLOC, five cycles after the INV, class 5 has not been recounted, so its count is still 2 and ``qst_full[5]`` is high. Case 2 evicts B, the class's only valid block, while A's slot is free, and class 5 ends with one block under a quota of two. The recount made in the FILL_ALLOC cycle would give 1, but the decision reads the flag register, which comes from earlier counts. Whether B survives depends on the recount phase, which no port shows.
      - minor
      - Decide case 2 from the recount of the FILL_ALLOC cycle (the class's valid blocks before the INV against QUOTA_c) instead of ``qst_full``. Otherwise the interface must allow either victim within 18 cycles of a block leaving. This matters more if Q2's fix makes case 2 the normal path.
-     - pipeline model (the VICTIM_FROM_COUNT variant, which decides from the count register, fails with an own block taken while the class is below its quota); bank assertion that a FILL_ALLOC at quota has one block of its class as victim; to be written: bench quota test, an INV and a quota write during an install of the same class, swept over 16 cycles
+     - pipeline model (the VICTIM_FROM_COUNT variant, which decides from the count register, fails with an own block taken while the class is below its quota); bank assertion that a FILL_ALLOC at quota has one block of its class as victim; bench ``+quota=meet`` (an INV swept across the FILL_ALLOC) and ``+quota=victim`` (a quota write swept across the last beat), passing at 48fa691
    * - Q4
      - The quota's timing rules are given at internal instants: the check "when the block is picked for install", a block counting in checks "up to 24 cycles after it left", and a quota write counting after "its configuration result has left", a latency the interface does not give. With QUOTA_5 at 1 and block A of class 5 in bank 0, an INV of A is accepted while the last beats of a class-5 fetch of C (bank 0) arrive. Whether C is cached, and so whether later lookups of C hit, depends on when ``u_miss`` picked it, so the testbench cannot tell a correct result from a wrong one.
      - minor
      - State each window at the ports, from the acceptance of the INV or REG_WRITE to the handshake of the fetch's last R beat, with either outcome allowed inside a stated number of cycles and one outcome outside it. Give the latency of a configuration result.
-     - windows in Yecla-PTC interface, "Quota timing at the ports"; to be written: bench quota test sweeping an INV and a quota write across the last beat of a fetch and judging each outcome by those windows
+     - windows in Yecla-PTC interface, "Quota timing at the ports"; bench sweeps of an INV and of quota writes (3 to 2, to 0, 0 to 1) across the last beat of a fetch, each switching inside its window, passing at 48fa691
    * - F1
      - The kit's 256x128 macro has every pin on one M4 edge: read data from 0 to 37 um above its south end, write data from 39 to 76 um, then address, enables and clock up to 84 um. With the upper macros from about 89 um up, the bank's north third (above 116.7 um) holds about 171 pins of an unflipped upper macro (32 read, 128 write, 11 address and control) but about 188 of a flipped one (128 read, 60 write). The flip raises the macro pins there from about 342 to 376 and moves the upper macros' entry selects into the same region, which reached 85 to 100% density in r2 and failed legalization at 54.8 um.
      - serious
