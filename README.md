@@ -54,7 +54,7 @@ meets the target where it was measured, not more.
 | Clock skew | at most 100 ps | 320.7 ps at SS and 187.3 ps at FF (flat), set by top registers in the channels east of `u_miss`; each partition alone spans at most 54 ps | r3: b491cb1 | open |
 | DRC, LVS | clean | bank (r4) and miss partition (r5) clean in sign-off. Top (r3): 12 markers of M6.AUX.3 in the top zone; LVS passes on the top's GDS merged again with the views' via cells renamed (`--only lvs,drc`, DRC not ended) | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | open |
 | Static IR drop | 1.0% partitions, 2.0% top | bank (r4) and miss partition (r5) pass in sign-off; top 2.66% on VDD and 2.47% on VSS, worst inside `u_miss` (r3) | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | top open |
-| Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,210 for the 418.2 um die that the 58 um banks give (not yet built; r3's die was 86,394) | r4: 0e8c1bc; r3 | bank and top open, miss met |
+| Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,210 for the 418.2 um die that the 58 um banks give (built to global route in the r5 trial only; r3's die was 86,394) | r5: 38bd9f0; r4: 0e8c1bc | bank and top open, miss met |
 | Scan shift | every chain | bank 4 chains (r4), miss partition 5 chains (r5), top 24 chains across the hierarchy (r3): all pass | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | met |
 
 ## Layout
