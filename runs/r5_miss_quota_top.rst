@@ -139,3 +139,18 @@ near 640 ps, against the 595 ps insertion limit.
 
 Not run: the top's detailed route, sign-off, flat timing and IR drop on
 these views.
+
+The same database was then routed and finished in variant ``quota``
+(eight threads, 4,149 s of detailed route, 0 violations).
+``signoff run signoff/ptc_bank_quota.toml --only frozen`` against the
+base's final database::
+
+    FAIL  frozen       1 of 3 items passed
+            fail pins: 460 changes: bank_id[0] (was M5 25.872 174.916 ..., is M5 38.256 174.916 ...) ...
+            fail pin_order: 456 changes ...
+
+The outline holds, but the flow placed the quota bank's pins afresh.
+The final drop's flow must take the base's pin placement instead of
+running the pin placer. No other check ran on the quota bank, and the
+quota miss partition was taken to global route (``r5_quota``) without
+a reading of its figures.

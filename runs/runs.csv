@@ -37,3 +37,4 @@ r5,0e8c1bc+eco,ptc_bank,ECO (not routed),1.7,,-33.3,,,,,,ECO session on r4's fin
 r5,4f399e7+eco,ptc_bank,global route,2.8,0.0,-36.5,0,,2169,53.8,15842,final drop's quota bank at 58 x 175 um (r5_quota); victim decided a cycle after FILL_ALLOC; hold on the dispatch inputs
 r5,38bd9f0,ptc_top,global route,6.7,0.0,9.7,0,,2869,,27926,top trial (r5_trial) on bank r4 final and miss r4 global-route views; bank clock pins at 389 to 397 ps and top registers 351.5 to 676.0 ps at SS; qst_full slew repaired
 r5,93a900b,ptc_miss,GDS,-15.1,-71.0,-12.7,0,0,6145,48.4,42183,routed clean in 2 h 54 min on eight threads; signoff FAIL: electrical (stale pending row, removed) and record (figures recorded again); open: slack (output fil_data[141] -25.0 ps)
+r5,23dc1ae+eco,ptc_bank,GDS,,,,0,0,,,,final drop's bank routed in variant quota, 0 violations; signoff --only frozen FAIL on pins and pin_order (pins placed afresh), outline holds

@@ -186,7 +186,9 @@ and cause. What is open:
   (`FLOW_VARIANT=quota` with `RTL_ROOT` at the patched copy), routing,
   views, and sign-off runs with `signoff/ptc_bank_quota.toml` and
   `signoff/ptc_miss_quota.toml` (`[frozen]` pins, pin order and outline
-  against the base) are not run, and the top's quota configuration is
+  against the base) are not run, except `--only frozen` on the quota
+  bank routed in r5, which fails on pins and pin order (the flow placed
+  its pins afresh; the outline holds). The top's quota configuration is
   not written: the base top's SDC holds `qst_full` by case analysis.
   The twelve quota runs take 56 s together against the bench's 40 s.
 - Mutant survivors (`make proofs`, `tests/cases/directed.rst`):
