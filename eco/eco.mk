@@ -10,7 +10,7 @@ ECO_QUOTA := build/eco/quota
 eco-quota:
 	rm -rf $(ECO_QUOTA)
 	mkdir -p $(ECO_QUOTA)/doc
-	cp -r rtl model tb macros $(ECO_QUOTA)/
+	cp -r rtl model tb macros constraints $(ECO_QUOTA)/
 	cp doc/interface.rst $(ECO_QUOTA)/doc/
 	for change in eco/quota/*.patch; do \
 		echo "applying $$change"; \

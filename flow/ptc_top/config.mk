@@ -9,6 +9,11 @@ export VERILOG_FILES = $(sort $(wildcard $(RTL_ROOT)/ptc_top*.v)) \
                        $(RTL_ROOT)/ptc_clock_gate.v \
                        $(RTL_ROOT)/ptc_reset_sync.v \
                        $(RTL_ROOT)/ptc_rf_128x64.v
+# In the final drop the banks' qst_full pins carry the quota status, so its
+# constraints leave them free (eco/quota/constraints.patch).
+ifeq ($(FLOW_VARIANT),quota)
+export SDC_FILE ?= $(PROJECT_ROOT)/build/eco/quota/constraints/ptc_top.func.sdc
+endif
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ptc_top.func.sdc
 export BLOCKS = ptc_bank ptc_miss
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

@@ -1,6 +1,6 @@
 TOP_BLOCKS := ptc_bank ptc_miss
 
-top_block_views = $(FLOW_WORK)/ptc_top/results/asap7/ptc_top_$(1)/base
+top_block_views = $(FLOW_WORK)/ptc_top/results/asap7/ptc_top_$(1)/$(flow_variant)
 
 # The views come from the partitions' placed databases in CI and from their
 # final databases for sign-off (make BLOCK_VIEW_STAGE=6_final). Global-route
