@@ -81,10 +81,64 @@ signoff-%:
 	signoff run signoff/$*.toml
 
 # HAND-OFF VIEWS
-# Each partition's LEF and Liberty (one corner a session) with its GDS, SPEF,
-# SDC and netlist, as the top reads them, and the top's own final views.
-views:
-	$(MAKE) BLOCK_VIEW_STAGE=6_final abstract-ptc_bank abstract-ptc_miss finish-ptc_top
+# Every level of each revision, from its final database: GDS, LEF, netlist,
+# SPEF, the SDC of each mode, and Liberty at SS, TT and FF.
+VIEWS_DIR ?= build/views
+VIEWS_FLOW_WORK ?= $(FLOW_WORK)
+VIEWS_REVISIONS := base quota
+
+.PHONY: $(VIEWS_REVISIONS:%=views-%)
+
+views: $(VIEWS_REVISIONS:%=views-%)
+
+views_final = $(VIEWS_FLOW_WORK)/$(2)/results/asap7/$(2)/$(1)
+views_work = $(VIEWS_DIR)/$(1)/work/$(2)
+
+# The final drop's mode SDCs are the patched copies from make eco-quota.
+views_constraints = $(if $(filter quota,$(1)),$(ECO_QUOTA)/constraints,constraints)
+
+# One session per corner, as for the top's partition views. WORK_HOME stays
+# at the level's flow work folder, so that the top's model is written against
+# the partition views that its flow read. Everything a session writes is
+# redirected to the views' work folder.
+views_orfs_arguments = -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk \
+	WORK_HOME=$(abspath $(VIEWS_FLOW_WORK))/$(2) \
+	FLOW_VARIANT=$(1) \
+	RESULTS_DIR=$(abspath $(call views_work,$(1),$(2)))/results \
+	OBJECTS_DIR=$(abspath $(call views_work,$(1),$(2)))/objects \
+	REPORTS_DIR=$(abspath $(call views_work,$(1),$(2)))/reports \
+	LOG_DIR=$(abspath $(call views_work,$(1),$(2)))/logs/$(3) \
+	NUM_CORES=$(FLOW_THREADS_$(2)) \
+	CORNERS=$(3) \
+	TYP_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)'
+
+# The platform's extraction rules hold a single model, so the final
+# database's SPEF serves every corner. The sessions read the final SDC without
+# the clock ports' driving cell, because write_timing_model would count it
+# into every arc. The views carry the mode SDCs unchanged.
+define VIEWS_LEVEL
+.PHONY: views-$(1)-$(2)
+
+views-$(1): views-$(1)-$(2)
+
+views-$(1)-$(2):
+	rm -rf $(VIEWS_DIR)/$(1)/$(2) $(call views_work,$(1),$(2))
+	mkdir -p $(VIEWS_DIR)/$(1)/$(2) $(call views_work,$(1),$(2))/results
+	ln -s $(abspath $(call views_final,$(1),$(2)))/6_final.odb $(abspath $(call views_final,$(1),$(2)))/6_final.spef $(call views_work,$(1),$(2))/results/
+	grep -v -E '^set_driving_cell .*\[get_ports \{a?clk\}\]$$$$' $(call views_final,$(1),$(2))/6_final.sdc \
+		> $(call views_work,$(1),$(2))/results/6_final.sdc
+	$$(MAKE) $(call views_orfs_arguments,$(1),$(2),slow) do-generate_abstract
+	$$(MAKE) $(call views_orfs_arguments,$(1),$(2),typ) do-generate_abstract
+	$$(MAKE) $(call views_orfs_arguments,$(1),$(2),fast) do-generate_abstract
+	cp $(call views_final,$(1),$(2))/6_final.gds $(VIEWS_DIR)/$(1)/$(2)/$(2).gds
+	cp $(call views_final,$(1),$(2))/6_final.v $(VIEWS_DIR)/$(1)/$(2)/$(2).v
+	cp $(call views_final,$(1),$(2))/6_final.spef $(VIEWS_DIR)/$(1)/$(2)/$(2).spef
+	cp $(call views_work,$(1),$(2))/results/$(2).lef $(call views_work,$(1),$(2))/results/$(2)_*.lib $(VIEWS_DIR)/$(1)/$(2)/
+	cp $(call views_constraints,$(1))/$(2).func.sdc $(call views_constraints,$(1))/$(2).shift.sdc $(VIEWS_DIR)/$(1)/$(2)/
+endef
+
+$(foreach revision,$(VIEWS_REVISIONS),$(foreach level,$(LEVELS),$(eval $(call VIEWS_LEVEL,$(revision),$(level)))))
 
 scan-%:
 	scripts/scan_shift $*
