@@ -122,8 +122,99 @@ foreach entry $::partition_clock_pins {
 }
 set pins [lsort -integer -index 2 $pins]
 
-# Far clock sinks (clock_tree.tcl) are grouped by spine segment and by half of
-# the die, and each group gets a driver at its centre.
+# A far clock gate whose registers lie apart is cloned, one gate for each
+# cluster of its registers within FAR_GATE_REACH um, and each gate goes to the
+# centre of its cluster. In r5's trial the placer left two of the return
+# path's gates up to 136 um east of their registers, and in r6's the return
+# registers of one bank spread over 100 um of the north channel, with up to
+# 283 ps of clock slew behind the gate's one buffer.
+set reach [expr { 20 * $dbu }]
+if { [info exists ::env(FAR_GATE_REACH)] } {
+  set reach [expr { int($::env(FAR_GATE_REACH) * $dbu) }]
+}
+# Leader clustering: each point, taken west to east, joins the first cluster
+# whose centre lies within REACH, or starts one. A point is {item x y}.
+proc clusters_within { points reach } {
+  set clusters {}
+  foreach point [lsort -integer -index 1 $points] {
+    lassign $point item x y
+    set home -1
+    set index 0
+    foreach cluster $clusters {
+      lassign $cluster members sum_x sum_y
+      set count [llength $members]
+      if { abs($sum_x / $count - $x) + abs($sum_y / $count - $y) <= $reach } {
+        set home $index
+        break
+      }
+      incr index
+    }
+    if { $home < 0 } {
+      lappend clusters [list [list $item] $x $y]
+    } else {
+      lassign [lindex $clusters $home] members sum_x sum_y
+      lset clusters $home [list [concat $members [list $item]] [expr { $sum_x + $x }] [expr { $sum_y + $y }]]
+    }
+  }
+  return $clusters
+}
+
+proc load_clusters { gate reach } {
+  set gated [[$gate findITerm GCLK] getNet]
+  if { $gated == "NULL" } {
+    return {}
+  }
+  set loads {}
+  foreach load [$gated getITerms] {
+    if { [$load isInputSignal] } {
+      set box [[$load getInst] getBBox]
+      lappend loads [list $load [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  return [clusters_within $loads $reach]
+}
+
+set far_sinks {}
+set clones 0
+foreach entry $::far_clock_sinks {
+  lassign $entry inst_name pin net_name
+  if { $net_name ne [$root getName] } {
+    error "partition clock: far sink $inst_name/$pin was on $net_name, not [$root getName]"
+  }
+  set inst [$block findInst $inst_name]
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    set box [$inst getBBox]
+    lappend far_sinks [list [$inst findITerm $pin] [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    continue
+  }
+  set first 1
+  foreach cluster [load_clusters $inst $reach] {
+    lassign $cluster members sum_x sum_y
+    set x [expr { $sum_x / [llength $members] }]
+    set y [expr { $sum_y / [llength $members] }]
+    if { $first } {
+      set gate $inst
+      set first 0
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] ${inst_name}_clone_$clones]
+      # The gate's clock pin stays free until its group's driver takes it.
+      foreach name { ENA SE } {
+        [$gate findITerm $name] connect [[$inst findITerm $name] getNet]
+      }
+      set gated [odb::dbNet_create $block ${inst_name}_clone_${clones}_net]
+      $gated setSigType CLOCK
+      [$gate findITerm GCLK] connect $gated
+      move_loads $members $gated
+      incr clones
+    }
+    place_centred $gate $x $y
+    lappend far_sinks [list [$gate findITerm $pin] $x $y]
+  }
+}
+puts "partition clock: $clones far clock gates cloned"
+
+# Far clock sinks are grouped by spine segment and by half of the die, and
+# each group gets a driver at its centre.
 set spacing [expr { 80 * $dbu }]
 if { [info exists ::env(PARTITION_CLOCK_SPACING)] } {
   set spacing [expr { int($::env(PARTITION_CLOCK_SPACING) * $dbu) }]
@@ -132,17 +223,10 @@ set first_x [expr { $port_x + 2 * $dbu }]
 set die [$block getDieArea]
 set middle_y [expr { ([$die yMin] + [$die yMax]) / 2 }]
 set far_groups [dict create]
-foreach entry $::far_clock_sinks {
-  lassign $entry inst_name pin net_name
-  if { $net_name ne [$root getName] } {
-    error "partition clock: far sink $inst_name/$pin was on $net_name, not [$root getName]"
-  }
-  set inst [$block findInst $inst_name]
-  set box [$inst getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+foreach sink $far_sinks {
+  lassign $sink iterm x y
   set key [list [expr { max(0, ($x - $first_x) / $spacing) }] [expr { $y >= $middle_y }]]
-  dict lappend far_groups $key [list [$inst findITerm $pin] $x $y]
+  dict lappend far_groups $key $sink
 }
 set spine_y [expr { ([$core yMin] + $row_bottom) / 2 }]
 set tap_y [expr { $row_bottom - 2 * $dbu }]
@@ -246,6 +330,25 @@ foreach entry $far {
       [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]]
     move_loads $loads [output_net $buffer]
     incr gated_buffers
+  }
+  # Registers on the driver itself pass two buffers at the centre of each
+  # cluster of them, as gated registers pass their gate and its buffer. In r6
+  # they came 80 ps ahead of the gated registers of their group.
+  set direct {}
+  foreach sink $sinks {
+    if { ![string match ICG* [[[[lindex $sink 0] getInst] getMaster] getName]] } {
+      lappend direct $sink
+    }
+  }
+  set index 0
+  foreach cluster [clusters_within $direct $reach] {
+    lassign $cluster members sum_x sum_y
+    set direct_x [expr { $sum_x / [llength $members] }]
+    set direct_y [expr { $sum_y / [llength $members] }]
+    set first [add_buffer $masters(delay) partition_clock_far_${group}_direct_${index}_0 $output $direct_x $direct_y]
+    set second [add_buffer $masters(tap) partition_clock_far_${group}_direct_${index}_1 [output_net $first] $direct_x $direct_y]
+    move_loads $members [output_net $second]
+    incr index
   }
   set registers [registers_below $output]
   puts [format "partition clock: far group %d, %d sinks and %d registers about (%.1f, %.1f) um" \
