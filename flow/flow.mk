@@ -87,6 +87,34 @@ endef
 
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call FLOW_STAGES,$(level))))
 
+# ECO STAGE
+# The last violations of a routed level are mended on its final database by
+# flow/common/eco.tcl, which writes a global-route database of its own into
+# the variant <variant>_eco. The flow's own detailed route and finishing steps
+# then run there. A stamp of the final database, the script and the settings
+# skips the stage when none has changed.
+ECO_SETTINGS_ptc_bank := ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=224 \
+	ECO_SPLIT_CELL=BUFx12f_ASAP7_75t_SL ECO_HOLD_MARGIN=3
+
+eco_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(flow_variant)_eco
+
+define FLOW_ECO
+.PHONY: eco-$(1)
+
+eco-$(1): finish-$(1)
+	stamp=$$$$(cat $(call flow_results,$(1))/6_final.odb flow/common/eco.tcl <(echo '$(ECO_SETTINGS_$(1))') | sha256sum | cut -d' ' -f1); \
+	if [ -f $(call eco_results,$(1))/6_final.odb ] && [ "$$$$(cat $(call eco_results,$(1))/eco.stamp 2>/dev/null)" = "$$$$stamp" ]; then \
+		echo "eco-$(1): unchanged"; \
+	else \
+		rm -rf $(call eco_results,$(1)) $(FLOW_WORK)/$(1)/logs/asap7/$(1)/$(flow_variant)_eco && \
+		$(call flow_run,$(1),flow/common/eco.tcl,eco) $(ECO_SETTINGS_$(1)) ECO_RESULTS=$(abspath $(call eco_results,$(1))) && \
+		$(call flow_orfs,$(1)) FLOW_VARIANT=$(flow_variant)_eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+		echo "$$$$stamp" > $(call eco_results,$(1))/eco.stamp; \
+	fi
+endef
+
+$(eval $(call FLOW_ECO,ptc_bank))
+
 # CI
 ci-flow: checks-ptc_bank timing-ptc_bank
 
