@@ -162,6 +162,9 @@ module ptc_tb;
   longint  window_hit_latency_peak = 0;
   longint  window_stalls = 0;
 
+  // MISS PARTITION SIZES
+  localparam int MSHR_ENTRIES = 48;
+
   // TRAFFIC GENERATOR
   bit      traffic_on = 0;
   int      traffic_fresh_percent = 20;
@@ -1736,6 +1739,43 @@ module ptc_tb;
       foreach (held[i])
         if (ar_count_of(block_now(held[i])) != fetches[i] + 1) begin
           bench_fail("lookup after an AXI reset with the miss-status table full was not fetched once", $realtime);
+          break;
+        end
+    end
+
+    // The second pass inverts every key, so each key bit of every entry
+    // holds both values. Lane 0 alone misses first, which allocates the
+    // entries in order.
+    step("second misses sharing every busy miss-status entry");
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_quiet();
+      wait_cycles(100);
+      if (pass == 0) begin
+        held.delete();
+        for (int i = 0; i < MSHR_ENTRIES; i++)
+          held.push_back(random32());
+      end else begin
+        foreach (held[i])
+          held[i] = ~held[i];
+      end
+      fetches.delete();
+      foreach (held[i])
+        fetches.push_back(ar_count_of(block_now(held[i])));
+      hold_r = 1;
+      foreach (held[i])
+        lookup(0, held[i]);
+      wait_lanes_idle();
+      wait_cycles(50);
+      foreach (held[i])
+        lookup(1, held[i]);
+      wait_lanes_idle();
+      wait_cycles(50);
+      hold_r = 0;
+      wait_quiet();
+      foreach (held[i])
+        if (ar_count_of(block_now(held[i])) != fetches[i] + 1) begin
+          bench_fail($sformatf("miss sent while the fetch of its block was under way in entry %0d fetched it again",
+                               i), $realtime);
           break;
         end
     end

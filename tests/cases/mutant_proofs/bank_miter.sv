@@ -54,6 +54,7 @@ module bank_miter (
         .qst_full (qst_full), .scan_en (1'b0), .scan_mode (1'b0), .scan_in (4'b0), .scan_out (scan_out)
     );
 
+`ifndef GOLD_ONLY
     ptc_bank_mutant gate (
         .clk (clk), .rst_n (rst_n), .bank_id (bank_id),
         .dsp0_valid (dsp0_valid), .dsp0_op (dsp0_op), .dsp0_bank (dsp0_bank), .dsp0_vrf (dsp0_vrf),
@@ -63,6 +64,7 @@ module bank_miter (
         .fil_data (fil_data), .ret_valid (gate_valid), .ret_hit (gate_hit), .ret_data (gate_data),
         .qst_full (gate_full), .scan_en (1'b0), .scan_mode (1'b0), .scan_in (4'b0), .scan_out (gate_scan)
     );
+`endif
 
     // RESET HISTORY
     // The top holds the partition reset low for more than 20 cycles, and the
@@ -221,28 +223,14 @@ module bank_miter (
         if (!first)
             assert (!stray_valid || gold.write_valid || cleared_last);
 
-    // A lookup reads the row of its own slot when at most one slot hits. That
-    // holds because slots in use never share a tag, as an install of a
-    // cached block is dropped, which is checked here for one free key.
-    logic [31:0] followed_key;
-    logic        look_single;           // the loaded lookup row came from at most one hit
-
-    always_ff @(posedge clk)
-        followed_key <= followed_key;
-
-    always_ff @(posedge clk)
-        if (gold.lookup || gold.write_take)
-            look_single <= (gold.op_hit & (gold.op_hit - 32'd1)) == 32'h0;
-
-    wire [31:0] slot_used = gold.slot_valid | gold.slot_filling;
-    wire [31:0] key_held;
-
-    for (genvar s = 0; s < 32; s++) begin : g_slot
-        assign key_held[s] = slot_used[s] && gold.g_slot[s].tag == followed_key;
+    // A lookup reads the row of its own slot because it never hits two
+    // slots, which bank_single_hit proves of the original bank.
+    for (genvar s = 0; s < 32; s++) begin : g_hit
+        for (genvar t = s + 1; t < 32; t++) begin : g_other
+            always_comb
+                assume (!(gold.lookup && gold.op_hit[s] && gold.op_hit[t]));
+        end
     end
-
-    always_comb
-        assert ((key_held & (key_held - 32'd1)) == 32'h0);
 
     for (genvar m = 0; m < 4; m++) begin : g_macro
         wire write_here = gold.g_data[m].u_data.enable && gold.g_data[m].u_data.write
@@ -259,7 +247,7 @@ module bank_miter (
         always_comb begin
             if (mutant_macros[m])
                 assert (!gold.g_data[m].u_data.enable);
-            if (read_here && look_single)
+            if (read_here)
                 assert (!pending);
             if (pending)
                 assert (!gold.slot_valid[row[7:3]]
@@ -268,6 +256,86 @@ module bank_miter (
         end
     end
 
+    // MUTATED BANK
+    // The mutated bank runs beside the original one on the same inputs.
+    // Every register but write_valid agrees, a followed row differs only
+    // while it is pending, and a result read from the followed row agrees.
+`define SAME_BANK(name) (gate.name == gold.name)
+
+    wire same_bank = `SAME_BANK(reset_n) && `SAME_BANK(in0_valid) && `SAME_BANK(in0_inv) && `SAME_BANK(in0_op)
+                  && `SAME_BANK(in0_bank) && `SAME_BANK(in0_key) && `SAME_BANK(in0_index) && `SAME_BANK(in0_class)
+                  && `SAME_BANK(in0_mask) && `SAME_BANK(in1_valid) && `SAME_BANK(in1_inv) && `SAME_BANK(in1_op)
+                  && `SAME_BANK(in1_bank) && `SAME_BANK(in1_key) && `SAME_BANK(in1_index) && `SAME_BANK(in1_class)
+                  && `SAME_BANK(in1_mask) && `SAME_BANK(slot_valid) && `SAME_BANK(slot_filling)
+                  && `SAME_BANK(install_cancelled) && `SAME_BANK(install_dropped) && `SAME_BANK(u_lru.node)
+                  && `SAME_BANK(look_valid) && `SAME_BANK(look_hit) && `SAME_BANK(look_row) && `SAME_BANK(look_macro)
+                  && `SAME_BANK(look_select) && `SAME_BANK(write_row) && `SAME_BANK(write_upper)
+                  && `SAME_BANK(beat_data) && `SAME_BANK(read_valid) && `SAME_BANK(read_hit) && `SAME_BANK(read_macro)
+                  && `SAME_BANK(read_select) && `SAME_BANK(return_valid) && `SAME_BANK(return_hit);
+    wire [31:0] same_slot;
+
+    for (genvar s = 0; s < 32; s++) begin : g_same_slot
+        assign same_slot[s] = `SAME_BANK(g_slot[s].tag) && `SAME_BANK(g_slot[s].tenant_class);
+    end
+
+    logic read_of_row = 1'b0;           // the last lookup row was the followed row
+    logic return_of_row = 1'b0;         // return_data holds an entry of the followed row, or zero
+
+    always_ff @(posedge clk) begin
+        read_of_row <= gold.look_row == row;
+        return_of_row <= read_of_row || !gold.read_hit;
+    end
+
+    always_comb begin
+        if (first)
+            assume (same_bank && same_slot == 32'hffff_ffff && gate.write_valid == gold.write_valid
+                    && gate.g_data[0].u_data.u_macro.word == gold.g_data[0].u_data.u_macro.word
+                    && gate.g_data[1].u_data.u_macro.word == gold.g_data[1].u_data.u_macro.word
+                    && gate.g_data[2].u_data.u_macro.word == gold.g_data[2].u_data.u_macro.word
+                    && gate.g_data[3].u_data.u_macro.word == gold.g_data[3].u_data.u_macro.word
+                    && gate.return_data == gold.return_data);
+        assert (same_bank && same_slot == 32'hffff_ffff);
+        if (!first)
+            assert (gate.write_valid == stray_valid);
+        assert (gate_valid == ret_valid && gate_hit == ret_hit && gate_full == qst_full && gate_scan == scan_out);
+        if (return_of_row)
+            assert (gate_data == ret_data);
+    end
+
+    for (genvar m = 0; m < 4; m++) begin : g_same_macro
+        always_comb begin
+            if (!g_macro[m].pending)
+                assert (gate.g_data[m].u_data.u_macro.word == gold.g_data[m].u_data.u_macro.word);
+            if (gold.read_hit && gold.read_macro == m && read_of_row)
+                assert (gate.g_data[m].u_data.u_macro.rd_out == gold.g_data[m].u_data.u_macro.rd_out);
+        end
+    end
+
+`endif
+
+`ifdef UNIQUE_TAGS
+    // UNIQUE TAGS
+    // Two slots in use never share a tag, as an install of a cached block is
+    // dropped. The pair of slots is free, so the proof covers every pair.
+    logic [4:0]  slot_a;
+    logic [4:0]  slot_b;
+    logic [31:0] tags [32];
+
+    always_ff @(posedge clk) begin
+        slot_a <= slot_a;
+        slot_b <= slot_b;
+    end
+
+    for (genvar s = 0; s < 32; s++) begin : g_tag
+        assign tags[s] = gold.g_slot[s].tag;
+    end
+
+    wire [31:0] slot_used = gold.slot_valid | gold.slot_filling;
+
+    always_comb begin
+        assume (slot_a != slot_b);
+        assert (!(slot_used[slot_a] && slot_used[slot_b] && tags[slot_a] == tags[slot_b]));
+    end
 `endif
 
 endmodule

@@ -1,0 +1,63 @@
+module hit_harness (
+    input logic         clk,
+    input logic         rst_n,
+    input logic [1:0]   bank_id,
+    input logic         dsp0_valid,
+    input logic [2:0]   dsp0_op,
+    input logic [1:0]   dsp0_bank,
+    input logic [15:0]  dsp0_vrf,
+    input logic [15:0]  dsp0_root,
+    input logic [7:0]   dsp0_index,
+    input logic [3:0]   dsp0_class,
+    input logic [31:0]  dsp0_mask,
+    input logic         dsp1_valid,
+    input logic [2:0]   dsp1_op,
+    input logic [1:0]   dsp1_bank,
+    input logic [15:0]  dsp1_vrf,
+    input logic [15:0]  dsp1_root,
+    input logic [7:0]   dsp1_index,
+    input logic [3:0]   dsp1_class,
+    input logic [31:0]  dsp1_mask,
+    input logic [255:0] fil_data
+);
+
+    // BANK IN ANY STATE
+    // The check runs on the first step alone, where every register of the
+    // bank holds a free value, so it covers every state.
+    logic        ret_valid;
+    logic        ret_hit;
+    logic [15:0] ret_data;
+    logic [15:0] qst_full;
+    logic [3:0]  scan_out;
+
+    ptc_bank gold (
+        .clk (clk), .rst_n (rst_n), .bank_id (bank_id),
+        .dsp0_valid (dsp0_valid), .dsp0_op (dsp0_op), .dsp0_bank (dsp0_bank), .dsp0_vrf (dsp0_vrf),
+        .dsp0_root (dsp0_root), .dsp0_index (dsp0_index), .dsp0_class (dsp0_class), .dsp0_mask (dsp0_mask),
+        .dsp1_valid (dsp1_valid), .dsp1_op (dsp1_op), .dsp1_bank (dsp1_bank), .dsp1_vrf (dsp1_vrf),
+        .dsp1_root (dsp1_root), .dsp1_index (dsp1_index), .dsp1_class (dsp1_class), .dsp1_mask (dsp1_mask),
+        .fil_data (fil_data), .ret_valid (ret_valid), .ret_hit (ret_hit), .ret_data (ret_data),
+        .qst_full (qst_full), .scan_en (1'b0), .scan_mode (1'b0), .scan_in (4'b0), .scan_out (scan_out)
+    );
+
+    // FACTS OF EVERY REACHABLE STATE
+    // The INV flags match their ops, as the bank miter proves, and the tags
+    // of slots in use are distinct, as bank_unique_tags proves.
+    wire [31:0] slot_used = gold.slot_valid | gold.slot_filling;
+
+    always_comb begin
+        assume (gold.in0_inv == (gold.in0_valid && gold.in0_op == 3'd3));
+        assume (gold.in1_inv == (gold.in1_valid && gold.in1_op == 3'd3));
+    end
+
+    // SINGLE HIT
+    for (genvar s = 0; s < 32; s++) begin : g_pair
+        for (genvar t = s + 1; t < 32; t++) begin : g_other
+            always_comb begin
+                assume (!(slot_used[s] && slot_used[t] && gold.g_slot[s].tag == gold.g_slot[t].tag));
+                assert (!(gold.lookup && gold.op_hit[s] && gold.op_hit[t]));
+            end
+        end
+    end
+
+endmodule
