@@ -4,7 +4,7 @@ SHELL := /bin/bash
 LEVELS := ptc_bank ptc_miss ptc_top
 export SIGNOFF_OUT := build/signoff
 
-.PHONY: ci function early model xcheck signoff signoff-checks views clean
+.PHONY: ci function function-quota early model xcheck signoff signoff-checks views clean
 
 # CI ENTRY
 ci: function xcheck check-floorplan early
@@ -14,6 +14,12 @@ function: $(LEVELS:%=function-%)
 
 function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$*/function
+
+# The final drop's function checks run outside CI, which already takes
+# about 28 minutes with the base's. The drop's bank bench took 70 s against
+# the 40 s that keeps mutant runs short.
+function-quota: eco-quota
+	$(MAKE) $(LEVELS:%=function-%_quota)
 
 # FOUR-STATE RESET CHECK
 xcheck:
