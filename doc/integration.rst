@@ -9,8 +9,9 @@ for each 400G port group, and the two instances share nothing.
 There are two revisions. The base revision has no tenant quota, and the
 final drop adds the per-class quota of the Yecla-PTC interface. Both
 are built to the same ports, outline and pin positions. Neither is signed
-off. The top has not yet been routed on the frozen 58 um banks, and the
-final drop has been routed only for its bank (run r5).
+off. The base's top was routed on the frozen 58 um banks in run r7,
+and the final drop has been routed only for its bank (run r6), on the
+base's pins.
 
 Hand-off views
 --------------
@@ -84,8 +85,8 @@ Outline and pins
 ----------------
 
 The die is 418.2 x 198.968 um in both revisions, the frozen outline
-(Yecla-PTC implementation plan, section RTL freeze). It was built to global route only in the r5 trial. Run r3's
-routed top was 434.2 um wide, on the earlier 62 um banks.
+(Yecla-PTC implementation plan, section RTL freeze). The base's top was
+routed and finished at this size in run r7.
 
 Signal pins are on the west and south edges only, M4 on the west edge
 and M5 on the south edge. Each group has a fixed span along its edge,
@@ -168,8 +169,9 @@ insertion to its port registers. The same holds for ``aclk`` and the
 registers on the AXI port. The Liberty views carry that insertion in their
 arcs.
 
-Neither clock limit is met yet, so the chip should take the insertion
-from the final Liberty views and not from the figures below.
+Both limits are met in flat timing on run r7, skew with under 1 ps to
+spare. The chip should take the insertion from the final Liberty views
+and not from the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -178,21 +180,18 @@ from the final Liberty views and not from the figures below.
      - Value
      - Run
    * - ``core_clk`` insertion, flat timing, SS
-     - 638.0 ps (top registers 317.2 to 638.0 ps, banks 555.9 to 612.6 ps,
-       ``u_miss`` 546.7 to 600.5 ps)
-     - r3
+     - 531.1 ps (top registers 431.9 to 485.8 ps, banks 469.2 to 531.1 ps,
+       ``u_miss`` 464.9 to 524.6 ps)
+     - r7
    * - ``core_clk`` insertion, flat timing, FF
-     - 405.6 ps
-     - r3
+     - 352.7 ps
+     - r7
    * - ``core_clk`` skew, flat timing
-     - 320.7 ps at SS, 187.3 ps at FF
-     - r3
+     - 99.2 ps at SS, 97.2 ps at FF
+     - r7
    * - ``axi_clk`` registers, flat timing, SS
-     - 288.1 to 320.9 ps
-     - r3
-   * - top registers at global route, SS, on the 58 um banks
-     - 351.5 to 676.0 ps, mean 595.7 ps
-     - r5 trial
+     - 293.3 to 315.7 ps
+     - r7
 
 Resets
 ------
@@ -301,9 +300,9 @@ must hold it within its own budget less the block's 3%.
      - Value
      - Run
    * - static drop, whole block from the M9 pins
-     - 2.66% on ``VDD``, 2.47% on ``VSS``, worst inside ``u_miss``
-       (limit 2.0%, open)
-     - r3
+     - 1.86% on ``VDD``, 1.73% on ``VSS``, worst over ``u_miss``
+       (limit 2.0%), with each partition at its own sign-off power
+     - r7
    * - static drop, bank from its own pins
      - passes 1.0%
      - r4

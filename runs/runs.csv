@@ -38,3 +38,9 @@ r5,4f399e7+eco,ptc_bank,global route,2.8,0.0,-36.5,0,,2169,53.8,15842,final drop
 r5,38bd9f0,ptc_top,global route,6.7,0.0,9.7,0,,2869,,27926,top trial (r5_trial) on bank r4 final and miss r4 global-route views; bank clock pins at 389 to 397 ps and top registers 351.5 to 676.0 ps at SS; qst_full slew repaired
 r5,93a900b,ptc_miss,GDS,-15.1,-71.0,-12.7,0,0,6145,48.4,42183,routed clean in 2 h 54 min on eight threads; signoff FAIL: electrical (stale pending row, removed) and record (figures recorded again); open: slack (output fil_data[141] -25.0 ps)
 r5,23dc1ae+eco,ptc_bank,GDS,,,,0,0,,,,final drop's bank routed in variant quota, 0 violations; signoff --only frozen FAIL on pins and pin_order (pins placed afresh), outline holds
+r6,dada07d~,ptc_top,global route,1.6,0.0,7.4,0,,2829,,27365,far clock gates moved to their registers; core_clk top registers 431.1 to 605.5 ps at SS (r5 trial 546.9 to 676.0)
+r7,d6c35fe,ptc_top,global route,8.2,0.0,10.0,0,,2831,,27334,far gates cloned per 20 um cluster and two buffers for registers on a far driver; M8/M9 at 10.8 um; core_clk top registers 434.3 to 528.4 ps
+r7,d6c35fe,ptc_top,GDS,,,-0.3,0,0,,,,detailed route clean in 1 h 28 min on six threads; signoff: setup and IR (1.86% with the partitions at their own power) pass; open hold -0.3 ps (1 scan hop) and clock slew 66.3 ps; electrical slew 420 ps on 42 pins; flat: insertion 531.1 ps and skew 99.2 ps met; flat setup -68.7 ps (banks' own)
+r6,f6fc1ae+eco,ptc_bank,global route,2.1,0.0,-36.1,0,,2177,54.0,15940,final drop's bank on the base's pin placement (variant quota)
+r6,f6fc1ae+eco,ptc_miss,global route,-20.4,-42.4,-17.1,0,,6211,48.9,44900,final drop's miss partition on the base's pin placement (variant quota); detailed route stopped to free the cores
+r6,b47782f,ptc_bank,ECO (global route),-7.5,-27.9,-76.1,,,,,,ECO stage on r4's final database (variant base_eco); figures with global-route parasitics on every net; detailed route on the kept guides under way at the end of the session

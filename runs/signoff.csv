@@ -36,16 +36,16 @@ ptc_top,bench_hit_latency_cycles,8
 ptc_top,bench_hit_lookups_per_kcycle,2000
 ptc_top,bench_workload_from_ns,3614
 ptc_top,bench_workload_to_ns,11614
-ptc_top,cell_area_um2,2595.72
-ptc_top,core_area_um2,84913.9
-ptc_top,die_area_um2,86391.9
+ptc_top,cell_area_um2,2546.6
+ptc_top,core_area_um2,81772.1
+ptc_top,die_area_um2,83208.4
 ptc_top,excepted_endpoints,46
 ptc_top,exceptions,20
-ptc_top,hold_slack_ns,-0.008176
+ptc_top,hold_slack_ns,-0.000325
 ptc_top,max_delays_ns,1
 ptc_top,period_ns,1
-ptc_top,power_mw,219.589
-ptc_top,setup_slack_ns,-0.009503
+ptc_top,power_mw,219.257
+ptc_top,setup_slack_ns,0.011802
 ptc_top,synth_cells,13644
 ptc_top,timed_endpoints,18172
-ptc_top,wire_length_um,385921
+ptc_top,wire_length_um,328037

@@ -7,6 +7,12 @@ design = "designs/ptc_top.json"
 bank_views = "build/flow/ptc_top/results/asap7/ptc_top_ptc_bank/base"
 miss_views = "build/flow/ptc_top/results/asap7/ptc_top_ptc_miss/base"
 
+# The partitions' views carry no power, so each counts its own sign-off's figure (bank r4,
+# miss partition r5) into the top's power and IR drop.
+[power]
+macro_mw.ptc_bank = 27.6331
+macro_mw.ptc_miss = 68.2668
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ptc_top.func.sdc"]
