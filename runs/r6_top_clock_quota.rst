@@ -247,7 +247,7 @@ The figures after the edits are read with global-route parasitics on
 every net, the clock nets included, so they are not sign-off figures.
 In r5's trial the same reading gave -93 ps of setup and -66 ps of hold. The setup repair used wire-load models for the nets it changed
 (``EST-0027``), since the session had no estimated parasitics of its
-own. Detailed route ran on four threads beside three other runs and
-was at 6 violations after about 2 h 20 min when this record was
-written. No finished database, extraction or sign-off run of the ECO
-exists yet.
+own. Detailed route ran on four threads beside three other runs. It was
+stopped after 3 h 29 min, still between 6 and 12 violations in its
+later passes, so no finished database, extraction or sign-off run of
+the ECO exists.

@@ -43,4 +43,4 @@ r7,d6c35fe,ptc_top,global route,8.2,0.0,10.0,0,,2831,,27334,far gates cloned per
 r7,d6c35fe,ptc_top,GDS,,,-0.3,0,0,,,,detailed route clean in 1 h 28 min on six threads; signoff: setup and IR (1.86% with the partitions at their own power) pass; open hold -0.3 ps (1 scan hop) and clock slew 66.3 ps; electrical slew 420 ps on 42 pins; flat: insertion 531.1 ps and skew 99.2 ps met; flat setup -68.7 ps (banks' own)
 r6,f6fc1ae+eco,ptc_bank,global route,2.1,0.0,-36.1,0,,2177,54.0,15940,final drop's bank on the base's pin placement (variant quota)
 r6,f6fc1ae+eco,ptc_miss,global route,-20.4,-42.4,-17.1,0,,6211,48.9,44900,final drop's miss partition on the base's pin placement (variant quota); detailed route stopped to free the cores
-r6,b47782f,ptc_bank,ECO (global route),-7.5,-27.9,-76.1,,,,,,ECO stage on r4's final database (variant base_eco); figures with global-route parasitics on every net; detailed route on the kept guides under way at the end of the session
+r6,b47782f,ptc_bank,ECO (global route),-7.5,-27.9,-76.1,,,,,,ECO stage on r4's final database (variant base_eco); figures with global-route parasitics on every net; detailed route on the kept guides stopped after 3 h 29 min at 11 violations

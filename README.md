@@ -156,8 +156,9 @@ and cause. What is open:
   hold at the dispatch inputs (-27 ps at FF), which flat timing on r7
   does not show; clock slew on two registers 70 um from their leaf.
   The ECO stage (`make eco-ptc_bank`, `runs/r6_top_clock_quota.rst`)
-  is written and its detailed route was under way at the end of the
-  session, with no finished database or sign-off run.
+  is written; its detailed route on four threads was stopped after
+  3 h 29 min at 11 violations, so it has no finished database or
+  sign-off run.
 - The miss partition (r5): setup -15.1 ps into the waiter register
   file's read address (an estimate), -25.0 ps on the `fil_data`
   outputs, and hold -12.7 ps at FF on the staging inputs (+1.6 ps in
