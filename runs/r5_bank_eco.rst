@@ -4,7 +4,8 @@ r5: the bank's misses traced on its routed database, and an ECO that did not rou
 Run r5 starts from the bank's r4 final database (58 x 175 um, 0e8c1bc).
 Its sign-off misses were read in OpenSTA with sign-off's own SPEF,
 Liberty and SDC, one corner a session, and then in an ECO session of
-our own (``runs/r5_bank_eco.tcl``, run through ORFS ``make run`` on
+our own (``runs/r5_bank_eco.tcl`` at f4f0abe, since grown into the ECO stage
+``flow/common/eco.tcl``, run through ORFS ``make run`` on
 four threads) that extracts the routed database with OpenRCX, reads
 the SPEF into both corners and reads the SDC after it.
 
@@ -94,5 +95,6 @@ Routing the ECO failed three ways, each stopped:
      - not routed: at global route the session read -93 ps of setup and -66 ps of hold, and a 45-minute detailed route on ten threads did not fit beside the miss partition's.
 
 Not run: a detailed route of any ECO, and so no sign-off of one. The
-bank's sign-off figures stay those of r4. The scripts are kept in
-``runs/`` as the record of the trial, not as a flow stage.
+bank's sign-off figures stay those of r4. The routing trial's script
+is kept in ``runs/`` as its record; the session's script is the ECO
+stage now.
