@@ -44,3 +44,5 @@ r7,d6c35fe,ptc_top,GDS,,,-0.3,0,0,,,,detailed route clean in 1 h 28 min on six t
 r6,f6fc1ae+eco,ptc_bank,global route,2.1,0.0,-36.1,0,,2177,54.0,15940,final drop's bank on the base's pin placement (variant quota)
 r6,f6fc1ae+eco,ptc_miss,global route,-20.4,-42.4,-17.1,0,,6211,48.9,44900,final drop's miss partition on the base's pin placement (variant quota); detailed route stopped to free the cores
 r6,b47782f,ptc_bank,ECO (global route),-7.5,-27.9,-76.1,,,,,,ECO stage on r4's final database (variant base_eco); figures with global-route parasitics on every net; detailed route on the kept guides stopped after 3 h 29 min at 11 violations
+r6,f6fc1ae+eco,ptc_bank,GDS,,,,0,0,2177,54.0,,final drop's bank on the base's pins routed clean in 2 h 35 min (restarted from global route after its first detailed route was stopped by mistake); signoff --only frozen,size,placement,routing,goals: frozen PASS (pins, pin order, outline), goals FAIL (die area as the base)
+r6,b47782f+eco,ptc_bank,function,,,,,,,,,final drop's bank: lock N/A (export), design, bench, coverage PASS; mutants FAIL 83.3% (25 of 30, at least 85): four survivors change only qst_full

@@ -41,12 +41,12 @@ meets the target where it was measured, not more.
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 665850e | met |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload`, bank sign-off at 665850e | met |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9% | CI trial at 8e49b0a | met |
-| Mutants | 26 of 30, and 14 of 20 in control | all / control: bank 96.7% / 90%, miss 96.7% / 95%, top 96.7% / 90% | `signoff run --only coverage,mutants` at 515ab15 | met, with survivors listed below |
+| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 96.7% / 90%, miss 96.7% / 95%, top 96.7% / 90%; final drop's bank 83.3% (25 of 30) in the "all" draw, control met | base: `signoff run --only coverage,mutants` at 515ab15; final drop: function run at b47782f | base met, with survivors listed below; final drop open |
 | Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.0% at 58 x 175 um (routed on the base's pins, own target script, r6), miss 48.9% at 89.2 x 175 um (global route, r6); base: bank 44.0% (r4), miss 48.4% (r5) | r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | open: the miss partition's frozen outline leaves it at 48.9% |
-| SLVT share | at most 28% | bank 10.1%, miss 8.2%, top 10.3% | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | met |
-| Top channels | at most 12 um | gaps 11.968 to 11.984 um, north and south 12.000 um | r3: b491cb1 | met |
+| SLVT share | at most 28% | bank 10.1%, miss 8.2%, top 10.4%; final drop's bank 6.4% | r7: d6c35fe; r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | met |
+| Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
 | Clock insertion | at most 595 ps | 531.1 ps at SS (flat, latest at `u_bank3`), 352.7 ps at FF | r7: d6c35fe | met |
 | Clock skew | at most 100 ps | 99.2 ps at SS and 97.2 ps at FF (flat): top registers 431.9 to 485.8 ps, banks 469.2 to 531.1 ps, miss partition 464.9 to 524.6 ps at SS | r7: d6c35fe | met, with under 1 ps of margin |
 | DRC, LVS | clean | top (r7): no judged DRC marker on the 168 of 840 windows that the deck ran on, and LVS passes; bank (r4) and miss partition (r5) clean in their own sign-off | r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | met where run |
@@ -59,6 +59,7 @@ meets the target where it was measured, not more.
 | Level | Picture |
 |---|---|
 | `ptc_bank` | <img src="doc/images/ptc_bank_routed.png" width="120"> (routed, r4 at 0e8c1bc, 58 x 175 um) |
+| `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (routed and finished in r6 at f6fc1ae, on the base's pins) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished in r5 at 93a900b) |
 | `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (routed and finished in r7 at d6c35fe, on the r4 bank and the r5 miss partition) |
 
