@@ -182,13 +182,17 @@ foreach entry $::far_clock_sinks {
     error "partition clock: far sink $inst_name/$pin was on $net_name, not [$root getName]"
   }
   set inst [$block findInst $inst_name]
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
+  set clusters {}
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set clusters [load_clusters $inst $reach]
+  }
+  if { ![llength $clusters] } {
     set box [$inst getBBox]
     lappend far_sinks [list [$inst findITerm $pin] [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
     continue
   }
   set first 1
-  foreach cluster [load_clusters $inst $reach] {
+  foreach cluster $clusters {
     lassign $cluster members sum_x sum_y
     set x [expr { $sum_x / [llength $members] }]
     set y [expr { $sum_y / [llength $members] }]
