@@ -110,6 +110,10 @@ own sign-off runs fail, and the die area misses its goal as the banks'
 outline does. The ``record`` figures (area, power, slack, wire length)
 were written again with ``--record``.
 
+The own checks pass on r7: ``make scan-ptc_top`` shifts all 24 chains
+across the hierarchy without a mismatch, and ``make targets-ptc_top``
+gives 17 pass (SLVT 10.4%, gaps 11.984 um, channels 12.000 um).
+
 The slew misses are on inverters and repair buffers that drive long top
 nets (``qst_full`` outputs among them), which detailed route made
 longer than at the repair after global route. They call for the ECO
