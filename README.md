@@ -90,8 +90,9 @@ routes, and 51.8 minutes at commit 167e61d on three cores at low priority
 beside a detailed route, and 24.2 minutes at commit 0e8c1bc beside a
 bank sign-off run, 26.6 minutes at commit 4eb1abe beside test
 runs, 36.7 minutes at commit f4f0abe beside a sign-off run and a
-detailed route on eight threads, and 76.6 minutes at commit 72083e7
-beside three detailed routes and the top's sign-off run. Other targets:
+detailed route on eight threads, 76.6 minutes at commit 72083e7
+beside three detailed routes and the top's sign-off run, and 29.2
+minutes at commit c78c4b2 beside a scan simulation. Other targets:
 
 | Target | What it does |
 |---|---|
