@@ -152,5 +152,14 @@ scan-%:
 flat-%:
 	scripts/flat_timing $*
 
+# Earliest arrival at each partition input in flat timing, from the
+# partition's register mean; the minimum input delays are derived from it.
+budget-%:
+	mkdir -p build/budget
+	FLAT_ARGS="$* -out build/budget" timeout 1800 sta -threads 2 -no_init -no_splash -exit scripts/port_budget.tcl \
+		> build/budget/$*.txt 2>&1
+	grep -q "^port budget $*: done" build/budget/$*.txt
+	sed -n '/^Smallest/,$$p' build/budget/$*.txt
+
 clean:
 	rm -rf build/ci build/flow build/signoff

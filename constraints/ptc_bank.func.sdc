@@ -27,12 +27,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # DISPATCH FROM THE TOP
+# The dispatch bus reaches every copy at least 70 ps after its register mean at FF in flat timing,
+# so its minimum input delay is 40 ps (doc/constraints.rst, minimum input delays).
 set_input_delay {*}$core -max 820 [get_ports {dsp0_* dsp1_*}]
-set_input_delay {*}$core -min 0 [get_ports {dsp0_* dsp1_*}]
+set_input_delay {*}$core -min 40 [get_ports {dsp0_* dsp1_*}]
 
 # FILL DATA FROM U_MISS
+# At least 46 ps after the bank's register mean at FF in flat timing, so 15 ps at the minimum.
 set_input_delay {*}$core -max 820 [get_ports fil_data*]
-set_input_delay {*}$core -min 0 [get_ports fil_data*]
+set_input_delay {*}$core -min 15 [get_ports fil_data*]
 
 # RESET FROM THE TOP
 # rst_n has no register at the pin and fans out to every reset flop, so it gets 370 ps inside the bank.

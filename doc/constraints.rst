@@ -119,8 +119,9 @@ partitions and detours around the power straps.
 A partition therefore sees 820 ps outside its input registers (launch
 150, skew 100, channel 570) and 820 ps after its output registers
 (channel 570, skew 100, capture 150). The minimum is 0 on both sides,
-so every partition is hold-clean on its own and the top repairs hold on
-its channel wires against the partitions' timing views.
+except on the banks' inputs (see below), so every partition is
+hold-clean on its own and the top repairs hold on its channel wires
+against the partitions' timing views.
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +167,69 @@ Drivers are BUFx4_ASAP7_75t_R, the top's channel repeater, and loads are
 10 fF (the repeater's input and up to 50 um of M7 at 0.147 fF/um).
 ``bank_id`` reads deep into the bank's op decode, so it could not meet
 the 820 ps budget of a channel input although it never switches.
+
+Minimum input delays
+~~~~~~~~~~~~~~~~~~~~
+
+A partition's minimum input delay counts from the mean clock arrival at
+its own registers, like the maximum. What the top delivers is measured
+on the routed hierarchy by ``make budget-fast`` and ``make budget-slow``
+(``scripts/port_budget.tcl``). For each partition input it reads the
+earliest data arrival at the partition's first cell on the pin's net,
+which includes the launch register's clock arrival and clock-to-output
+in the top, the top's repeaters and wire, and the top's skew to the
+partition. It subtracts the mean clock arrival at the partition's
+registers, taken midway between early and late as the partition's SDC
+takes it. The smallest figure over the pins of a port group and over
+the four bank copies is the top's guarantee.
+
+On the base revision's r7 layout (bank r4, miss partition r5) it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - FF
+     - SS
+     - Worst pin at FF
+   * - bank ``dsp0_*``
+     - 70.4 ps
+     - 161.7 ps
+     - ``u_bank0/dsp0_mask[23]``
+   * - bank ``dsp1_*``
+     - 80.0 ps
+     - 170.8 ps
+     - ``u_bank0/dsp1_vrf[2]``
+   * - bank ``fil_data``
+     - 46.2 ps
+     - 92.2 ps
+     - ``u_bank0/fil_data[7]``
+   * - miss ``mrq0_*``, ``mrq1_*``
+     - -5.4 ps
+     - 12.8 ps
+     - ``u_miss/mrq1_vrf[10]``
+   * - miss ``dsp0_*``, ``dsp1_*``
+     - 5.8 ps
+     - 34.3 ps
+     - ``u_miss/dsp1_root[5]``
+   * - miss ``axi_*``
+     - 0.4 ps
+     - 2.8 ps
+     - ``u_miss/axi_rdata[97]``
+
+Each bank input gets the smallest figure less 30 ps, rounded down to
+5 ps, which leaves room for a later top layout: 40 ps on the dispatch
+inputs and 15 ps on ``fil_data``. The bank's dispatch registers hang on a leaf that
+is later than the bank's register mean at FF, so with a 0 ps minimum
+the bank alone missed hold on them (-27 ps in r4) while flat timing met
+it. Flat timing stays the judge of every port path.
+
+Every other minimum stays at 0 ps. The miss partition's request inputs
+arrive 5.4 ps before its register mean at FF, so the top does not even
+deliver the 0 ps that the partition assumes for them. The staging
+registers still meet hold in flat timing (+1.6 ps in r7) because their
+own leaf is early, but a partition alone cannot show that, and its hold
+misses on those inputs must be mended inside the partition.
 
 Exceptions
 ----------

@@ -216,6 +216,11 @@ dict for {name port} $domains {
   }
 }
 
+# The port budget script reads the same design and stops here.
+if { [info exists ::flat_load_only] } {
+  return
+}
+
 # SETUP AND HOLD
 set report_lines {}
 set checks {}

@@ -13,11 +13,22 @@ sdc = ["constraints/ptc_bank.shift.sdc"]
 # Outside the bank a path has 820 ps of the 1 ns period: 150 ps launch in the other level, 100 ps of skew
 # between levels and 570 ps of channel.
 [[timing.port]]
-name = ["dsp0_*", "dsp1_*", "fil_data*", "ret_*", "qst_full*"]
-input_ns = [0.0, 0.82]
+name = ["ret_*", "qst_full*"]
 output_ns = [0.0, 0.82]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# The inputs' minimum is what the top delivers in flat timing (run r7), less 30 ps for later top
+# layouts: dispatch at least 70.4 ps at FF and 161.7 ps at SS, fill data 46.2 and 92.2 ps.
+[[timing.port]]
+name = ["dsp0_*", "dsp1_*"]
+input_ns = [0.04, 0.82]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["fil_data*"]
+input_ns = [0.015, 0.82]
+driver = "BUFx4_ASAP7_75t_R"
 
 # The reset has no register at the pin and fans out to every reset flop, so its channel
 # gets 350 ps and the bank 370 ps.
