@@ -157,6 +157,17 @@ port in both revisions, since the final drop decides an install at quota
 in the bank. The port exists in the base so that the final drop changes no
 partition port.
 
+No port of ``ptc_top`` shows the flags, so the final drop's bank bench
+``tb/ptc_bank_quota_tb.sv`` stands one bank alone and checks every flag
+in every cycle after reset. A flag must be high one edge after the
+class's valid blocks reach its quota, and low one edge after those
+blocks, with the blocks that left the class in the last 18 cycles, stay
+below it. Run ``+test=counts`` takes each class to its quota and off it,
+with installs of the classes one index bit away beside it, then sends
+random installs, INVs and quota writes around a core reset. Run
+``+test=full`` installs a class with quota 1 and no block into a bank
+full of another class's blocks, at every phase of the recount.
+
 Resets
 ------
 

@@ -1,6 +1,12 @@
 include = "signoff/ptc_bank.limits.toml"
 design = "designs/ptc_bank_quota.json"
 
+# The quota flags reach no port of ptc_top, so a bench of the bank alone checks them.
+[[extra_bench]]
+top = "ptc_bank_quota_tb"
+files = ["build/eco/quota/tb/ptc_bank_quota_tb.sv"]
+plusargs = ["+test=counts +seed=1", "+test=counts +seed=2", "+test=full +seed=3"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ptc_bank.func.sdc"]
