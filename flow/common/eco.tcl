@@ -43,6 +43,20 @@ eco_report before
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
+# PLACEMENT BEFORE THE EDITS
+# Cells that the edits leave alone are locked before legalizing, so that
+# only new and resized cells move. The snapshot comes before the first new
+# cell, since a leaf copy or split buffer stands where it was put until
+# legalized, on top of its registers or off the rows.
+remove_fillers
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    lassign [$inst getLocation] x y
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] $x $y]
+  }
+}
+
 # LEAF BUFFERS
 set dbu [$block getDbUnitsPerMicron]
 proc leaf_registers { net } {
@@ -144,17 +158,6 @@ foreach net [get_nets *] {
 }
 
 # EDITS
-# Cells that the repair leaves alone are locked before legalizing, so that
-# only new and resized cells move.
-remove_fillers
-set placed [dict create]
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    lassign [$inst getLocation] x y
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] $x $y]
-  }
-}
-
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
@@ -168,6 +171,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [expr { [dict size $placed] - [llength $locked] }] cells resized, [llength [$block getInsts]] cells in all"
+
+# Leaf copies and split buffers drive busy clock and select nets, so each
+# gets two free sites on either side for its M1 pins.
+set added [lmap inst [$block getInsts] {
+  expr { [regexp {^eco_(leaf|split)_} [$inst getName]] ? [$inst getName] : [continue] }
+}]
+if { [llength $added] } {
+  set_placement_padding -left 2 -right 2 -instances [get_cells $added]
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
