@@ -37,11 +37,11 @@ meets the target where it was measured, not more.
 |---|---|---|---|---|
 | Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (r7); bank -72 ps (tag clock-gate enables), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -68.7 ps, only the banks' own tag clock-gate enables (r7) | r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
-| Hold at SS and FF | no violation | sign-off at FF: top -0.3 ps on one scan hop (r7), bank -27 ps (dispatch inputs), miss partition -12.7 ps (staging inputs); flat at FF -0.3 ps on the same top scan hop, and +1.6 ps into the miss partition's staging inputs (r7) | r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | open |
+| Hold at SS and FF | no violation | sign-off at FF: top -0.3 ps on one scan hop (r7), bank +6.3 ps with the input minimums derived from flat timing (r8, slack only on the r4 database; -27 ps with 0 ps minimums), miss partition -12.7 ps (staging inputs); flat at FF -0.3 ps on the same top scan hop, and +1.6 ps into the miss partition's staging inputs (r7) | r8: 2e15a34; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | open |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 665850e | met |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload`, bank sign-off at 665850e | met |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9% | CI trial at 8e49b0a | met |
-| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 96.7% / 90%, miss 96.7% / 95%, top 96.7% / 90%; final drop's bank 83.3% (25 of 30) in the "all" draw, control met | base: `signoff run --only coverage,mutants` at 515ab15; final drop: function run at b47782f | base met, with survivors listed below; final drop open |
+| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 96.7% / 90%, miss 96.7% / 95%, top 96.7% / 90%; final drop's bank 96.7% / 90% with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% without it) | base: `signoff run --only coverage,mutants` at 515ab15; final drop: function run at c14c387 (r8) | base met, with survivors listed below; final drop's bank met except at a release |
 | Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.0% at 58 x 175 um (routed on the base's pins, own target script, r6), miss 48.9% at 89.2 x 175 um (global route, r6); base: bank 44.0% (r4), miss 48.4% (r5) | r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | open: the miss partition's frozen outline leaves it at 48.9% |
