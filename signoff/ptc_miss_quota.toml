@@ -139,6 +139,11 @@ reason = "per-bank quota status; the final drop decides an install at quota in t
 
 [[allow]]
 what = "unread_input"
+names = ["dsp0_class[*]", "dsp1_class[*]"]
+reason = "a miss brings its tenant class with the request (mrq*_class), so only the banks read the dispatched class"
+
+[[allow]]
+what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition has no test mux; scan_en alone shifts its chains, and the port stays for the same scan interface at every level"
 

@@ -5,11 +5,11 @@ export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
 # FINAL DROP
 # FLOW_VARIANT = quota builds the final drop from the patched copy of the RTL
 # that make eco-quota writes, and keeps the base revision's pins exactly: the
-# pin placement step takes each pin from the base's own pin placement
-# (results/.../base/3_2_place_iop.tcl), so the base must be placed first.
+# pin placement step copies each pin from the base's placed database
+# (results/.../base/3_place.odb), so the base must be placed first.
 ifeq ($(FLOW_VARIANT),quota)
 export RTL_ROOT ?= $(PROJECT_ROOT)/build/eco/quota/rtl
-export BASE_PIN_PLACEMENT = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_2_place_iop.tcl
+export BASE_PIN_DATABASE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_place.odb
 export PRE_IO_PLACEMENT_TCL = $(FLOW_COMMON)/base_pins.tcl
 endif
 
