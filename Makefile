@@ -58,7 +58,7 @@ include scripts/targets.mk
 SIGNOFF_CHECKS := $(LEVELS:%=signoff-%) $(LEVELS:%=scan-%) $(LEVELS:%=targets-%) flat-slow flat-fast
 
 signoff:
-	$(MAKE) BLOCK_VIEW_STAGE=6_final finish-ptc_bank finish-ptc_miss
+	$(MAKE) BLOCK_VIEW_STAGE=6_final finish-ptc_bank finish-ptc_miss eco-ptc_bank
 	$(MAKE) BLOCK_VIEW_STAGE=6_final finish-ptc_top
 	$(MAKE) signoff-checks
 
@@ -97,7 +97,8 @@ VIEWS_REVISIONS := base quota
 
 views: $(VIEWS_REVISIONS:%=views-%)
 
-views_final = $(VIEWS_FLOW_WORK)/$(2)/results/asap7/$(2)/$(1)
+# A level with an ECO stage hands off its database after that stage.
+views_final = $(VIEWS_FLOW_WORK)/$(2)/results/asap7/$(2)/$(1)$(if $(filter $(2),$(ECO_LEVELS_$(1))),_eco)
 views_work = $(VIEWS_DIR)/$(1)/work/$(2)
 
 # The final drop's mode SDCs are the patched copies from make eco-quota.

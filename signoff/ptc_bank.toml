@@ -66,8 +66,8 @@ model = ["macros/fakeram_256x128.v"]
 
 [files]
 synth = "build/flow/ptc_bank/results/asap7/ptc_bank/base/1_2_yosys.v"
-odb = "build/flow/ptc_bank/results/asap7/ptc_bank/base/6_final.odb"
-gds = "build/flow/ptc_bank/results/asap7/ptc_bank/base/6_final.gds"
+odb = "build/flow/ptc_bank/results/asap7/ptc_bank/base_eco/6_final.odb"
+gds = "build/flow/ptc_bank/results/asap7/ptc_bank/base_eco/6_final.gds"
 
 # The base revision carries the quota's ports so that the final drop changes
 # no partition port: the class fields are read and qst_full driven only by

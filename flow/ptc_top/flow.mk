@@ -8,7 +8,10 @@ top_block_views = $(FLOW_WORK)/ptc_top/results/asap7/ptc_top_$(1)/$(flow_variant
 # route; its GDS merge then needs the final views (make top-final-views).
 BLOCK_VIEW_STAGE ?= 3_place
 view_stage = $(or $(VIEW_STAGE_$(1)),$(BLOCK_VIEW_STAGE))
-block_view_prerequisite = $(if $(filter 6_final,$(call view_stage,$(1))),finish-$(1),$(if $(filter 5_1_grt,$(call view_stage,$(1))),grt-$(1),place-$(1)))
+# A final view of a level with an ECO stage is written after that stage.
+eco_view = $(and $(filter 6_final,$(call view_stage,$(1))),$(filter $(1),$(ECO_LEVELS_$(flow_variant))))
+view_results = $(if $(call eco_view,$(1)),$(call eco_results,$(1)),$(call flow_results,$(1)))
+block_view_prerequisite = $(if $(call eco_view,$(1)),eco-$(1),$(if $(filter 6_final,$(call view_stage,$(1))),finish-$(1),$(if $(filter 5_1_grt,$(call view_stage,$(1))),grt-$(1),place-$(1))))
 
 # One session per corner: with several corners loaded, write_timing_model gives
 # the fast view the slow clock-to-output and hides hold misses at the top.
@@ -36,10 +39,10 @@ define TOP_BLOCK_VIEWS
 abstract-$(1): $(call block_view_prerequisite,$(1))
 	rm -rf $(call top_block_views,$(1))
 	mkdir -p $(call top_block_views,$(1))
-	cp -p $(call flow_results,$(1))/$(call view_stage,$(1)).odb $(call top_block_views,$(1))/
-	grep -v -E '^set_driving_cell .*\[get_ports \{a?clk\}\]$$$$' $(call flow_results,$(1))/$(call view_stage,$(1)).sdc \
+	cp -p $(call view_results,$(1))/$(call view_stage,$(1)).odb $(call top_block_views,$(1))/
+	grep -v -E '^set_driving_cell .*\[get_ports \{a?clk\}\]$$$$' $(call view_results,$(1))/$(call view_stage,$(1)).sdc \
 		> $(call top_block_views,$(1))/$(call view_stage,$(1)).sdc
-	$(if $(filter 6_final,$(call view_stage,$(1))),cp -p $(call flow_results,$(1))/6_final.gds $(call flow_results,$(1))/6_final.spef $(call top_block_views,$(1))/)
+	$(if $(filter 6_final,$(call view_stage,$(1))),cp -p $(call view_results,$(1))/6_final.gds $(call view_results,$(1))/6_final.spef $(call top_block_views,$(1))/)
 	$(if $(filter 6_final,$(call view_stage,$(1))),$(or $(PYTHON_EXE),python3) flow/common/unique_gds_cells.py $(call top_block_views,$(1))/6_final.gds $(1))
 	$(call top_abstract,$(1),slow)
 	$(call top_abstract,$(1),fast)
