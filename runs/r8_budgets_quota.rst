@@ -57,3 +57,142 @@ The r4 database was built against the old minimums, so its flow
 repaired hold that the new constraints no longer ask for. ``make
 signoff`` rebuilds the bank with the committed constraints; that run
 was not made here.
+
+Bank ECO stage
+--------------
+
+The r5 ECO route had been stopped after 3 h 29 min with five markers
+left through 18 passes. Its DRC report at pass 15 named only the six
+cells that the ECO adds::
+
+    Short          net:net5455 net:eco_leaf_net_2                     (21.28, 41.54) M1
+    Short          inst:beat_data[125] net:clknet_0_clk_regs          (20.88, 41.49) M1
+    Short          net:clknet_2_0__leaf_g_slot[31].tag_clk
+                   net:eco_split_net_25720                            (30.24, 106.14) M1
+    Metal Spacing  net:_01930_ inst:_13253_                           (26.04, 104.02) M1
+
+The placement snapshot that locks unchanged cells was taken after the
+leaf copies and split buffers were made, so they were locked too and
+never legalized: the split buffers stood off the rows, at (25.999,
+103.867) um for one, and a leaf copy sat on its registers. From 90cc614
+the snapshot comes first, and each new cell gets two free sites on
+either side. At global route setup read -3.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route (5 threads)
+     - r5 ECO
+     - r8 ECO
+   * - markers after passes 0, 1, 2, 3
+     - 5411, 1067, 721, 29
+     - 5274, 912, 711, 55
+   * - end
+     - 5 markers after pass 16, stopped at 3 h 29 min (4 threads)
+     - 0 after pass 7, 1 h 36 min
+
+Sign-off of the ECO database (``signoff run signoff/ptc_bank.toml
+--only`` every layout check, with the input minimums above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r4
+     - r8 ECO
+   * - setup at SS
+     - -72 ps (35 endpoints)
+     - -45.6 ps (25 endpoints), the tag clock-gate enables
+   * - hold
+     - -27 ps at FF
+     - passes
+   * - clock slew at TT
+     - 65.6 ps on 2 pins
+     - passes
+   * - signal slew
+     - 334 ps on 6 pins
+     - passes
+   * - LVS, IR, routing, equivalence
+     - pass
+     - pass
+
+The tag clock gates sit on the branch that also clocks the macros
+(``clkbuf_0_clk``), about 97 ps ahead of the leaf that launches
+``in1_inv``, so they still sample their enable early. DRC and the
+antenna check of this run had not ended when the session's runs were
+stopped.
+
+Final drop
+----------
+
+The miss partition was routed from its r6 global route (the first
+detailed route had been stopped): 0 markers after pass 11, in 3 h
+43 min on eight threads, then finished. The top was built on the drop's
+bank (final view) and the miss partition's global-route view, through
+global route (setup +7.5 ps, hold +10.1 ps, no overflow) and detailed
+route (0 markers in 1 h 13 min on six threads). It was then finished
+with the miss partition's final view. Sign-off at each level, with
+``--only`` and the checks named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``ptc_bank`` (quota)
+     - ``ptc_miss`` (quota)
+     - ``ptc_top`` (quota)
+   * - frozen (pins, order, outline)
+     - pass
+     - pins fail: 445 boxes 1 nm wider
+     - pass
+   * - setup at SS
+     - -32.6 ps, quota victim choice
+     - -21.5 ps (estimate), outputs -22.8 ps
+     - pass
+   * - hold
+     - -2.4 ps at FF, one scan hop
+     - -17.9 ps at TT, dispatch inputs
+     - pass
+   * - clocks
+     - slew 105 ps at TT (42 pins), port skew 51.3 ps
+     - not ended
+     - not ended
+   * - signal slew
+     - pass
+     - 345.5 ps at SS (13 pins)
+     - 565.5 ps at SS (56 scan-enable pins)
+   * - LVS
+     - pass
+     - pass
+     - 4 shorts at ``u_miss``'s AXI pins
+   * - DRC
+     - pass
+     - not ended
+     - not run
+   * - function
+     - mutants 96.7%, control 90%, coverage 100%
+     - not run
+     - not run
+
+The drop's bank run (all checks but the function ones and ``levels``)
+also passed IR, gatesim, electrical and equivalence; its function
+figures come from the run with the bank-alone bench of the quota flags,
+which counts as an extra bench and so not at a release.
+
+Two faults of the flow came out of these runs:
+
+- The drop's pins were placed from the base's pin placement file, which
+  rounds centres to 1 nm, so 445 of the miss partition's edge pins came
+  out 0.070 um across where the base's are 0.069 um. From d78aba9
+  ``flow/common/base_pins.tcl`` copies every box from the base's placed
+  database; on the drop's databases, after ``place_pins``, 0 of 1,050
+  miss and 0 of 468 bank pins differ from the base's final database.
+  The miss partition was not placed again.
+- The top routed to ``u_miss``'s south-edge AXI pins against the
+  global-route view, and the final GDS holds the partition's own wires
+  there: four LVS shorts, and ``macros`` reports 12 differences between
+  the two LEFs. The base top, routed on final views in r7, has neither.
+  Global-route views serve for judging a top, not for its route.
+
+Not run in this session: the drop's miss partition and top function
+checks, DRC of the drop's top, and any ECO on the drop.

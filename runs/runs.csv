@@ -46,3 +46,7 @@ r6,f6fc1ae+eco,ptc_miss,global route,-20.4,-42.4,-17.1,0,,6211,48.9,44900,final 
 r6,b47782f,ptc_bank,ECO (global route),-7.5,-27.9,-76.1,,,,,,ECO stage on r4's final database (variant base_eco); figures with global-route parasitics on every net; detailed route on the kept guides stopped after 3 h 29 min at 11 violations
 r6,f6fc1ae+eco,ptc_bank,GDS,,,,0,0,2177,54.0,,final drop's bank on the base's pins routed clean in 2 h 35 min (restarted from global route after its first detailed route was stopped by mistake); signoff --only frozen,size,placement,routing,goals: frozen PASS (pins, pin order, outline), goals FAIL (die area as the base)
 r6,b47782f+eco,ptc_bank,function,,,,,,,,,final drop's bank: lock N/A (export), design, bench, coverage PASS; mutants FAIL 83.3% (25 of 30, at least 85): four survivors change only qst_full
+r8,2e15a34,ptc_bank,signoff (slack),-71.5,,6.3,,,,,,r4 database with the input minimums derived from flat timing (dispatch 40 ps, fil_data 15 ps): hold +6.3 ps at FF (-27 ps with 0 ps)
+r8,90cc614,ptc_bank,ECO (GDS),-45.6,-384.2,,0,,,,,ECO stage on r4 with new cells legalized: detailed route 0 markers after pass 7 in 1 h 36 min on five threads; sign-off: hold, clock slew and signal slew pass; setup -45.6 ps at the tag clock-gate enables
+r8,f6fc1ae+eco,ptc_miss,GDS,-21.5,-221.4,-17.9,0,,,,,final drop's miss partition routed from its r6 global route: 0 markers after pass 11 in 3 h 43 min on eight threads; sign-off: frozen pins fail (1 nm wider boxes), hold -17.9 ps at TT on dispatch inputs, slew 345.5 ps on 13 pins
+r8,078e40e+eco,ptc_top,GDS,7.5,,10.1,0,,,,,final drop's top on the drop's bank final view and the miss partition's global-route view (figures at global route): detailed route 0 markers in 1 h 13 min on six threads; sign-off: slack and frozen pass; LVS 4 shorts at u_miss's AXI pins and 56 scan-enable pins at 565.5 ps of slew

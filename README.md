@@ -10,15 +10,17 @@ three levels: `ptc_top`, four placed copies of `ptc_bank`, and
 
 <img src="doc/images/ptc_top_routed.png" width="450" alt="ptc_top routed (run r7)">
 
-**Status: not signed off.** Every level has been routed, with GDS, and
-`signoff run` has run whole at each level: the bank at its 58 x 175 um
-outline in run r4, the miss partition in run r5, and the top rebuilt on
-those two in run r7. Their misses stand in `signoff/pending` with their
+**Status: not signed off.** Every level of both revisions has been
+routed, with GDS. `signoff run` has run whole at each base level: the
+bank at its 58 x 175 um outline in run r4 (and its ECO stage in r8), the
+miss partition in run r5, and the top rebuilt on those two in run r7.
+The final drop's three levels were routed and run through sign-off's
+layout checks in r8. Their misses stand in `signoff/pending` with their
 figures. The RTL is frozen (see "RTL freeze" in `doc/plan.rst`): a
 later change needs a reason from a report, a review or a failing test,
 named in its commit. The final drop (per-class quota) is specified in
 `doc/interface.rst` and kept as patches in `eco/quota` (`make
-eco-quota`); it is not signed off at any level.
+eco-quota`); it is not signed off at any level (`runs/r8_budgets_quota.rst`).
 
 ## Targets and measured results
 
@@ -35,9 +37,10 @@ meets the target where it was measured, not more.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (r7); bank -72 ps (tag clock-gate enables), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -68.7 ps, only the banks' own tag clock-gate enables (r7) | r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | open |
+| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (r7); bank -45.6 ps after its ECO stage (r8; -72 ps in r4, tag clock-gate enables), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -68.7 ps, only the banks' own tag clock-gate enables (r7) | r8: ae1301e; r7: d6c35fe; r5: 93a900b | open |
+| Clock, core, final drop | 1.0 GHz | setup at SS: top met, bank -32.6 ps (the quota's victim choice), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met, bank -2.4 ps on one scan hop, miss partition -17.9 ps at TT on its dispatch inputs | r8 | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
-| Hold at SS and FF | no violation | sign-off at FF: top -0.3 ps on one scan hop (r7), bank +6.3 ps with the input minimums derived from flat timing (r8, slack only on the r4 database; -27 ps with 0 ps minimums), miss partition -12.7 ps (staging inputs); flat at FF -0.3 ps on the same top scan hop, and +1.6 ps into the miss partition's staging inputs (r7) | r8: 2e15a34; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | open |
+| Hold at SS and FF | no violation | sign-off at FF: top -0.3 ps on one scan hop (r7), bank met with the input minimums derived from flat timing (+6.3 ps on the r4 database, and met on its ECO database, r8; -27 ps with 0 ps minimums), miss partition -12.7 ps (staging inputs); flat at FF -0.3 ps on the same top scan hop, and +1.6 ps into the miss partition's staging inputs (r7) | r8: 2e15a34; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | open |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 665850e | met |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload`, bank sign-off at 665850e | met |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9% | CI trial at 8e49b0a | met |
@@ -49,9 +52,9 @@ meets the target where it was measured, not more.
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
 | Clock insertion | at most 595 ps | 531.1 ps at SS (flat, latest at `u_bank3`), 352.7 ps at FF | r7: d6c35fe | met |
 | Clock skew | at most 100 ps | 99.2 ps at SS and 97.2 ps at FF (flat): top registers 431.9 to 485.8 ps, banks 469.2 to 531.1 ps, miss partition 464.9 to 524.6 ps at SS | r7: d6c35fe | met, with under 1 ps of margin |
-| DRC, LVS | clean | top (r7): no judged DRC marker on the 168 of 840 windows that the deck ran on, and LVS passes; bank (r4) and miss partition (r5) clean in their own sign-off | r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | met where run |
+| DRC, LVS | clean | top (r7): no judged DRC marker on the 168 of 840 windows that the deck ran on, and LVS passes; bank (r4) and miss partition (r5) clean in their own sign-off. Final drop (r8): bank DRC and LVS clean, miss partition LVS clean, top LVS 4 shorts (routed on the miss partition's global-route view) | r8; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | base met where run; final drop top open |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss` (r7 with M8 and M9 at half r3's pitch, and each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
-| Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank keeps the base's outline, pins and pin order (`frozen` passes, r6) | r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
+| Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow, not yet placed again) | r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
 | Scan shift | every chain | top 24 chains across the hierarchy (r7 top with the r4 bank and r5 miss partition), bank 4 chains (r4), miss partition 5 chains (r5): all pass | r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | met |
 
 ## Layout
@@ -62,6 +65,8 @@ meets the target where it was measured, not more.
 | `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (routed and finished in r6 at f6fc1ae, on the base's pins) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished in r5 at 93a900b) |
 | `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (routed and finished in r7 at d6c35fe, on the r4 bank and the r5 miss partition) |
+| `ptc_miss`, final drop | <img src="doc/images/ptc_miss_quota_routed.png" width="150"> (routed and finished in r8) |
+| `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (routed and finished in r8) |
 
 ## Tools
 
@@ -99,12 +104,13 @@ minutes at commit c78c4b2 beside a scan simulation. Other targets:
 | `make signoff` | every level to GDS, then `signoff run` on each level and the own checks, with a verdict each under `build/verdicts` |
 | `make picture-LEVEL` | the layout picture of a final database; `PICTURE_STAGE=5_1_grt` with the flow's `run` target gives one of an earlier stage |
 | `make finish-LEVEL` | one partition to GDS; the top with `make BLOCK_VIEW_STAGE=6_final finish-ptc_top` |
-| `make BLOCK_VIEW_STAGE=6_final VIEW_STAGE_ptc_miss=5_1_grt route-ptc_top`, then `make top-final-views` | the top routed against a partition's global-route views while that partition is in detailed route, then finished and merged on the final views |
+| `make BLOCK_VIEW_STAGE=6_final VIEW_STAGE_ptc_miss=5_1_grt route-ptc_top`, then `make top-final-views` | the top routed against a partition's global-route views while that partition is in detailed route, then finished and merged on the final views; for judging only, since the final drop's top routed this way had LVS shorts at the partition's pins (r8) |
 | `make views` | every level's hand-off views of both revisions under `build/views`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode |
-| `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`) |
+| `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`); `make signoff` runs it on the bank, whose sign-off and views then read the ECO database |
 | `make function-quota` | the final drop's function checks at every level, outside CI |
 | `make scan-LEVEL` | scan shift simulation of every chain of a level (`scripts/scan_shift`) |
 | `make targets-LEVEL` | own target checks on a final database: SLVT share, utilization, outline, pin sides, channels, routing layers |
+| `make budget-slow`, `budget-fast` | the earliest data arrival at each partition input in flat timing, from the partition's register mean, from which the partitions' minimum input delays are derived |
 | `make flat-slow`, `flat-fast` | flat timing with every level's netlist and each copy's SPEF, with clock insertion and skew across the hierarchy |
 | `make model` | Murphi models of the protocol (about 5 minutes) |
 | `make proofs` | equivalence proofs of mutant survivors in their context (SymbiYosys with yices), each with its expected verdict; an undecided proof fails |
@@ -152,37 +158,41 @@ and cause. What is open:
   drop's 55%, no macro arrangement tried made global route converge, so
   the bank is frozen at 58 x 175 um. The top's die grows from the goal's
   405.4 um to 418.2 um.
-- The bank's sign-off misses (r4, traced in `runs/r5_bank_eco.rst`):
-  setup at the tag clock-gate enables (-72 ps) and the slew miss on six
-  pins, both from one high-fanout net that detailed route stretched;
-  hold at the dispatch inputs (-27 ps at FF), which flat timing on r7
-  does not show; clock slew on two registers 70 um from their leaf.
-  The ECO stage (`make eco-ptc_bank`, `runs/r6_top_clock_quota.rst`)
-  is written; its detailed route on four threads was stopped after
-  3 h 29 min at 11 violations, so it has no finished database or
-  sign-off run.
+- The bank's sign-off (ECO stage on the r4 database, r8): `make
+  eco-ptc_bank` (`flow/common/eco.tcl`) now legalizes its new cells and
+  routes clean, and it closes hold, clock slew and signal slew. Setup
+  stays at -45.6 ps on the tag clock-gate enables, whose gates sit on
+  the macros' branch about 97 ps ahead of the launching register. DRC of
+  the ECO database did not finish in r8. The hold fix comes from input
+  minimums derived from flat timing (`make budget-fast`, `make
+  budget-slow`, `doc/constraints.rst`), which the r4 database was not
+  built with; `make signoff` rebuilds it.
 - The miss partition (r5): setup -15.1 ps into the waiter register
   file's read address (an estimate), -25.0 ps on the `fil_data`
   outputs, and hold -12.7 ps at FF on the staging inputs (+1.6 ps in
-  flat timing on r7).
+  flat timing on r7). Flat timing shows that the top delivers only
+  -5.4 ps on its request inputs at FF, so the fix must be inside the
+  partition.
 - The top (r7, on the r4 bank and the r5 miss partition): the clock
-  now meets insertion (531.1 ps) and skew (99.2 ps, under 1 ps to
-  spare) in flat timing, and IR passes at 1.86%. Open are one scan hop
-  at -0.3 ps of hold, 11 clock pins at 66.3 ps of slew at TT, 42 pins
-  up to 420 ps of slew at SS on long top nets, and `levels`. The top's
-  ECO stage was not run.
-- The final drop: both partitions are rebuilt on the base's own pin
-  placement (`flow/common/base_pins.tcl`). The quota bank was routed;
-  the quota miss partition was taken to global route only (48.9%
-  utilization, against 53%: its outline is the base's and the drop adds
-  less logic there than planned). The quota top, its views and the
-  sign-off runs of the drop are not run beyond what
-  `runs/r6_top_clock_quota.rst` lists. The mutant check on the drop's
-  bank gives 83.3% (25 of 30, at least 85): four survivors change only
-  `qst_full`, which nothing in the drop reads, so no test at the ports
-  can catch them, and no proof in context has been written for them.
-  CI runs the base's function checks only; `make function-quota` runs
-  the drop's.
+  meets insertion (531.1 ps) and skew (99.2 ps, under 1 ps to spare) in
+  flat timing, and IR passes at 1.86%. Open are one scan hop at -0.3 ps
+  of hold, 11 clock pins at 66.3 ps of slew at TT, 42 pins up to 420 ps
+  of slew at SS on long top nets, and `levels`. The top was not rebuilt
+  on the bank's ECO database, and the top's ECO stage was not run.
+- The final drop (r8, `runs/r8_budgets_quota.rst`): all three levels
+  are routed and finished on the base's pins, and sign-off's layout
+  checks ran at each. The bank misses setup by 32.6 ps, hold by 2.4 ps
+  on one scan hop, clock slew (105 ps on 42 pins) and port skew (51.3
+  ps); its DRC, LVS, IR and gatesim pass. The miss partition's pin boxes
+  are 1 nm wider than the base's (the flow now copies them exactly, but
+  the partition was not placed again), and it misses setup, hold and
+  slew as listed in `signoff/pending`. The top meets setup and hold but
+  has 4 LVS shorts and 56 slew misses: it was routed on the miss
+  partition's global-route view, and must be routed again on the final
+  views. No ECO has been run on the drop, and its miss partition's and
+  top's function checks were not run. The drop's bank passes its mutant
+  bars only with its bank-alone bench of the quota flags, which does not
+  count at a release.
 - Mutant survivors of the base (`make proofs`, `tests/cases/directed.rst`):
   - proved equivalent in context: the bank's `in1_valid` stuck at 1,
     the pseudo-LRU exclusion term, the fetch path's synchroniser clear
