@@ -50,8 +50,8 @@ meets the target where it was measured, not more.
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.0% at 58 x 175 um (routed on the base's pins, own target script, r6), miss 48.9% at 89.2 x 175 um (global route, r6); base: bank 44.0% (r4), miss 48.4% (r5) | r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | open: the miss partition's frozen outline leaves it at 48.9% |
 | SLVT share | at most 28% | bank 10.1%, miss 8.2%, top 10.4%; final drop's bank 6.4% | r7: d6c35fe; r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | met |
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
-| Clock insertion | at most 595 ps | 531.1 ps at SS (flat, latest at `u_bank3`), 352.7 ps at FF | r7: d6c35fe | met |
-| Clock skew | at most 100 ps | 99.2 ps at SS and 97.2 ps at FF (flat): top registers 431.9 to 485.8 ps, banks 469.2 to 531.1 ps, miss partition 464.9 to 524.6 ps at SS | r7: d6c35fe | met, with under 1 ps of margin |
+| Clock insertion | at most 595 ps | 531.1 ps at SS (flat, latest at `u_bank3`), 352.7 ps at FF; 540.8 ps at SS with the bank's ECO database in the same top (r8) | r8: ae1301e; r7: d6c35fe | met |
+| Clock skew | at most 100 ps | 99.2 ps at SS and 97.2 ps at FF (flat, r7 top with the r4 bank); with the bank's ECO database in the same top, 108.9 ps at SS and 103.7 ps at FF, since the ECO reroutes the bank's clock wires and its latest registers came 9.7 ps later (r8) | r8: ae1301e; r7: d6c35fe | open: the top is not rebuilt on the ECO bank |
 | DRC, LVS | clean | top (r7): no judged DRC marker on the 168 of 840 windows that the deck ran on, and LVS passes; bank (r4) and miss partition (r5) clean in their own sign-off. Final drop (r8): bank DRC and LVS clean, miss partition LVS clean, top LVS 4 shorts (routed on the miss partition's global-route view) | r8; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | base met where run; final drop top open |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss` (r7 with M8 and M9 at half r3's pitch, and each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow, not yet placed again) | r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
