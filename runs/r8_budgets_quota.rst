@@ -118,9 +118,19 @@ Sign-off of the ECO database (``signoff run signoff/ptc_bank.toml
 
 The tag clock gates sit on the branch that also clocks the macros
 (``clkbuf_0_clk``), about 97 ps ahead of the leaf that launches
-``in1_inv``, so they still sample their enable early. DRC and the
-antenna check of this run had not ended when the session's runs were
-stopped.
+``in1_inv``, so they still sample their enable early. DRC passes in the same run.
+
+Flat timing with the ECO database in the r7 top (``make flat-slow``,
+``make flat-fast``, which now read the ECO netlist and SPEF) gives
+setup -42.7 ps at SS (the same gate enables) and hold -0.3 ps at FF
+(the top's scan hop), but the skew rises from 99.2 to 108.9 ps at SS and
+103.7 ps at FF: the banks' latest registers (``slot_valid[5]``) come
+9.7 ps later, since the ECO removes the clock nets' wires with every
+other signal wire and the router lays them again. The top has not been
+rebuilt on the ECO bank's views, whose latency its trunk would match.
+Keeping the clock wires in the ECO is the next change to judge.
+``make scan-ptc_bank`` passes on the ECO netlist (4 chains of 1,050
+shifts).
 
 Final drop
 ----------
@@ -156,7 +166,7 @@ with the miss partition's final view. Sign-off at each level, with
    * - clocks
      - slew 105 ps at TT (42 pins), port skew 51.3 ps
      - not ended
-     - not ended
+     - slew 96.1 ps at TT (9 pins)
    * - signal slew
      - pass
      - 345.5 ps at SS (13 pins)
