@@ -165,7 +165,7 @@ with the miss partition's final view. Sign-off at each level, with
      - pass
    * - clocks
      - slew 105 ps at TT (42 pins), port skew 51.3 ps
-     - not ended
+     - slew 60.1 ps at TT (1 pin)
      - slew 96.1 ps at TT (9 pins)
    * - signal slew
      - pass
@@ -177,12 +177,12 @@ with the miss partition's final view. Sign-off at each level, with
      - 4 shorts at ``u_miss``'s AXI pins
    * - DRC
      - pass
-     - not ended
+     - pass
      - not run
-   * - function
-     - mutants 96.7%, control 90%, coverage 100%
-     - not run
-     - not run
+   * - function (bench, coverage lines and branches, mutants all and control)
+     - pass, 100%, 100%, 96.7%, 90%
+     - pass, 100%, 99.2%, 100%, 95%
+     - pass, 100%, 99.3%, 93.3%, 95%
 
 The drop's bank run (all checks but the function ones and ``levels``)
 also passed IR, gatesim, electrical and equivalence; its function
@@ -204,5 +204,6 @@ Two faults of the flow came out of these runs:
   the two LEFs. The base top, routed on final views in r7, has neither.
   Global-route views serve for judging a top, not for its route.
 
-Not run in this session: the drop's miss partition and top function
-checks, DRC of the drop's top, and any ECO on the drop.
+Not run in this session: DRC and the function runs' gatesim of the
+drop's top, and any ECO on the drop. The drop's miss partition run
+also passed IR, power, equivalence and LVS.

@@ -43,8 +43,8 @@ meets the target where it was measured, not more.
 | Hold at SS and FF | no violation | sign-off at FF: top -0.3 ps on one scan hop (r7), bank met with the input minimums derived from flat timing (+6.3 ps on the r4 database, and met on its ECO database, r8; -27 ps with 0 ps minimums), miss partition -12.7 ps (staging inputs); flat at FF -0.3 ps on the same top scan hop, and +1.6 ps into the miss partition's staging inputs (r7) | r8: 2e15a34; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | open |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 665850e | met |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload`, bank sign-off at 665850e | met |
-| Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9% | CI trial at 8e49b0a | met |
-| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 96.7% / 90%, miss 96.7% / 95%, top 96.7% / 90%; final drop's bank 96.7% / 90% with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% without it) | base: `signoff run --only coverage,mutants` at 515ab15; final drop: function run at c14c387 (r8) | base met, with survivors listed below; final drop's bank met except at a release |
+| Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9%; final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | CI trial at 8e49b0a; final drop r8 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 96.7% / 90%, miss 96.7% / 95%, top 96.7% / 90%; final drop: bank 96.7% / 90% with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% without it), miss 100% / 95%, top 93.3% / 95% | base: `signoff run --only coverage,mutants` at 515ab15; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | base met, with survivors listed below; final drop met, the bank's except at a release |
 | Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.0% at 58 x 175 um (routed on the base's pins, own target script, r6), miss 48.9% at 89.2 x 175 um (global route, r6); base: bank 44.0% (r4), miss 48.4% (r5) | r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | open: the miss partition's frozen outline leaves it at 48.9% |
@@ -189,8 +189,8 @@ and cause. What is open:
   slew as listed in `signoff/pending`. The top meets setup and hold but
   has 4 LVS shorts and 56 slew misses: it was routed on the miss
   partition's global-route view, and must be routed again on the final
-  views. No ECO has been run on the drop, and its miss partition's and
-  top's function checks were not run. The drop's bank passes its mutant
+  views. No ECO has been run on the drop. Its miss partition's and
+  top's function checks pass (r8). The drop's bank passes its mutant
   bars only with its bank-alone bench of the quota flags, which does not
   count at a release.
 - Mutant survivors of the base (`make proofs`, `tests/cases/directed.rst`):
