@@ -71,7 +71,11 @@ cells that the ECO adds::
                    net:eco_split_net_25720                            (30.24, 106.14) M1
     Metal Spacing  net:_01930_ inst:_13253_                           (26.04, 104.02) M1
 
-The placement snapshot that locks unchanged cells was taken after the
+A first rerun added only two free sites around each new cell; it was
+stopped in its first detailed-route pass, because a check of its global
+route database showed the two split buffers still off the rows and the
+padding without effect. The placement snapshot that locks unchanged
+cells was taken after the
 leaf copies and split buffers were made, so they were locked too and
 never legalized: the split buffers stood off the rows, at (25.999,
 103.867) um for one, and a leaf copy sat on its registers. From 90cc614

@@ -38,12 +38,12 @@ meets the target where it was measured, not more.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (r7); bank -45.6 ps after its ECO stage (r8; -72 ps in r4, tag clock-gate enables), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -68.7 ps, only the banks' own tag clock-gate enables (r7) | r8: ae1301e; r7: d6c35fe; r5: 93a900b | open |
-| Clock, core, final drop | 1.0 GHz | setup at SS: top met, bank -32.6 ps (the quota's victim choice), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met, bank -2.4 ps on one scan hop, miss partition -17.9 ps at TT on its dispatch inputs | r8 | open |
+| Clock, core, final drop | 1.0 GHz | setup at SS: top met, bank -32.6 ps (the quota's victim choice), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met, bank -2.4 ps on one scan hop, miss partition -17.9 ps at TT on its dispatch inputs | r8: routed at 078e40e, sign-off at 03e0579 (bank, miss) and d78aba9 (top) | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
 | Hold at SS and FF | no violation | sign-off at FF: top -0.3 ps on one scan hop (r7), bank met with the input minimums derived from flat timing (+6.3 ps on the r4 database, and met on its ECO database, r8; -27 ps with 0 ps minimums), miss partition -12.7 ps (staging inputs); flat at FF -0.3 ps on the same top scan hop, and +1.6 ps into the miss partition's staging inputs (r7) | r8: 2e15a34; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | open |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 665850e | met |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload`, bank sign-off at 665850e | met |
-| Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9%; final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | CI trial at 8e49b0a; final drop r8 | met |
+| Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9%; final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | CI trial at 8e49b0a; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
 | Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 96.7% / 90%, miss 96.7% / 95%, top 96.7% / 90%; final drop: bank 96.7% / 90% with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% without it), miss 100% / 95%, top 93.3% / 95% | base: `signoff run --only coverage,mutants` at 515ab15; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | base met, with survivors listed below; final drop met, the bank's except at a release |
 | Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
@@ -52,9 +52,9 @@ meets the target where it was measured, not more.
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
 | Clock insertion | at most 595 ps | 531.1 ps at SS (flat, latest at `u_bank3`), 352.7 ps at FF; 540.8 ps at SS with the bank's ECO database in the same top (r8) | r8: ae1301e; r7: d6c35fe | met |
 | Clock skew | at most 100 ps | 99.2 ps at SS and 97.2 ps at FF (flat, r7 top with the r4 bank); with the bank's ECO database in the same top, 108.9 ps at SS and 103.7 ps at FF, since the ECO reroutes the bank's clock wires and its latest registers came 9.7 ps later (r8) | r8: ae1301e; r7: d6c35fe | open: the top is not rebuilt on the ECO bank |
-| DRC, LVS | clean | top (r7): no judged DRC marker on the 168 of 840 windows that the deck ran on, and LVS passes; bank (r4) and miss partition (r5) clean in their own sign-off. Final drop (r8): bank DRC and LVS clean, miss partition LVS clean, top LVS 4 shorts (routed on the miss partition's global-route view) | r8; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | base met where run; final drop top open |
+| DRC, LVS | clean | top (r7): no judged DRC marker on the 168 of 840 windows that the deck ran on, and LVS passes; bank (r4) and miss partition (r5) clean in their own sign-off. Final drop (r8): bank DRC and LVS clean, miss partition LVS clean, top LVS 4 shorts (routed on the miss partition's global-route view) | r8: 03e0579, d78aba9; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | base met where run; final drop top open |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss` (r7 with M8 and M9 at half r3's pitch, and each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
-| Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow, not yet placed again) | r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
+| Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
 | Scan shift | every chain | top 24 chains across the hierarchy (r7 top with the r4 bank and r5 miss partition), bank 4 chains (r4), miss partition 5 chains (r5): all pass | r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | met |
 
 ## Layout
@@ -62,11 +62,12 @@ meets the target where it was measured, not more.
 | Level | Picture |
 |---|---|
 | `ptc_bank` | <img src="doc/images/ptc_bank_routed.png" width="120"> (routed, r4 at 0e8c1bc, 58 x 175 um) |
+| `ptc_bank`, ECO stage | <img src="doc/images/ptc_bank_eco_routed.png" width="120"> (r4 database after `make eco-ptc_bank`, routed in r8 at 90cc614) |
 | `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (routed and finished in r6 at f6fc1ae, on the base's pins) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished in r5 at 93a900b) |
 | `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (routed and finished in r7 at d6c35fe, on the r4 bank and the r5 miss partition) |
-| `ptc_miss`, final drop | <img src="doc/images/ptc_miss_quota_routed.png" width="150"> (routed and finished in r8) |
-| `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (routed and finished in r8) |
+| `ptc_miss`, final drop | <img src="doc/images/ptc_miss_quota_routed.png" width="150"> (routed and finished in r8 at 078e40e) |
+| `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (routed and finished in r8 at 078e40e, on the drop's bank and miss partition) |
 
 ## Tools
 
