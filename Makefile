@@ -98,7 +98,7 @@ VIEWS_REVISIONS := base quota
 views: $(VIEWS_REVISIONS:%=views-%)
 
 # A level with an ECO stage hands off its database after that stage.
-views_final = $(VIEWS_FLOW_WORK)/$(2)/results/asap7/$(2)/$(1)$(if $(filter $(2),$(ECO_LEVELS_$(1))),_eco)
+views_final = $(VIEWS_FLOW_WORK)/$(2)/results/asap7/$(2)/$(1)$(call eco_suffix,$(1),$(2))
 views_work = $(VIEWS_DIR)/$(1)/work/$(2)
 
 # The final drop's mode SDCs are the patched copies from make eco-quota.

@@ -93,15 +93,16 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval $(call FLOW_STAGES,$(level))))
 # the variant <variant>_eco. The flow's own detailed route and finishing steps
 # then run there. A stamp of the final database, the script and the settings
 # skips the stage when none has changed.
-# The final drop's bank has no ECO run yet, so its views come from its own
-# final database.
-ECO_LEVELS_base := ptc_bank
-ECO_LEVELS_quota :=
-
 ECO_SETTINGS_ptc_bank := ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=224 \
 	ECO_SPLIT_CELL=BUFx12f_ASAP7_75t_SL ECO_HOLD_MARGIN=3
 
 eco_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(flow_variant)_eco
+
+# Levels whose final database is the ECO stage's, by revision. The final
+# drop's bank has no ECO run yet, so it hands off its own final database.
+ECO_LEVELS_base := ptc_bank
+ECO_LEVELS_quota :=
+eco_suffix = $(if $(filter $(2),$(ECO_LEVELS_$(1))),_eco)
 
 define FLOW_ECO
 .PHONY: eco-$(1)

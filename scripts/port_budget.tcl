@@ -79,22 +79,22 @@ foreach {partition module} $partitions {
       error "port budget: $partition has no $clock register for input $port"
     }
     set group [expr { [regexp {^([a-z]+[0-9]*)_} $port -> prefix] ? "${prefix}_*" : [regsub {\[\d+\]$} $port ""] }]
-    lassign [pin_arrival $pin $partition] arrival driver
+    lassign [pin_arrival $pin $partition] arrival load
     if { $arrival eq "" } {
       lappend untimed $port
       continue
     }
     set margin [expr { $arrival - [dict get $means $clock] }]
     if { ![dict exists $worst $group] || $margin < [lindex [dict get $worst $group] 0] } {
-      dict set worst $group [list $margin $port $driver $clock]
+      dict set worst $group [list $margin $port $load $clock]
     }
   }
   if { [llength $untimed] } {
     lappend lines "  [llength $untimed] inputs without a timed arrival, so without a figure: [join [lrange [lsort -dictionary $untimed] 0 3] {, }]"
   }
   dict for {group entry} $worst {
-    lassign $entry margin port driver clock
-    lappend lines [format "  %-12s %-8s earliest %7.1f ps from the mean, at %s (load %s)" $group $clock $margin $port $driver]
+    lassign $entry margin port load clock
+    lappend lines [format "  %-12s %-8s earliest %7.1f ps from the mean, at %s (load %s)" $group $clock $margin $port $load]
     dict lappend summary [list $module $group] $margin
   }
 }

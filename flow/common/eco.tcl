@@ -174,9 +174,12 @@ puts "eco: [expr { [dict size $placed] - [llength $locked] }] cells resized, [ll
 
 # Leaf copies and split buffers drive busy clock and select nets, so each
 # gets two free sites on either side for its M1 pins.
-set added [lmap inst [$block getInsts] {
-  expr { [regexp {^eco_(leaf|split)_} [$inst getName]] ? [$inst getName] : [continue] }
-}]
+set added {}
+foreach inst [$block getInsts] {
+  if { [regexp {^eco_(leaf|split)_} [$inst getName]] } {
+    lappend added [$inst getName]
+  }
+}
 if { [llength $added] } {
   set_placement_padding -left 2 -right 2 -instances [get_cells $added]
 }

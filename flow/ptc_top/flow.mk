@@ -9,7 +9,7 @@ top_block_views = $(FLOW_WORK)/ptc_top/results/asap7/ptc_top_$(1)/$(flow_variant
 BLOCK_VIEW_STAGE ?= 3_place
 view_stage = $(or $(VIEW_STAGE_$(1)),$(BLOCK_VIEW_STAGE))
 # A final view of a level with an ECO stage is written after that stage.
-eco_view = $(and $(filter 6_final,$(call view_stage,$(1))),$(filter $(1),$(ECO_LEVELS_$(flow_variant))))
+eco_view = $(and $(filter 6_final,$(call view_stage,$(1))),$(call eco_suffix,$(flow_variant),$(1)))
 view_results = $(if $(call eco_view,$(1)),$(call eco_results,$(1)),$(call flow_results,$(1)))
 block_view_prerequisite = $(if $(call eco_view,$(1)),eco-$(1),$(if $(filter 6_final,$(call view_stage,$(1))),finish-$(1),$(if $(filter 5_1_grt,$(call view_stage,$(1))),grt-$(1),place-$(1))))
 
