@@ -18,7 +18,9 @@ module hit_harness (
     input logic [7:0]   dsp1_index,
     input logic [3:0]   dsp1_class,
     input logic [31:0]  dsp1_mask,
-    input logic [255:0] fil_data
+    input logic [255:0] fil_data,
+    input logic [4:0]   slot_a,
+    input logic [4:0]   slot_b
 );
 
     // BANK IN ANY STATE
@@ -41,23 +43,27 @@ module hit_harness (
     );
 
     // FACTS OF EVERY REACHABLE STATE
-    // The INV flags match their ops, as the bank miter proves, and the tags
-    // of slots in use are distinct, as bank_unique_tags proves.
+    // The INV flags match their ops, as the bank miter proves, and two slots
+    // in use never share a tag, as bank_unique_tags proves.
+    logic [31:0] tags [32];
+
+    for (genvar s = 0; s < 32; s++) begin : g_tag
+        assign tags[s] = gold.g_slot[s].tag;
+    end
+
     wire [31:0] slot_used = gold.slot_valid | gold.slot_filling;
 
     always_comb begin
         assume (gold.in0_inv == (gold.in0_valid && gold.in0_op == 3'd3));
         assume (gold.in1_inv == (gold.in1_valid && gold.in1_op == 3'd3));
+        assume (slot_a < slot_b);
+        assume (!(slot_used[slot_a] && slot_used[slot_b] && tags[slot_a] == tags[slot_b]));
     end
 
     // SINGLE HIT
-    for (genvar s = 0; s < 32; s++) begin : g_pair
-        for (genvar t = s + 1; t < 32; t++) begin : g_other
-            always_comb begin
-                assume (!(slot_used[s] && slot_used[t] && gold.g_slot[s].tag == gold.g_slot[t].tag));
-                assert (!(gold.lookup && gold.op_hit[s] && gold.op_hit[t]));
-            end
-        end
-    end
+    // The pair of slots is free, so the check covers every pair. Checked for
+    // all 496 pairs at once, it gave no verdict within 15 minutes.
+    always_comb
+        assert (!(gold.lookup && gold.op_hit[slot_a] && gold.op_hit[slot_b]));
 
 endmodule

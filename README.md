@@ -196,11 +196,12 @@ and cause. What is open:
   count at a release.
 - Mutant survivors of the base (`make proofs`, `tests/cases/directed.rst`):
   - proved equivalent in context: the bank's `in1_valid` stuck at 1,
-    the pseudo-LRU exclusion term, the fetch path's synchroniser clear
-    (assuming the handshake's power-up state) and `frq_op[2]`;
-  - the fill-write valid reset is proved given that a lookup never hits
-    two slots; that one-step proof (`bank_single_hit`) is undecided
-    after 15 minutes, so `make proofs` fails;
+    the pseudo-LRU exclusion term, the fill-write valid reset, the fetch
+    path's synchroniser clear (assuming the handshake's power-up state)
+    and `frq_op[2]`. The fill-write valid proof assumes that a lookup
+    never hits two slots, which `bank_single_hit` proves in 14 s for a
+    free pair of slots. All eleven runs of `make proofs` end with their
+    expected verdicts, in 15 minutes together;
   - killed by a new test: the miss partition's `g_entry[46].key[26]`;
   - surviving: the top's answer-blocking term (it only delays a fetched
     result, which the specification does not bound) and one free-list
