@@ -94,14 +94,20 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval $(call FLOW_STAGES,$(level))))
 # then run there. A stamp of the final database, the script and the settings
 # skips the stage when none has changed.
 ECO_SETTINGS_ptc_bank := ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=224 \
-	ECO_SPLIT_CELL=BUFx12f_ASAP7_75t_SL ECO_HOLD_MARGIN=3
+	ECO_SPLIT_CELL=BUFx12f_ASAP7_75t_SL ECO_HOLD_MARGIN=3 \
+	ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_SETUP_ROOM=25 ECO_HOLD_ROUNDS=3
+# The miss partition's hold misses stand at TT as well as at FF, a few ps
+# worse there (r8), and the ECO repairs at the flow's slow and fast corners
+# only, so its hold margin is wider than the bank's.
+ECO_SETTINGS_ptc_miss := ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=224 \
+	ECO_SPLIT_CELL=BUFx12f_ASAP7_75t_SL ECO_HOLD_MARGIN=8 \
+	ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_SETUP_ROOM=25 ECO_HOLD_ROUNDS=3
 
 eco_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(flow_variant)_eco
 
-# Levels whose final database is the ECO stage's, by revision. The final
-# drop's bank has no ECO run yet, so it hands off its own final database.
-ECO_LEVELS_base := ptc_bank
-ECO_LEVELS_quota :=
+# Levels whose final database is the ECO stage's, by revision.
+ECO_LEVELS_base := ptc_bank ptc_miss
+ECO_LEVELS_quota := ptc_bank
 eco_suffix = $(if $(filter $(2),$(ECO_LEVELS_$(1))),_eco)
 
 define FLOW_ECO
@@ -119,7 +125,7 @@ eco-$(1): finish-$(1)
 	fi
 endef
 
-$(eval $(call FLOW_ECO,ptc_bank))
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call FLOW_ECO,$(level))))
 
 # CI
 ci-flow: checks-ptc_bank timing-ptc_bank

@@ -162,6 +162,39 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 
+# HOLD AT INPUT REGISTERS
+# repair_timing left the miss partition's staging and dispatch inputs short
+# of hold (RSZ-0064), paths of an input buffer and a wire into the register.
+# Each endpoint still inside the hold margin gets a delay buffer ahead of its
+# pin, where its setup slack has room for one.
+set hold_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0]
+set hold_buffers 0
+for { set round 0 } { $round < $::env(ECO_HOLD_ROUNDS) } { incr round } {
+  # A slack query updates timing and frees the path ends, so the endpoints
+  # are collected before any slack is read.
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_HOLD_MARGIN)] {
+    lappend ends [get_property $path endpoint]
+  }
+  set short {}
+  foreach pin $ends {
+    if { ![$pin is_top_level_port] && [get_property $pin slack_max] > $::env(ECO_HOLD_SETUP_ROOM) } {
+      lappend short $pin
+    }
+  }
+  foreach pin $short {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+    incr hold_buffers
+  }
+  puts "eco: hold round $round, [llength $short] delay buffers"
+  if { ![llength $short] } {
+    break
+  }
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -59,6 +59,17 @@ export PARTITION_CLOCK_PINS = u_miss/clk u_bank0/clk u_bank1/clk u_bank2/clk u_b
 # that the top's own tree stays in the top zone and its channels by u_miss.
 export FAR_CLOCK_SINK_X = 100
 
+# Leaves in the top zone reached 66 ps of clock slew at TT once routed (r7),
+# so the top's clusters are smaller than the partitions'.
+export CTS_CLUSTER_SIZE = 12
+
+# TIMING REPAIR
+# Detailed route lengthened long top nets after the repair at global route,
+# and 42 pins reached 420 ps of slew at SS (r7). A scan hop in the top zone
+# missed hold at FF by 0.3 ps with the partitions' 10 ps margin.
+export SLEW_MARGIN = 30
+export HOLD_SLACK_MARGIN = 15
+
 # ROUTING
 # Nets that cross a partition go round it at global route, so the repair
 # after global route runs, on the worst fifth of the failing endpoints. (In
