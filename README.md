@@ -203,8 +203,13 @@ and cause. What is open:
     free pair of slots. All eleven runs of `make proofs` end with their
     expected verdicts, in 15 minutes together;
   - killed by a new test: the miss partition's `g_entry[46].key[26]`;
-  - surviving: the top's answer-blocking term (it only delays a fetched
-    result, which the specification does not bound) and one free-list
-    node (seen only with 126 waiter records in use).
+  - surviving: the top's answer-blocking term and one free-list node.
+    Applied by hand at c5ecb8f, both pass all twelve bench runs, and
+    neither can be seen at the ports under the specification. The term
+    only holds back fetched answers while a lane sends INV_MASK beats
+    back to back, at most until that lane has 256 beats outstanding, and
+    the specification sets no latency for a fetched result. The node
+    matters only with 126 waiter records in use, while `mst_hold` keeps
+    at least 8 of the 127 free (10 at the bench's deepest use).
 - The Murphi models were written alongside the first bank and miss RTL,
   not ahead of it.
