@@ -105,9 +105,11 @@ ECO_SETTINGS_ptc_miss := ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=22
 
 eco_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(flow_variant)_eco
 
-# Levels whose final database is the ECO stage's, by revision.
+# Levels whose final database is the ECO stage's, by revision. The final
+# drop's bank ECO (r9) closed hold but lost 13 ps of setup and broke slew
+# on a rerouted net, so the drop's bank hands off its own final database.
 ECO_LEVELS_base := ptc_bank ptc_miss
-ECO_LEVELS_quota := ptc_bank
+ECO_LEVELS_quota :=
 eco_suffix = $(if $(filter $(2),$(ECO_LEVELS_$(1))),_eco)
 
 define FLOW_ECO
