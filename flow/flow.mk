@@ -98,7 +98,8 @@ ECO_SETTINGS_ptc_bank := ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=22
 	ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_SETUP_ROOM=25 ECO_HOLD_ROUNDS=3
 # The miss partition's hold misses stand at TT as well as at FF, a few ps
 # worse there (r8), and the ECO repairs at the flow's slow and fast corners
-# only, so its hold margin is wider than the bank's.
+# only, so its hold margin is wider than the bank's. Its r9 trial was
+# stopped in detailed route, so the partition hands off its own database.
 ECO_SETTINGS_ptc_miss := ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=224 \
 	ECO_SPLIT_CELL=BUFx12f_ASAP7_75t_SL ECO_HOLD_MARGIN=8 \
 	ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_SETUP_ROOM=25 ECO_HOLD_ROUNDS=3
@@ -108,7 +109,7 @@ eco_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(flow_variant)_eco
 # Levels whose final database is the ECO stage's, by revision. The final
 # drop's bank ECO (r9) closed hold but lost 13 ps of setup and broke slew
 # on a rerouted net, so the drop's bank hands off its own final database.
-ECO_LEVELS_base := ptc_bank ptc_miss
+ECO_LEVELS_base := ptc_bank ptc_top
 ECO_LEVELS_quota :=
 eco_suffix = $(if $(filter $(2),$(ECO_LEVELS_$(1))),_eco)
 

@@ -68,11 +68,16 @@ proc leaf_registers { net } {
   }
   return $registers
 }
+# Every tree buffer that drives registers counts as a leaf, the last buffers
+# of gated branches too (clkbuf_3_0_0_u_lane1.g_entry[1].entry_clk at the
+# top, the slot tag gates' branches in the final drop's bank).
 set leaves {}
 foreach inst [$block getInsts] {
-  if { [string match clkbuf_leaf_* [$inst getName]] } {
-    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-    lappend leaves [list $inst [[$inst getFirstOutput] getNet] $arrival]
+  if { [string match clkbuf_* [$inst getName]] } {
+    set net [[$inst getFirstOutput] getNet]
+    if { [llength [leaf_registers $net]] } {
+      lappend leaves [list $inst $net]
+    }
   }
 }
 
@@ -83,7 +88,7 @@ foreach inst [$block getInsts] {
 set reach [expr { $::env(ECO_CLOCK_REACH) * $dbu }]
 set copies 0
 foreach leaf $leaves {
-  lassign $leaf inst net arrival
+  lassign $leaf inst net
   lassign [$inst getLocation] x y
   set far {}
   foreach iterm [leaf_registers $net] {
@@ -117,6 +122,81 @@ foreach leaf $leaves {
   incr copies
 }
 
+# EARLY LEAVES
+# Flat timing counts skew over the registers of every level, and at the top
+# the earliest top-zone registers stood 116 ps before the banks' latest
+# (r9). A leaf whose earliest register is clocked before ECO_CLOCK_FLOOR ps
+# at SS gets a delay buffer ahead of it, one a round.
+if { [info exists ::env(ECO_CLOCK_FLOOR)] } {
+  set delay_master [[ord::get_db] findMaster $::env(ECO_CLOCK_DELAY_CELL)]
+  set delays 0
+  for { set round 0 } { $round < 3 } { incr round } {
+    set early {}
+    foreach inst [$block getInsts] {
+      if { ![regexp {^(clkbuf_|eco_leaf_)} [$inst getName]] } {
+        continue
+      }
+      set registers [leaf_registers [[$inst getFirstOutput] getNet]]
+      if { ![llength $registers] } {
+        continue
+      }
+      set earliest ""
+      foreach iterm $registers {
+        set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        if { $earliest eq "" || $arrival < $earliest } {
+          set earliest $arrival
+        }
+      }
+      if { $earliest < $::env(ECO_CLOCK_FLOOR) } {
+        lappend early $inst
+      }
+    }
+    # A buffer below another early one waits for the next round, since the
+    # delay ahead of the upper one reaches it too.
+    set flagged [dict create]
+    foreach inst $early {
+      dict set flagged [$inst getName] 1
+    }
+    set upper {}
+    foreach inst $early {
+      set above 0
+      set node $inst
+      for { set level 0 } { $level < 20 } { incr level } {
+        set input [$node findITerm A]
+        if { $input == "NULL" || [$input getNet] == "NULL" || [[$input getNet] getFirstOutput] == "NULL" } {
+          break
+        }
+        set node [[[$input getNet] getFirstOutput] getInst]
+        if { [dict exists $flagged [$node getName]] } {
+          set above 1
+          break
+        }
+      }
+      if { !$above } {
+        lappend upper $inst
+      }
+    }
+    set early $upper
+    foreach inst $early {
+      set input [$inst findITerm A]
+      set delay [odb::dbInst_create $block $delay_master eco_delay_$delays]
+      set delay_net [odb::dbNet_create $block eco_delay_net_$delays]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect [$input getNet]
+      [$delay findITerm Y] connect $delay_net
+      $input disconnect
+      $input connect $delay_net
+      $delay setLocation {*}[$inst getLocation]
+      $delay setPlacementStatus PLACED
+      incr delays
+    }
+    puts "eco: early leaves round $round, [llength $early] delay buffers"
+    if { ![llength $early] } {
+      break
+    }
+  }
+}
+
 # LONG NETS
 # The detailed router stretched a few high-fanout nets well beyond their
 # global routes: the tag-compare select from in1_inv reached its southern
@@ -129,6 +209,9 @@ foreach net [get_nets *] {
   set loads {}
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+      continue
+    }
     set slew [get_property $pin slew_max]
     lappend loads [list $pin $slew]
     set worst [expr { max($worst, $slew) }]
@@ -150,6 +233,15 @@ foreach net [get_nets *] {
   }
   set x [expr { $sum_x / [llength $far] / $dbu }]
   set y [expr { $sum_y / [llength $far] / $dbu }]
+
+  # A lone far load, or a long wire to the loads' cluster, gets its buffer
+  # halfway, since a buffer beside the loads would see the same slew.
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+  if { $driver ne "" && ([llength $far] == 1 || [llength $far] == [llength $loads]) } {
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    set x [expr { ($x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu) / 2 }]
+    set y [expr { ($y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu) / 2 }]
+  }
   puts [format "eco: %s splits, %d of %d loads over %.0f ps, worst %.0f ps, buffer at (%.1f, %.1f)" \
     [get_full_name $net] [llength $far] [llength $loads] $::env(ECO_SLEW_SHARE) $worst $x $y]
   insert_buffer -buffer_cell $split_cell -load_pins $far -location [list $x $y] \
@@ -209,7 +301,7 @@ puts "eco: [expr { [dict size $placed] - [llength $locked] }] cells resized, [ll
 # gets two free sites on either side for its M1 pins.
 set added {}
 foreach inst [$block getInsts] {
-  if { [regexp {^eco_(leaf|split)_} [$inst getName]] } {
+  if { [regexp {^eco_(leaf|split|delay)_} [$inst getName]] } {
     lappend added [$inst getName]
   }
 }

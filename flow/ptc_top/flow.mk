@@ -64,6 +64,23 @@ $(eval $(call FLOW_STAGE,ptc_top,grt,cts-ptc_top))
 $(eval $(call FLOW_STAGE,ptc_top,route,grt-ptc_top))
 $(eval $(call FLOW_STAGE,ptc_top,finish,route-ptc_top))
 
+# ECO STAGE
+# The earliest top-zone registers stood 116 ps before the banks' latest in
+# flat timing (r9), against 100 ps, so leaves clocked before 450 ps at SS
+# get a delay buffer.
+ECO_SETTINGS_ptc_top := ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=224 \
+	ECO_SPLIT_CELL=BUFx12f_ASAP7_75t_SL ECO_HOLD_MARGIN=5 \
+	ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_SETUP_ROOM=25 ECO_HOLD_ROUNDS=3 \
+	ECO_CLOCK_FLOOR=450 ECO_CLOCK_DELAY_CELL=BUFx4_ASAP7_75t_L
+
+$(eval $(call FLOW_ECO,ptc_top))
+
+# The ECO's own variant reads the same partition views.
+.PHONY: eco-views-ptc_top
+eco-ptc_top: eco-views-ptc_top
+eco-views-ptc_top: finish-ptc_top
+	$(foreach block,$(TOP_BLOCKS),ln -sfn $(flow_variant) $(FLOW_WORK)/ptc_top/results/asap7/ptc_top_$(block)/$(flow_variant)_eco;)
+
 picture-ptc_top: finish-ptc_top
 	$(call flow_run,ptc_top,flow/common/final_picture.tcl,final_picture)
 
