@@ -50,3 +50,7 @@ r8,2e15a34,ptc_bank,signoff (slack),-71.5,,6.3,,,,,,r4 database with the input m
 r8,90cc614,ptc_bank,ECO (GDS),-45.6,-384.2,,0,,,,,ECO stage on r4 with new cells legalized: detailed route 0 markers after pass 7 in 1 h 36 min on five threads; sign-off: hold, clock slew and signal slew pass; setup -45.6 ps at the tag clock-gate enables
 r8,f6fc1ae+eco,ptc_miss,GDS,-21.5,-221.4,-17.9,0,,,,,final drop's miss partition routed from its r6 global route: 0 markers after pass 11 in 3 h 43 min on eight threads; sign-off: frozen pins fail (1 nm wider boxes), hold -17.9 ps at TT on dispatch inputs, slew 345.5 ps on 13 pins
 r8,078e40e+eco,ptc_top,GDS,7.5,,10.1,0,,,,,final drop's top on the drop's bank final view and the miss partition's global-route view (figures at global route): detailed route 0 markers in 1 h 13 min on six threads; sign-off: slack and frozen pass; LVS 4 shorts at u_miss's AXI pins and 56 scan-enable pins at 565.5 ps of slew
+r9,d8d22a0,ptc_miss,ECO (global route),-22.4,-178.4,-16.6,,,,,,ECO stage on r5's final database with the delay-buffer step (14 of 362 short endpoints had 25 ps of setup room); figures with global-route parasitics; detailed route stopped in its second pass to give the top's ECO the cores
+r9,5f8be76,ptc_bank,ECO (GDS),-45.4,,5.8,0,,,,,final drop's bank ECO trial on its r6 database: 0 markers in 1 h 45 min on five threads; sign-off: hold passes, setup -45.4 ps (-32.6 before), 3 pins at 469 ps of slew, clock slew 104.8 ps (45 pins); not handed off
+r9,d8d22a0,ptc_top,GDS,18.8,,7.7,0,,,,,base top from placement on the bank's ECO views (clusters of 12, slew margin 30%, hold margin 15 ps): detailed route 0 markers in 1 h 18 min on six threads; sign-off: slack passes, slew 358 ps on 2 pins, clock slew 61.7 ps on 8 pins; flat skew 116.3 ps at SS and 109.7 ps at FF
+r9,d8d22a0,ptc_top,GDS,29.3,,6.0,0,,,,,final drop's top from placement on the drop's bank and miss final views (floorplan kept from r8): slack passes; LVS 7 shorts and 12 LEF differences at u_miss (the floorplan's early abstract), SE slew 367 ps on 11 pins, clock slew 88.1 ps on 11 pins

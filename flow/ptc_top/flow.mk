@@ -67,7 +67,9 @@ $(eval $(call FLOW_STAGE,ptc_top,finish,route-ptc_top))
 # ECO STAGE
 # The earliest top-zone registers stood 116 ps before the banks' latest in
 # flat timing (r9), against 100 ps, so leaves clocked before 450 ps at SS
-# get a delay buffer.
+# get a delay buffer. Its r9 trial also delayed the AXI clock's leaves and
+# the return registers ahead of the completion buffers (flat setup -117
+# ps), so the top hands off its own final database.
 ECO_SETTINGS_ptc_top := ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=224 \
 	ECO_SPLIT_CELL=BUFx12f_ASAP7_75t_SL ECO_HOLD_MARGIN=5 \
 	ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_SETUP_ROOM=25 ECO_HOLD_ROUNDS=3 \

@@ -105,7 +105,7 @@ minutes at commit c78c4b2 beside a scan simulation. Other targets:
 | `make signoff` | every level to GDS, then `signoff run` on each level and the own checks, with a verdict each under `build/verdicts` |
 | `make picture-LEVEL` | the layout picture of a final database; `PICTURE_STAGE=5_1_grt` with the flow's `run` target gives one of an earlier stage |
 | `make finish-LEVEL` | one partition to GDS; the top with `make BLOCK_VIEW_STAGE=6_final finish-ptc_top` |
-| `make BLOCK_VIEW_STAGE=6_final VIEW_STAGE_ptc_miss=5_1_grt route-ptc_top`, then `make top-final-views` | the top routed against a partition's global-route views while that partition is in detailed route, then finished and merged on the final views; for judging only, since the final drop's top routed this way had LVS shorts at the partition's pins (r8) |
+| `make BLOCK_VIEW_STAGE=6_final VIEW_STAGE_ptc_miss=5_1_grt route-ptc_top`, then `make top-final-views` | the top routed against a partition's global-route views while that partition is in detailed route, then finished and merged on the final views; for judging only: the top's database keeps the partition masters that its floorplan read, so the final drop's top routed this way had LVS shorts at the miss partition's pins (r8, and again in r9 when placed and routed anew from that floorplan) |
 | `make views` | every level's hand-off views of both revisions under `build/views`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode |
 | `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`); `make signoff` runs it on the bank, whose sign-off and views then read the ECO database |
 | `make function-quota` | the final drop's function checks at every level, outside CI |
