@@ -186,3 +186,78 @@ partition's global-route abstract, so this run routed against the early
 obstructions too. The drop's top must be built again from its floorplan
 on the final views, as ``make`` does, since it hashes the views into
 the synthesis stage's stamp.
+
+Top ECO trial
+-------------
+
+The ECO stage ran on the r9 top with the top's settings in
+``flow/ptc_top/flow.mk``. Three changes to ``flow/common/eco.tcl`` came
+with it: every tree buffer that drives registers counts as a leaf for
+the leaf copies (four copies, for the ``u_lane1`` and ``u_arbiter``
+gated branches above), a split buffer for a lone far load or a net whose
+loads are all far goes halfway from the driver, and partition pins are
+left out of the slew scan (their views carry no limit, and 443 nets into
+the partitions read up to 2.7 ns in the ECO session). The new early-leaf
+step put eight delay buffers ahead of leaves clocked before 450 ps at
+SS. The first two tries stopped on our own errors (``insert_buffer``
+names its buffer with a suffix, so the step now builds the buffer in
+the database), and the detailed route first stopped because the
+``base_eco`` variant had no partition views; ``make eco-ptc_top`` now
+links them. Detailed route reached 0 markers in 32 min on twelve
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r9 top
+     - ECO trial
+   * - setup at SS
+     - +18.8 ps
+     - -117.1 ps (14 endpoints), ``u_return.g_bank[3].entry[11]`` to the completion buffer's write data
+   * - hold at FF
+     - +7.7 ps
+     - -3.4 ps, one ``qst_full`` scan hop
+   * - clock slew at TT
+     - 61.7 ps (8 pins)
+     - 60.3 ps (3 pins)
+   * - signal slew at SS
+     - 358 ps (2 pins)
+     - 854 ps (27 pins), capacitance 42.1 fF (6 pins)
+   * - flat skew at SS / FF
+     - 116.3 / 109.7 ps
+     - 113.5 / 94.8 ps
+   * - flat setup / hold
+     - -42.5 ps (banks' own) / +1.7 ps
+     - -117.1 ps / -21.0 ps at FF, and the AXI clock's insertion rose from 315.6 to 387.3 ps
+
+The early-leaf step took every clock's leaves, the AXI clock's too, and
+delayed the return registers that feed the completion buffers, whose
+macros are clocked at 431 to 443 ps. With every signal wire laid again,
+the halfway split buffers that landed inside ``u_miss`` were legalized
+up to 44 um away, and new long nets broke the slew limit. The trial is
+worse on every check but skew, so the top hands off its r9 database
+(a2b5f95). The step needs a clock filter and a check of the setup of
+the delayed registers' paths before it is used again.
+
+Proofs and survivors
+--------------------
+
+``bank_single_hit`` now checks one free pair of slots, with only that
+pair's tags assumed distinct, and proves in 14 s (c5ecb8f); every run of
+``make proofs`` ends with its expected verdict. The top's two mutant
+survivors were applied by hand to copies of the RTL, and each passed all
+twelve bench runs; the reasons why neither can be seen at the ports are
+in ``tests/cases/directed.rst`` (746451f).
+
+Not run, and other notes
+------------------------
+
+- DRC, IR, gatesim and the function checks were left out of every r9
+  sign-off run.
+- The drop's miss partition was not placed again with the exact pin
+  boxes, and none of its misses changed.
+- The bank's base synthesis results (``1_*``) were written again at
+  04:44 by a make call that ran the bank's synthesis stage alone. The
+  netlist has the same 1,582 register names as the bank's ECO database,
+  and no later stage was run from it.

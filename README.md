@@ -8,14 +8,16 @@ in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and our own Tcl hooks, in
 three levels: `ptc_top`, four placed copies of `ptc_bank`, and
 `ptc_miss`, with 29 SRAM macros.
 
-<img src="doc/images/ptc_top_routed.png" width="450" alt="ptc_top routed (run r7)">
+<img src="doc/images/ptc_top_routed.png" width="450" alt="ptc_top routed (run r9)">
 
 **Status: not signed off.** Every level of both revisions has been
 routed, with GDS. `signoff run` has run whole at each base level: the
 bank at its 58 x 175 um outline in run r4 (and its ECO stage in r8), the
 miss partition in run r5, and the top rebuilt on those two in run r7.
-The final drop's three levels were routed and run through sign-off's
-layout checks in r8. Their misses stand in `signoff/pending` with their
+The top was built again on the bank's ECO views in r9, and run through
+sign-off's layout and timing checks. The final drop's three levels were
+routed and run through sign-off's layout checks in r8, and its top again
+in r9 (`runs/r9_eco_top.rst`). Their misses stand in `signoff/pending` with their
 figures. The RTL is frozen (see "RTL freeze" in `doc/plan.rst`): a
 later change needs a reason from a report, a review or a failing test,
 named in its commit. The final drop (per-class quota) is specified in
@@ -37,10 +39,10 @@ meets the target where it was measured, not more.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (r7); bank -45.6 ps after its ECO stage (r8; -72 ps in r4, tag clock-gate enables), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -68.7 ps, only the banks' own tag clock-gate enables (r7) | r8: ae1301e; r7: d6c35fe; r5: 93a900b | open |
-| Clock, core, final drop | 1.0 GHz | setup at SS: top met, bank -32.6 ps (the quota's victim choice), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met, bank -2.4 ps on one scan hop, miss partition -17.9 ps at TT on its dispatch inputs | r8: routed at 078e40e, sign-off at 03e0579 (bank, miss) and d78aba9 (top) | open |
+| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+18.8 ps, r9); bank -45.6 ps after its ECO stage (r8; -72 ps in r4, tag clock-gate enables), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -42.5 ps, only the banks' own tag clock-gate enables (r9) | r9: d8d22a0; r8: ae1301e; r5: 93a900b | open |
+| Clock, core, final drop | 1.0 GHz | setup at SS: top met (+29.3 ps, r9), bank -32.6 ps (the quota's victim choice), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met, bank -2.4 ps on one scan hop, miss partition -17.9 ps at TT on its dispatch inputs | r8: routed at 078e40e, sign-off at 03e0579 (bank, miss) and d78aba9 (top) | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
-| Hold at SS and FF | no violation | sign-off at FF: top -0.3 ps on one scan hop (r7), bank met with the input minimums derived from flat timing (+6.3 ps on the r4 database, and met on its ECO database, r8; -27 ps with 0 ps minimums), miss partition -12.7 ps (staging inputs); flat at FF -0.3 ps on the same top scan hop, and +1.6 ps into the miss partition's staging inputs (r7) | r8: 2e15a34; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | open |
+| Hold at SS and FF | no violation | sign-off: top met (+7.7 ps, r9; -0.3 ps on one scan hop in r7), bank met with the input minimums derived from flat timing (+6.3 ps on the r4 database, and met on its ECO database, r8; -27 ps with 0 ps minimums), miss partition -12.7 ps (staging inputs, where the budget's OCV leaves too little setup room for delay cells, r9); flat at FF met, +1.7 ps (r9) | r9: d8d22a0; r8: 2e15a34; r5: 93a900b; r4: 0e8c1bc | open |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 665850e | met |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload`, bank sign-off at 665850e | met |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9%; final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | CI trial at 8e49b0a; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
@@ -50,9 +52,9 @@ meets the target where it was measured, not more.
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.0% at 58 x 175 um (routed on the base's pins, own target script, r6), miss 48.9% at 89.2 x 175 um (global route, r6); base: bank 44.0% (r4), miss 48.4% (r5) | r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | open: the miss partition's frozen outline leaves it at 48.9% |
 | SLVT share | at most 28% | bank 10.1%, miss 8.2%, top 10.4%; final drop's bank 6.4% | r7: d6c35fe; r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | met |
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
-| Clock insertion | at most 595 ps | 531.1 ps at SS (flat, latest at `u_bank3`), 352.7 ps at FF; 540.8 ps at SS with the bank's ECO database in the same top (r8) | r8: ae1301e; r7: d6c35fe | met |
-| Clock skew | at most 100 ps | 99.2 ps at SS and 97.2 ps at FF (flat, r7 top with the r4 bank); with the bank's ECO database in the same top, 108.9 ps at SS and 103.7 ps at FF, since the ECO reroutes the bank's clock wires and its latest registers came 9.7 ps later (r8) | r8: ae1301e; r7: d6c35fe | open: the top is not rebuilt on the ECO bank |
-| DRC, LVS | clean | top (r7): no judged DRC marker on the 168 of 840 windows that the deck ran on, and LVS passes; bank (r4) and miss partition (r5) clean in their own sign-off. Final drop (r8): bank DRC and LVS clean, miss partition LVS clean, top LVS 4 shorts (routed on the miss partition's global-route view) | r8: 03e0579, d78aba9; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | base met where run; final drop top open |
+| Clock insertion | at most 595 ps | 542.9 ps at SS (flat, latest at `u_bank3`), 360.8 ps at FF (r9 top on the bank's ECO views) | r9: d8d22a0 | met |
+| Clock skew | at most 100 ps | 116.3 ps at SS and 109.7 ps at FF (flat, r9 top on the bank's ECO views): the top's own registers spread from 426.6 to 512.8 ps at SS and each bank's over 71 ps; 99.2 ps in r7 with the r4 bank | r9: d8d22a0; r7: d6c35fe | open |
+| DRC, LVS | clean | top (r7): no judged DRC marker on the 168 of 840 windows that the deck ran on, and LVS passes; bank (r4) and miss partition (r5) clean in their own sign-off. Final drop (r8): bank DRC and LVS clean, miss partition LVS clean, top LVS 7 shorts in r9 (4 in r8): its floorplan read the miss partition's global-route abstract | r8: 03e0579, d78aba9; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | base met where run; final drop top open |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss` (r7 with M8 and M9 at half r3's pitch, and each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
 | Scan shift | every chain | top 24 chains across the hierarchy (r7 top with the r4 bank and r5 miss partition), bank 4 chains (r4), miss partition 5 chains (r5): all pass | r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | met |
@@ -65,9 +67,9 @@ meets the target where it was measured, not more.
 | `ptc_bank`, ECO stage | <img src="doc/images/ptc_bank_eco_routed.png" width="120"> (r4 database after `make eco-ptc_bank`, routed in r8 at 90cc614) |
 | `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (routed and finished in r6 at f6fc1ae, on the base's pins) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished in r5 at 93a900b) |
-| `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (routed and finished in r7 at d6c35fe, on the r4 bank and the r5 miss partition) |
+| `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (routed and finished in r9 at d8d22a0, on the bank's ECO views and the r5 miss partition) |
 | `ptc_miss`, final drop | <img src="doc/images/ptc_miss_quota_routed.png" width="150"> (routed and finished in r8 at 078e40e) |
-| `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (routed and finished in r8 at 078e40e, on the drop's bank and miss partition) |
+| `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (placed, routed and finished again in r9 at d8d22a0 on the drop's final views, from r8's floorplan) |
 
 ## Tools
 
@@ -107,7 +109,7 @@ minutes at commit c78c4b2 beside a scan simulation. Other targets:
 | `make finish-LEVEL` | one partition to GDS; the top with `make BLOCK_VIEW_STAGE=6_final finish-ptc_top` |
 | `make BLOCK_VIEW_STAGE=6_final VIEW_STAGE_ptc_miss=5_1_grt route-ptc_top`, then `make top-final-views` | the top routed against a partition's global-route views while that partition is in detailed route, then finished and merged on the final views; for judging only: the top's database keeps the partition masters that its floorplan read, so the final drop's top routed this way had LVS shorts at the miss partition's pins (r8, and again in r9 when placed and routed anew from that floorplan) |
 | `make views` | every level's hand-off views of both revisions under `build/views`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode |
-| `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`); `make signoff` runs it on the bank, whose sign-off and views then read the ECO database |
+| `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`); `make signoff` runs it on the bank, whose sign-off and views then read the ECO database. The miss partition's and the top's ECO and the final drop's bank ECO were tried in r9 and are not handed off |
 | `make function-quota` | the final drop's function checks at every level, outside CI |
 | `make scan-LEVEL` | scan shift simulation of every chain of a level (`scripts/scan_shift`) |
 | `make targets-LEVEL` | own target checks on a final database: SLVT share, utilization, outline, pin sides, channels, routing layers |
@@ -170,27 +172,36 @@ and cause. What is open:
   built with; `make signoff` rebuilds it.
 - The miss partition (r5): setup -15.1 ps into the waiter register
   file's read address (an estimate), -25.0 ps on the `fil_data`
-  outputs, and hold -12.7 ps at FF on the staging inputs (+1.6 ps in
-  flat timing on r7). Flat timing shows that the top delivers only
-  -5.4 ps on its request inputs at FF, so the fix must be inside the
-  partition.
-- The top (r7, on the r4 bank and the r5 miss partition): the clock
-  meets insertion (531.1 ps) and skew (99.2 ps, under 1 ps to spare) in
-  flat timing, and IR passes at 1.86%. Open are one scan hop at -0.3 ps
-  of hold, 11 clock pins at 66.3 ps of slew at TT, 42 pins up to 420 ps
-  of slew at SS on long top nets, and `levels`. The top was not rebuilt
-  on the bank's ECO database, and the top's ECO stage was not run.
-- The final drop (r8, `runs/r8_budgets_quota.rst`): all three levels
+  outputs, and hold -12.7 ps at FF on the staging inputs. The input
+  budget counts from the early clock of a register at the mean, with
+  5% OCV on it and on the capture register's late clock, so the short
+  input paths need about 16 ps more at FF, while their setup slack at SS
+  is 10 to 35 ps and a delay cell adds twice as much at SS. Hold repair
+  and the ECO's delay buffers cannot fit (r9); wire between the input
+  buffer and the register, or less insertion delay, is the next attempt.
+  The ECO trial on this database was stopped in detailed route (r9).
+- The top (r9, on the bank's ECO views and the r5 miss partition):
+  setup (+18.8 ps) and hold (+7.7 ps) met in sign-off, LVS clean. Open
+  are 2 pins at 358 ps of slew at SS, 8 clock pins at 61.7 ps of slew at
+  TT, flat skew of 116.3 ps at SS (the top's own registers now spread
+  over 86 ps, each bank's over 71 ps), and `levels`. DRC and IR were not
+  run on r9 (r7: DRC windows clean, IR 1.86%). The top's ECO trial
+  closed flat skew at FF but broke setup, slew and the AXI clock, and is
+  not handed off.
+- The final drop (r8 and r9, `runs/r8_budgets_quota.rst`, `runs/r9_eco_top.rst`): all three levels
   are routed and finished on the base's pins, and sign-off's layout
   checks ran at each. The bank misses setup by 32.6 ps, hold by 2.4 ps
   on one scan hop, clock slew (105 ps on 42 pins) and port skew (51.3
   ps); its DRC, LVS, IR and gatesim pass. The miss partition's pin boxes
   are 1 nm wider than the base's (the flow now copies them exactly, but
   the partition was not placed again), and it misses setup, hold and
-  slew as listed in `signoff/pending`. The top meets setup and hold but
-  has 4 LVS shorts and 56 slew misses: it was routed on the miss
-  partition's global-route view, and must be routed again on the final
-  views. No ECO has been run on the drop. Its miss partition's and
+  slew as listed in `signoff/pending`. The top, placed and routed again
+  on the final views in r9, meets setup and hold, and has 7 LVS shorts,
+  12 LEF differences at `u_miss`, 11 scan-enable pins at 367 ps and 11
+  clock pins at 88.1 ps: its floorplan, kept from r8, carries the miss
+  partition's global-route abstract, so it must be built again from the
+  floorplan. The bank's ECO trial (r9) closed hold but lost setup and
+  broke slew, and is not handed off. Its miss partition's and
   top's function checks pass (r8). The drop's bank passes its mutant
   bars only with its bank-alone bench of the quota flags, which does not
   count at a release.
