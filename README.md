@@ -57,7 +57,7 @@ meets the target where it was measured, not more.
 | DRC, LVS | clean | top (r7): no judged DRC marker on the 168 of 840 windows that the deck ran on, and LVS passes; bank (r4) and miss partition (r5) clean in their own sign-off. Final drop (r8): bank DRC and LVS clean, miss partition LVS clean, top LVS 7 shorts in r9 (4 in r8): its floorplan read the miss partition's global-route abstract | r8: 03e0579, d78aba9; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | base met where run; final drop top open |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss` (r7 with M8 and M9 at half r3's pitch, and each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
-| Scan shift | every chain | top 24 chains across the hierarchy (r7 top with the r4 bank and r5 miss partition), bank 4 chains (r4), miss partition 5 chains (r5): all pass | r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | met |
+| Scan shift | every chain | top 24 chains across the hierarchy, 3,562 shifts each (r9 top with the bank's ECO netlist and the r5 miss partition), bank 4 chains (ECO netlist, r8), miss partition 5 chains (r5): all pass | r9: c305d9f; r8: ae1301e; r5: 93a900b | met |
 
 ## Layout
 
