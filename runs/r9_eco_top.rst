@@ -257,6 +257,11 @@ Not run, and other notes
   sign-off run.
 - The drop's miss partition was not placed again with the exact pin
   boxes, and none of its misses changed.
+- The bank's ECO database, which the bank hands off, was made in r8 with
+  the ECO script as of aa08f11. The steps added since (leaf copies on
+  gated branches, delay buffers for hold and for early leaves, halfway
+  split buffers) have not run on the base bank, and ``make
+  eco-ptc_bank`` will run the script again, since its stamp hashes it.
 - The bank's base synthesis results (``1_*``) were written again at
   04:44 by a make call that ran the bank's synthesis stage alone. The
   netlist has the same 1,582 register names as the bank's ECO database,

@@ -54,3 +54,4 @@ r9,d8d22a0,ptc_miss,ECO (global route),-22.4,-178.4,-16.6,,,,,,ECO stage on r5's
 r9,5f8be76,ptc_bank,ECO (GDS),-45.4,,5.8,0,,,,,final drop's bank ECO trial on its r6 database: 0 markers in 1 h 45 min on five threads; sign-off: hold passes, setup -45.4 ps (-32.6 before), 3 pins at 469 ps of slew, clock slew 104.8 ps (45 pins); not handed off
 r9,d8d22a0,ptc_top,GDS,18.8,,7.7,0,,,,,base top from placement on the bank's ECO views (clusters of 12, slew margin 30%, hold margin 15 ps): detailed route 0 markers in 1 h 18 min on six threads; sign-off: slack passes, slew 358 ps on 2 pins, clock slew 61.7 ps on 8 pins; flat skew 116.3 ps at SS and 109.7 ps at FF
 r9,d8d22a0,ptc_top,GDS,29.3,,6.0,0,,,,,final drop's top from placement on the drop's bank and miss final views (floorplan kept from r8): slack passes; LVS 7 shorts and 12 LEF differences at u_miss (the floorplan's early abstract), SE slew 367 ps on 11 pins, clock slew 88.1 ps on 11 pins
+r9,2808985,ptc_top,ECO (GDS),-117.1,,-3.4,0,,,,,top ECO trial on the r9 database (leaf copies on gated branches, 8 delay buffers ahead of leaves before 450 ps, halfway splits): 0 markers in 32 min on twelve threads; sign-off: setup -117.1 ps, 27 pins up to 854 ps of slew, clock slew 60.3 ps on 3 pins; flat skew 113.5 ps at SS and 94.8 ps at FF, flat hold -21.0 ps; not handed off

@@ -81,6 +81,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A clock buffer NAME of MASTER with output net NET_NAME, driven from INPUT
+# and placed at (X, Y) in database units, takes over the clock pins LOADS.
+proc clock_buffer { master name net_name input loads x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # CLOCK SINKS FAR FROM THEIR LEAF
 # A few port registers hang on a leaf buffer 70 um away, and their clock slew
 # broke the limit at TT. Registers further than ECO_CLOCK_REACH um from their
@@ -107,17 +124,8 @@ foreach leaf $leaves {
     incr sum_x $sink_x
     incr sum_y $sink_y
   }
-  set copy [odb::dbInst_create $block [$inst getMaster] eco_leaf_$copies]
-  set copy_net [odb::dbNet_create $block eco_leaf_net_$copies]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  $copy setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
-  $copy setPlacementStatus PLACED
+  clock_buffer [$inst getMaster] eco_leaf_$copies eco_leaf_net_$copies [[$inst findITerm A] getNet] $far \
+    [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
   puts "eco: [llength $far] registers of [$inst getName] move to eco_leaf_$copies"
   incr copies
 }
@@ -179,15 +187,8 @@ if { [info exists ::env(ECO_CLOCK_FLOOR)] } {
     set early $upper
     foreach inst $early {
       set input [$inst findITerm A]
-      set delay [odb::dbInst_create $block $delay_master eco_delay_$delays]
-      set delay_net [odb::dbNet_create $block eco_delay_net_$delays]
-      $delay_net setSigType CLOCK
-      [$delay findITerm A] connect [$input getNet]
-      [$delay findITerm Y] connect $delay_net
-      $input disconnect
-      $input connect $delay_net
-      $delay setLocation {*}[$inst getLocation]
-      $delay setPlacementStatus PLACED
+      clock_buffer $delay_master eco_delay_$delays eco_delay_net_$delays [$input getNet] [list $input] \
+        {*}[$inst getLocation]
       incr delays
     }
     puts "eco: early leaves round $round, [llength $early] delay buffers"

@@ -40,7 +40,7 @@ meets the target where it was measured, not more.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+18.8 ps, r9); bank -45.6 ps after its ECO stage (r8; -72 ps in r4, tag clock-gate enables), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -42.5 ps, only the banks' own tag clock-gate enables (r9) | r9: d8d22a0; r8: ae1301e; r5: 93a900b | open |
-| Clock, core, final drop | 1.0 GHz | setup at SS: top met (+29.3 ps, r9), bank -32.6 ps (the quota's victim choice), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met, bank -2.4 ps on one scan hop, miss partition -17.9 ps at TT on its dispatch inputs | r8: routed at 078e40e, sign-off at 03e0579 (bank, miss) and d78aba9 (top) | open |
+| Clock, core, final drop | 1.0 GHz | setup at SS: top met (+29.3 ps, r9), bank -32.6 ps (the quota's victim choice), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met, bank -2.4 ps on one scan hop, miss partition -17.9 ps at TT on its dispatch inputs | r9: d8d22a0 (top, placed and routed again); r8: routed at 078e40e, sign-off at 03e0579 (bank, miss) | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
 | Hold at SS and FF | no violation | sign-off: top met (+7.7 ps, r9; -0.3 ps on one scan hop in r7), bank met with the input minimums derived from flat timing (+6.3 ps on the r4 database, and met on its ECO database, r8; -27 ps with 0 ps minimums), miss partition -12.7 ps (staging inputs, where the budget's OCV leaves too little setup room for delay cells, r9); flat at FF met, +1.7 ps (r9) | r9: d8d22a0; r8: 2e15a34; r5: 93a900b; r4: 0e8c1bc | open |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 665850e | met |
@@ -54,7 +54,7 @@ meets the target where it was measured, not more.
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
 | Clock insertion | at most 595 ps | 542.9 ps at SS (flat, latest at `u_bank3`), 360.8 ps at FF (r9 top on the bank's ECO views) | r9: d8d22a0 | met |
 | Clock skew | at most 100 ps | 116.3 ps at SS and 109.7 ps at FF (flat, r9 top on the bank's ECO views): the top's own registers spread from 426.6 to 512.8 ps at SS and each bank's over 71 ps; 99.2 ps in r7 with the r4 bank | r9: d8d22a0; r7: d6c35fe | open |
-| DRC, LVS | clean | top (r7): no judged DRC marker on the 168 of 840 windows that the deck ran on, and LVS passes; bank (r4) and miss partition (r5) clean in their own sign-off. Final drop (r8): bank DRC and LVS clean, miss partition LVS clean, top LVS 7 shorts in r9 (4 in r8): its floorplan read the miss partition's global-route abstract | r8: 03e0579, d78aba9; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | base met where run; final drop top open |
+| DRC, LVS | clean | top: LVS passes (r9), and no judged DRC marker on the 168 of 840 windows that the deck ran on (r7); bank (r4) and miss partition (r5) clean in their own sign-off. Final drop (r8): bank DRC and LVS clean, miss partition LVS clean, top LVS 7 shorts in r9 (4 in r8): its floorplan read the miss partition's global-route abstract | r9: d8d22a0 (top LVS, both revisions); r8: 03e0579, d78aba9; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | base met where run (DRC not run on the r9 top); final drop top open |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss` (r7 with M8 and M9 at half r3's pitch, and each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
 | Scan shift | every chain | top 24 chains across the hierarchy, 3,562 shifts each (r9 top with the bank's ECO netlist and the r5 miss partition), bank 4 chains (ECO netlist, r8), miss partition 5 chains (r5): all pass | r9: c305d9f; r8: ae1301e; r5: 93a900b | met |
