@@ -59,7 +59,7 @@ SIGNOFF_CHECKS := $(LEVELS:%=signoff-%) $(LEVELS:%=scan-%) $(LEVELS:%=targets-%)
 
 signoff:
 	$(MAKE) BLOCK_VIEW_STAGE=6_final finish-ptc_bank finish-ptc_miss eco-ptc_bank
-	$(MAKE) BLOCK_VIEW_STAGE=6_final finish-ptc_top
+	$(MAKE) BLOCK_VIEW_STAGE=6_final finish-ptc_top eco-ptc_top
 	$(MAKE) signoff-checks
 
 # The shell stops at the first failing command, so each check's exit status

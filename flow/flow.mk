@@ -109,7 +109,7 @@ eco_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(flow_variant)_eco
 # Levels whose final database is the ECO stage's, by revision. The final
 # drop's bank ECO (r9) closed hold but lost 13 ps of setup and broke slew
 # on a rerouted net, so the drop's bank hands off its own final database.
-ECO_LEVELS_base := ptc_bank
+ECO_LEVELS_base := ptc_bank ptc_top
 ECO_LEVELS_quota :=
 eco_suffix = $(if $(filter $(2),$(ECO_LEVELS_$(1))),_eco)
 

@@ -11,11 +11,11 @@ if { $corner ni {slow fast} } {
 }
 
 set netlists [dict create \
-  top build/flow/ptc_top/results/asap7/ptc_top/base/6_final.v \
+  top build/flow/ptc_top/results/asap7/ptc_top/base_eco/6_final.v \
   bank build/flow/ptc_bank/results/asap7/ptc_bank/base_eco/6_final.v \
   miss build/flow/ptc_miss/results/asap7/ptc_miss/base/6_final.v]
 set spefs [dict create \
-  top build/flow/ptc_top/results/asap7/ptc_top/base/6_final.spef \
+  top build/flow/ptc_top/results/asap7/ptc_top/base_eco/6_final.spef \
   bank build/flow/ptc_bank/results/asap7/ptc_bank/base_eco/6_final.spef \
   miss build/flow/ptc_miss/results/asap7/ptc_miss/base/6_final.spef]
 set parasitics 1

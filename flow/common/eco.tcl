@@ -62,7 +62,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc leaf_registers { net } {
   set registers {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+    if { [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
       lappend registers $iterm
     }
   }
@@ -133,33 +133,113 @@ foreach leaf $leaves {
 # EARLY LEAVES
 # Flat timing counts skew over the registers of every level, and at the top
 # the earliest top-zone registers stood 116 ps before the banks' latest
-# (r9). A leaf whose earliest register is clocked before ECO_CLOCK_FLOOR ps
-# at SS gets a delay buffer ahead of it, one a round.
+# (r9). A tree cell of ECO_CLOCK_NAME that drives a register clocked before
+# ECO_CLOCK_FLOOR ps at SS gets a delay buffer ahead of its clock pin, one
+# a round. The far return registers hang on their clock gates, so gates
+# count as well as buffers. The delay comes off the setup of every path
+# that the cell's registers launch and the hold of every path that they
+# capture, so a cell is delayed only where both keep ECO_CLOCK_SETUP_ROOM
+# and ECO_CLOCK_HOLD_ROOM ps for every register below it, and never where a
+# macro, a partition or another clock's register hangs below it.
+proc clock_input { inst } {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+proc clock_subtree { net clocked } {
+  set registers {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK" } {
+        if { ![dict exists $clocked [string map {\\ {}} [$inst getName]]] } {
+          return {}
+        }
+        lappend registers $iterm
+      } elseif { ![[$inst getMaster] isBlock] && $iterm eq [clock_input $inst] } {
+        set output [$inst getFirstOutput]
+        if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+          lappend nets [$output getNet]
+        }
+      } else {
+        return {}
+      }
+    }
+  }
+  return $registers
+}
 if { [info exists ::env(ECO_CLOCK_FLOOR)] } {
   set delay_master [[ord::get_db] findMaster $::env(ECO_CLOCK_DELAY_CELL)]
+  set clocked [dict create]
+  foreach cell [all_registers -cells -clock [get_clocks $::env(ECO_CLOCK_NAME)]] {
+    dict set clocked [get_full_name $cell] 1
+  }
   set delays 0
   for { set round 0 } { $round < 3 } { incr round } {
     set early {}
+    set tight 0
     foreach inst [$block getInsts] {
-      if { ![regexp {^(clkbuf_|eco_leaf_)} [$inst getName]] } {
-        continue
-      }
-      set registers [leaf_registers [[$inst getFirstOutput] getNet]]
-      if { ![llength $registers] } {
+      set output [$inst getFirstOutput]
+      if { [[$inst getMaster] isBlock] || $output eq "NULL" || [$output getNet] eq "NULL" || [clock_input $inst] eq "NULL" } {
         continue
       }
       set earliest ""
-      foreach iterm $registers {
-        set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      foreach iterm [leaf_registers [$output getNet]] {
+        set name [[$iterm getInst] getName]
+        if { ![dict exists $clocked [string map {\\ {}} $name]] } {
+          continue
+        }
+        set arrival [get_property [get_pins "$name/[[$iterm getMTerm] getName]"] arrival_max_rise]
         if { $earliest eq "" || $arrival < $earliest } {
           set earliest $arrival
         }
       }
-      if { $earliest < $::env(ECO_CLOCK_FLOOR) } {
-        lappend early $inst
+      if { $earliest eq "" || $earliest >= $::env(ECO_CLOCK_FLOOR) } {
+        continue
       }
+      set registers [clock_subtree [$output getNet] $clocked]
+      if { ![llength $registers] } {
+        puts [format "eco: early cell %s at %.1f ps kept, another clock, macro or partition below it" [$inst getName] $earliest]
+        incr tight
+        continue
+      }
+      set setup ""
+      set hold ""
+      foreach iterm $registers {
+        foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+          if { [get_property $pin is_clock] } {
+            continue
+          }
+          if { [get_property $pin direction] eq "output" } {
+            set slack [get_property $pin slack_max]
+            if { $slack ne "" && ($setup eq "" || $slack < $setup) } {
+              set setup $slack
+            }
+          } else {
+            set slack [get_property $pin slack_min]
+            if { $slack ne "" && ($hold eq "" || $slack < $hold) } {
+              set hold $slack
+            }
+          }
+        }
+      }
+      if { ($setup ne "" && $setup < $::env(ECO_CLOCK_SETUP_ROOM)) || ($hold ne "" && $hold < $::env(ECO_CLOCK_HOLD_ROOM)) } {
+        puts [format "eco: early cell %s at %.1f ps kept, setup %s, hold %s" [$inst getName] $earliest $setup $hold]
+        incr tight
+        continue
+      }
+      lappend early $inst
+      set arrivals([$inst getName]) $earliest
     }
-    # A buffer below another early one waits for the next round, since the
+
+    # A cell below another early one waits for the next round, since the
     # delay ahead of the upper one reaches it too.
     set flagged [dict create]
     foreach inst $early {
@@ -170,7 +250,7 @@ if { [info exists ::env(ECO_CLOCK_FLOOR)] } {
       set above 0
       set node $inst
       for { set level 0 } { $level < 20 } { incr level } {
-        set input [$node findITerm A]
+        set input [clock_input $node]
         if { $input == "NULL" || [$input getNet] == "NULL" || [[$input getNet] getFirstOutput] == "NULL" } {
           break
         }
@@ -184,18 +264,29 @@ if { [info exists ::env(ECO_CLOCK_FLOOR)] } {
         lappend upper $inst
       }
     }
-    set early $upper
-    foreach inst $early {
-      set input [$inst findITerm A]
+    foreach inst $upper {
+      set input [clock_input $inst]
+      puts [format "eco: delay buffer eco_delay_%d ahead of %s, earliest register at %.1f ps" $delays [$inst getName] $arrivals([$inst getName])]
       clock_buffer $delay_master eco_delay_$delays eco_delay_net_$delays [$input getNet] [list $input] \
         {*}[$inst getLocation]
       incr delays
     }
-    puts "eco: early leaves round $round, [llength $early] delay buffers"
-    if { ![llength $early] } {
+    puts "eco: early cells round $round, [llength $upper] delay buffers, $tight cells without room"
+    if { ![llength $upper] } {
       break
     }
   }
+  set earliest ""
+  foreach pin [all_registers -clock_pins -clock [get_clocks $::env(ECO_CLOCK_NAME)]] {
+    if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { $earliest eq "" || $arrival < [lindex $earliest 0] } {
+      set earliest [list $arrival [get_full_name $pin]]
+    }
+  }
+  puts [format "eco: earliest register of %s at %.1f ps, %s" $::env(ECO_CLOCK_NAME) {*}$earliest]
 }
 
 # LONG NETS
@@ -203,18 +294,42 @@ if { [info exists ::env(ECO_CLOCK_FLOOR)] } {
 # global routes: the tag-compare select from in1_inv reached its southern
 # loads with 105 ps of wire delay and 333 ps of slew, which the repair at
 # global route never saw. A net with a load above ECO_SLEW_SPLIT ps of slew
-# gets a buffer at the centre of its loads above ECO_SLEW_SHARE ps.
+# gets a buffer at the centre of its loads above ECO_SLEW_SHARE ps. The
+# partitions' views carry no slew limit, and their pins read up to 2.7 ns
+# in the ECO session, so a partition pin counts with the slew of its top
+# driver, and not at all between two partitions.
 set split_cell [lindex [get_lib_cells */$::env(ECO_SPLIT_CELL)] 0]
 set splits 0
+
+# Manhattan length from (X1, Y1) to (X2, Y2) that goes round BOX
+proc length_around { x1 y1 x2 y2 box } {
+  lassign $box x_min y_min x_max y_max
+  set length [expr { abs($x1 - $x2) + abs($y1 - $y2) }]
+  if { (max($x1, $x2) >= $x_max && min($x1, $x2) <= $x_min) && min($y1, $y2) > $y_min && max($y1, $y2) < $y_max } {
+    set length [expr { $length + 2 * min($y_max - max($y1, $y2), min($y1, $y2) - $y_min) }]
+  }
+  if { (max($y1, $y2) >= $y_max && min($y1, $y2) <= $y_min) && min($x1, $x2) > $x_min && max($x1, $x2) < $x_max } {
+    set length [expr { $length + 2 * min($x_max - max($x1, $x2), min($x1, $x2) - $x_min) }]
+  }
+  return $length
+}
+
 foreach net [get_nets *] {
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
   set loads {}
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
     if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
-      continue
+      if { $driver eq "" || [[[sta::sta_to_db_inst [$driver instance]] getMaster] isBlock] } {
+        continue
+      }
+      set slew [get_property $driver slew_max]
+    } else {
+      set slew [get_property $pin slew_max]
     }
-    set slew [get_property $pin slew_max]
-    lappend loads [list $pin $slew]
+    lappend loads [list $pin $slew [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+      [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
     set worst [expr { max($worst, $slew) }]
   }
   if { $worst <= $::env(ECO_SLEW_SPLIT) } {
@@ -224,24 +339,59 @@ foreach net [get_nets *] {
   set sum_x 0.0
   set sum_y 0.0
   foreach load $loads {
-    lassign $load pin slew
+    lassign $load pin slew x y
     if { $slew > $::env(ECO_SLEW_SHARE) } {
       lappend far $pin
-      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
       set sum_x [expr { $sum_x + $x }]
       set sum_y [expr { $sum_y + $y }]
     }
   }
-  set x [expr { $sum_x / [llength $far] / $dbu }]
-  set y [expr { $sum_y / [llength $far] / $dbu }]
+  set load_x [expr { $sum_x / [llength $far] }]
+  set load_y [expr { $sum_y / [llength $far] }]
+  set x $load_x
+  set y $load_y
 
   # A lone far load, or a long wire to the loads' cluster, gets its buffer
   # halfway, since a buffer beside the loads would see the same slew.
-  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
-  if { $driver ne "" && ([llength $far] == 1 || [llength $far] == [llength $loads]) } {
+  set driver_x $x
+  set driver_y $y
+  if { $driver ne "" } {
     set box [[sta::sta_to_db_pin $driver] getBBox]
-    set x [expr { ($x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu) / 2 }]
-    set y [expr { ($y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu) / 2 }]
+    set driver_x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set driver_y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    if { [llength $far] == 1 || [llength $far] == [llength $loads] } {
+      set x [expr { ($x + $driver_x) / 2 }]
+      set y [expr { ($y + $driver_y) / 2 }]
+    }
+  }
+
+  # A point inside a macro or partition moves 2 um past the edge that
+  # splits the way round it most evenly. The legalizer put such buffers up
+  # to 44 um away (r9), and the nearest edge can lie beside the driver.
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x_min [expr { [$box xMin] / double($dbu) }]
+    set y_min [expr { [$box yMin] / double($dbu) }]
+    set x_max [expr { [$box xMax] / double($dbu) }]
+    set y_max [expr { [$box yMax] / double($dbu) }]
+    if { $x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max } {
+      continue
+    }
+    set outline [list $x_min $y_min $x_max $y_max]
+    set best {}
+    foreach point [list [list [expr { $x_min - 2 }] $y] [list [expr { $x_max + 2 }] $y] \
+        [list $x [expr { $y_min - 2 }]] [list $x [expr { $y_max + 2 }]]] {
+      lassign $point point_x point_y
+      set longer [expr { max([length_around $driver_x $driver_y $point_x $point_y $outline], \
+        [length_around $point_x $point_y $load_x $load_y $outline]) }]
+      if { ![llength $best] || $longer < [lindex $best 0] } {
+        set best [list $longer $point_x $point_y]
+      }
+    }
+    lassign $best longer x y
   }
   puts [format "eco: %s splits, %d of %d loads over %.0f ps, worst %.0f ps, buffer at (%.1f, %.1f)" \
     [get_full_name $net] [llength $far] [llength $loads] $::env(ECO_SLEW_SHARE) $worst $x $y]
@@ -251,7 +401,11 @@ foreach net [get_nets *] {
 }
 
 # EDITS
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# At the top, the flow's 30% slew margin had repair_design buffer 97 nets
+# on estimated wires, and its buffers over the partitions were legalized up
+# to 44 um away (r9), so the top's ECO repairs to the limit itself.
+set slew_margin [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN) }]
+repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 

@@ -65,15 +65,16 @@ $(eval $(call FLOW_STAGE,ptc_top,route,grt-ptc_top))
 $(eval $(call FLOW_STAGE,ptc_top,finish,route-ptc_top))
 
 # ECO STAGE
-# The earliest top-zone registers stood 116 ps before the banks' latest in
-# flat timing (r9), against 100 ps, so leaves clocked before 450 ps at SS
-# get a delay buffer. Its r9 trial also delayed the AXI clock's leaves and
-# the return registers ahead of the completion buffers (flat setup -117
-# ps), so the top hands off its own final database.
+# The earliest top registers stood 116 ps before the banks' latest in flat
+# timing (r9), against 100 ps. Clock cells of core_clk that drive registers
+# clocked before 452 ps at SS get a delay buffer where the paths of every
+# register below them keep 40 ps of setup and 5 ps of hold. The far return
+# registers hang on their clock gates, so the gates are delayed as well.
 ECO_SETTINGS_ptc_top := ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=224 \
 	ECO_SPLIT_CELL=BUFx12f_ASAP7_75t_SL ECO_HOLD_MARGIN=5 \
 	ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_SETUP_ROOM=25 ECO_HOLD_ROUNDS=3 \
-	ECO_CLOCK_FLOOR=450 ECO_CLOCK_DELAY_CELL=BUFx4_ASAP7_75t_L
+	ECO_CLOCK_NAME=core_clk ECO_CLOCK_FLOOR=452 ECO_CLOCK_SETUP_ROOM=40 \
+	ECO_CLOCK_HOLD_ROOM=5 ECO_SLEW_MARGIN=0 ECO_CLOCK_DELAY_CELL=BUFx4_ASAP7_75t_L
 
 $(eval $(call FLOW_ECO,ptc_top))
 
