@@ -9,9 +9,9 @@ for each 400G port group, and the two instances share nothing.
 There are two revisions. The base revision has no tenant quota, and the
 final drop adds the per-class quota of the Yecla-PTC interface. Both
 are built to the same ports, outline and pin positions. Neither is signed
-off. The base's top was routed on the frozen 58 um banks in run r7,
-and the final drop has been routed only for its bank (run r6), on the
-base's pins.
+off. The base's top was routed on the frozen 58 um banks and finished
+with its ECO stage in run r10, and the final drop's three levels have
+been routed on the base's pins (its top again in run r10).
 
 Hand-off views
 --------------
@@ -86,7 +86,7 @@ Outline and pins
 
 The die is 418.2 x 198.968 um in both revisions, the frozen outline
 (Yecla-PTC implementation plan, section RTL freeze). The base's top was
-routed and finished at this size in run r7.
+routed and finished at this size in runs r7, r9 and r10.
 
 Signal pins are on the west and south edges only, M4 on the west edge
 and M5 on the south edge. Each group has a fixed span along its edge,
@@ -169,9 +169,10 @@ insertion to its port registers. The same holds for ``aclk`` and the
 registers on the AXI port. The Liberty views carry that insertion in their
 arcs.
 
-Both limits are met in flat timing on run r7, skew with under 1 ps to
-spare. The chip should take the insertion from the final Liberty views
-and not from the figures below.
+Both limits are met in flat timing on the base's run r10, skew with
+11.5 ps to spare. The final drop's top is not yet within the skew limit
+(145.1 ps at SS in r10). The chip should take the insertion from the
+final Liberty views and not from the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -180,18 +181,18 @@ and not from the figures below.
      - Value
      - Run
    * - ``core_clk`` insertion, flat timing, SS
-     - 531.1 ps (top registers 431.9 to 485.8 ps, banks 469.2 to 531.1 ps,
-       ``u_miss`` 464.9 to 524.6 ps)
-     - r7
+     - 540.9 ps (top registers 452.4 to 514.0 ps, banks 457.2 to 540.9 ps,
+       ``u_miss`` 468.9 to 528.6 ps)
+     - r10
    * - ``core_clk`` insertion, flat timing, FF
-     - 352.7 ps
-     - r7
+     - 359.3 ps
+     - r10
    * - ``core_clk`` skew, flat timing
-     - 99.2 ps at SS, 97.2 ps at FF
-     - r7
+     - 88.5 ps at SS, 92.1 ps at FF
+     - r10
    * - ``axi_clk`` registers, flat timing, SS
-     - 293.3 to 315.7 ps
-     - r7
+     - 293.2 to 315.6 ps
+     - r10
 
 Resets
 ------

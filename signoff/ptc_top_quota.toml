@@ -7,6 +7,12 @@ design = "designs/ptc_top_quota.json"
 bank_views = "build/flow/ptc_top/results/asap7/ptc_top_ptc_bank/quota"
 miss_views = "build/flow/ptc_top/results/asap7/ptc_top_ptc_miss/quota"
 
+# The partitions' views carry no power, so each counts its own sign-off's figure (the drop's
+# bank on its r6 database and its miss partition, both run in r8) into the top's power and IR drop.
+[power]
+macro_mw.ptc_bank = 27.2958
+macro_mw.ptc_miss = 68.1304
+
 [[mode]]
 name = "func"
 sdc = ["build/eco/quota/constraints/ptc_top.func.sdc"]

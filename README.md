@@ -8,16 +8,18 @@ in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and our own Tcl hooks, in
 three levels: `ptc_top`, four placed copies of `ptc_bank`, and
 `ptc_miss`, with 29 SRAM macros.
 
-<img src="doc/images/ptc_top_routed.png" width="450" alt="ptc_top routed (run r9)">
+<img src="doc/images/ptc_top_routed.png" width="450" alt="ptc_top routed (run r10)">
 
 **Status: not signed off.** Every level of both revisions has been
 routed, with GDS. `signoff run` has run whole at each base level: the
 bank at its 58 x 175 um outline in run r4 (and its ECO stage in r8), the
 miss partition in run r5, and the top rebuilt on those two in run r7.
-The top was built again on the bank's ECO views in r9, and run through
-sign-off's layout and timing checks. The final drop's three levels were
-routed and run through sign-off's layout checks in r8, and its top again
-in r9 (`runs/r9_eco_top.rst`). Their misses stand in `signoff/pending` with their
+The top was built again on the bank's ECO views in r9, and its ECO
+stage in r10 closed its own layout and timing checks and the flat skew
+(`runs/r10_skew_quota_top.rst`). The final drop's three levels were
+routed and run through sign-off's layout checks in r8, and its top was
+built again from synthesis in r10, where its layout, timing, DRC and IR
+checks pass. Their misses stand in `signoff/pending` with their
 figures. The RTL is frozen (see "RTL freeze" in `doc/plan.rst`): a
 later change needs a reason from a report, a review or a failing test,
 named in its commit. The final drop (per-class quota) is specified in
@@ -39,10 +41,10 @@ meets the target where it was measured, not more.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+18.8 ps, r9); bank -45.6 ps after its ECO stage (r8; -72 ps in r4, tag clock-gate enables), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -42.5 ps, only the banks' own tag clock-gate enables (r9) | r9: d8d22a0; r8: ae1301e; r5: 93a900b | open |
-| Clock, core, final drop | 1.0 GHz | setup at SS: top met (+29.3 ps, r9), bank -32.6 ps (the quota's victim choice), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met, bank -2.4 ps on one scan hop, miss partition -17.9 ps at TT on its dispatch inputs | r9: d8d22a0 (top, placed and routed again); r8: routed at 078e40e, sign-off at 03e0579 (bank, miss) | open |
+| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+16.7 ps after its ECO stage, r10); bank -45.6 ps after its ECO stage (r8; -72 ps in r4, tag clock-gate enables), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -42.5 ps, only the banks' own tag clock-gate enables (r10) | r10: e0ae008; r8: ae1301e; r5: 93a900b | open |
+| Clock, core, final drop | 1.0 GHz | setup at SS: top met (+59.2 ps, r10), bank -32.6 ps (the quota's victim choice), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met (+11.5 ps), bank -2.4 ps on one scan hop, miss partition -17.9 ps at TT on its dispatch inputs; flat skew 145.1 ps at SS (r10) | r10: e0ae008 (top, from synthesis); r8: routed at 078e40e, sign-off at 03e0579 (bank, miss) | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
-| Hold at SS and FF | no violation | sign-off: top met (+7.7 ps, r9; -0.3 ps on one scan hop in r7), bank met with the input minimums derived from flat timing (+6.3 ps on the r4 database, and met on its ECO database, r8; -27 ps with 0 ps minimums), miss partition -12.7 ps (staging inputs, where the budget's OCV leaves too little setup room for delay cells, r9); flat at FF met, +1.7 ps (r9) | r9: d8d22a0; r8: 2e15a34; r5: 93a900b; r4: 0e8c1bc | open |
+| Hold at SS and FF | no violation | sign-off: top met (+3.1 ps after its ECO stage, r10; -0.3 ps on one scan hop in r7), bank met with the input minimums derived from flat timing (+6.3 ps on the r4 database, and met on its ECO database, r8; -27 ps with 0 ps minimums), miss partition -12.7 ps (staging inputs, where the budget's OCV leaves too little setup room for delay cells, r9); flat at FF met, +1.7 ps, and at SS +19.1 ps (r10) | r10: e0ae008; r9: d8d22a0; r8: 2e15a34; r5: 93a900b; r4: 0e8c1bc | open |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 665850e | met |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload`, bank sign-off at 665850e | met |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9%; final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | CI trial at 8e49b0a; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
@@ -52,8 +54,8 @@ meets the target where it was measured, not more.
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.0% at 58 x 175 um (routed on the base's pins, own target script, r6), miss 48.9% at 89.2 x 175 um (global route, r6); base: bank 44.0% (r4), miss 48.4% (r5) | r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | open: the miss partition's frozen outline leaves it at 48.9% |
 | SLVT share | at most 28% | bank 10.1%, miss 8.2%, top 10.4%; final drop's bank 6.4% | r7: d6c35fe; r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | met |
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
-| Clock insertion | at most 595 ps | 542.9 ps at SS (flat, latest at `u_bank3`), 360.8 ps at FF (r9 top on the bank's ECO views) | r9: d8d22a0 | met |
-| Clock skew | at most 100 ps | 116.3 ps at SS and 109.7 ps at FF (flat, r9 top on the bank's ECO views): the top's own registers spread from 426.6 to 512.8 ps at SS and each bank's over 71 ps; 99.2 ps in r7 with the r4 bank | r9: d8d22a0; r7: d6c35fe | open |
+| Clock insertion | at most 595 ps | 540.9 ps at SS (flat, latest at `u_bank3`, r10 top after its ECO stage on the bank's ECO views); final drop 548.4 ps (r10) | r10: e0ae008 | met |
+| Clock skew | at most 100 ps | 88.5 ps at SS and 92.1 ps at FF (flat, r10 top after its ECO stage, which delays the top's clock cells with registers before 452 ps; 116.3 and 109.7 ps in r9). Final drop: 145.1 ps at SS and 130.6 ps at FF (r10; its ECO trial reached 116.9 ps and broke hold) | r10: e0ae008 | base met, final drop open |
 | DRC, LVS | clean | top: LVS passes (r9), and no judged DRC marker on the 168 of 840 windows that the deck ran on (r7); bank (r4) and miss partition (r5) clean in their own sign-off. Final drop (r8): bank DRC and LVS clean, miss partition LVS clean, top LVS 7 shorts in r9 (4 in r8): its floorplan read the miss partition's global-route abstract | r9: d8d22a0 (top LVS, both revisions); r8: 03e0579, d78aba9; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | base met where run (DRC not run on the r9 top); final drop top open |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss` (r7 with M8 and M9 at half r3's pitch, and each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
@@ -67,9 +69,9 @@ meets the target where it was measured, not more.
 | `ptc_bank`, ECO stage | <img src="doc/images/ptc_bank_eco_routed.png" width="120"> (r4 database after `make eco-ptc_bank`, routed in r8 at 90cc614) |
 | `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (routed and finished in r6 at f6fc1ae, on the base's pins) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished in r5 at 93a900b) |
-| `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (routed and finished in r9 at d8d22a0, on the bank's ECO views and the r5 miss partition) |
+| `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (r9 database after `make eco-ptc_top`, routed and finished in r10 at e0ae008, on the bank's ECO views and the r5 miss partition) |
 | `ptc_miss`, final drop | <img src="doc/images/ptc_miss_quota_routed.png" width="150"> (routed and finished in r8 at 078e40e) |
-| `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (placed, routed and finished again in r9 at d8d22a0 on the drop's final views, from r8's floorplan) |
+| `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (built again from its synthesis database on the drop's final views, routed and finished in r10 at e0ae008) |
 
 ## Tools
 
@@ -109,7 +111,7 @@ minutes at commit c78c4b2 beside a scan simulation. Other targets:
 | `make finish-LEVEL` | one partition to GDS; the top with `make BLOCK_VIEW_STAGE=6_final finish-ptc_top` |
 | `make BLOCK_VIEW_STAGE=6_final VIEW_STAGE_ptc_miss=5_1_grt route-ptc_top`, then `make top-final-views` | the top routed against a partition's global-route views while that partition is in detailed route, then finished and merged on the final views; for judging only: the top's database keeps the partition masters that its floorplan read, so the final drop's top routed this way had LVS shorts at the miss partition's pins (r8, and again in r9 when placed and routed anew from that floorplan) |
 | `make views` | every level's hand-off views of both revisions under `build/views`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode |
-| `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`); `make signoff` runs it on the bank, whose sign-off and views then read the ECO database. The miss partition's and the top's ECO and the final drop's bank ECO were tried in r9 and are not handed off |
+| `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`); `make signoff` runs it on the bank and the top, whose sign-off, flat timing, scan and views then read the ECO database. The miss partition's ECO and the final drop's bank and top ECOs were tried in r9 and r10 and are not handed off |
 | `make function-quota` | the final drop's function checks at every level, outside CI |
 | `make scan-LEVEL` | scan shift simulation of every chain of a level (`scripts/scan_shift`) |
 | `make targets-LEVEL` | own target checks on a final database: SLVT share, utilization, outline, pin sides, channels, routing layers |
@@ -165,7 +167,11 @@ and cause. What is open:
   eco-ptc_bank` (`flow/common/eco.tcl`) now legalizes its new cells and
   routes clean, and it closes hold, clock slew and signal slew. Setup
   stays at -45.6 ps on the tag clock-gate enables, whose gates sit on
-  the macros' branch about 97 ps ahead of the launching register. DRC of
+  the macros' branch about 90 ps ahead of the launching register. A
+  clock-side ECO trial (r10) closed the enables only by moving the tag
+  registers 20 to 55 ps later, which flat skew cannot take, so the
+  enable path needs an RTL change (an exact compare for the
+  allocation's presence check, or the tag write a cycle later). DRC of
   the ECO database did not finish in r8. The hold fix comes from input
   minimums derived from flat timing (`make budget-fast`, `make
   budget-slow`, `doc/constraints.rst`), which the r4 database was not
@@ -180,27 +186,28 @@ and cause. What is open:
   and the ECO's delay buffers cannot fit (r9); wire between the input
   buffer and the register, or less insertion delay, is the next attempt.
   The ECO trial on this database was stopped in detailed route (r9).
-- The top (r9, on the bank's ECO views and the r5 miss partition):
-  setup (+18.8 ps) and hold (+7.7 ps) met in sign-off, LVS clean. Open
-  are 2 pins at 358 ps of slew at SS, 8 clock pins at 61.7 ps of slew at
-  TT, flat skew of 116.3 ps at SS (the top's own registers now spread
-  over 86 ps, each bank's over 71 ps), and `levels`. DRC and IR were not
-  run on r9 (r7: DRC windows clean, IR 1.86%). The top's ECO trial
-  closed flat skew at FF but broke setup, slew and the AXI clock, and is
-  not handed off.
-- The final drop (r8 and r9, `runs/r8_budgets_quota.rst`, `runs/r9_eco_top.rst`): all three levels
+- The top (r10, its ECO stage on the r9 database, which was built on
+  the bank's ECO views and the r5 miss partition): every layout and
+  timing check of sign-off that ran passes (setup +16.7 ps, hold +3.1
+  ps), and flat skew is 88.5 ps at SS and 92.1 ps at FF. The ECO stage
+  delays the top's core-clock gates and buffers whose registers stand
+  before 452 ps at SS, where their paths keep room. Open are `levels`
+  (the partitions fail), the die area goal, and the flat setup of the
+  banks' own enables (-42.5 ps).
+- The final drop (r8 to r10, `runs/r8_budgets_quota.rst`, `runs/r9_eco_top.rst`, `runs/r10_skew_quota_top.rst`): all three levels
   are routed and finished on the base's pins, and sign-off's layout
   checks ran at each. The bank misses setup by 32.6 ps, hold by 2.4 ps
   on one scan hop, clock slew (105 ps on 42 pins) and port skew (51.3
   ps); its DRC, LVS, IR and gatesim pass. The miss partition's pin boxes
   are 1 nm wider than the base's (the flow now copies them exactly, but
   the partition was not placed again), and it misses setup, hold and
-  slew as listed in `signoff/pending`. The top, placed and routed again
-  on the final views in r9, meets setup and hold, and has 7 LVS shorts,
-  12 LEF differences at `u_miss`, 11 scan-enable pins at 367 ps and 11
-  clock pins at 88.1 ps: its floorplan, kept from r8, carries the miss
-  partition's global-route abstract, so it must be built again from the
-  floorplan. The bank's ECO trial (r9) closed hold but lost setup and
+  slew as listed in `signoff/pending`. The top, built again from its
+  synthesis database on the final views in r10, passes every layout and
+  timing check of sign-off that ran, DRC and IR (1.86%) included, but
+  its flat skew is 145.1 ps at SS: its earliest registers stand at 403
+  ps against the drop's banks' latest at 548.4 ps. Its ECO trial (r10)
+  brought that to 116.9 ps and broke hold on 11 scan hops, and is not
+  handed off. The bank's ECO trial (r9) closed hold but lost setup and
   broke slew, and is not handed off. Its miss partition's and
   top's function checks pass (r8). The drop's bank passes its mutant
   bars only with its bank-alone bench of the quota flags, which does not
