@@ -302,8 +302,9 @@ must hold it within its own budget less the block's 3%.
      - Run
    * - static drop, whole block from the M9 pins
      - 1.86% on ``VDD``, 1.73% on ``VSS``, worst over ``u_miss``
-       (limit 2.0%), with each partition at its own sign-off power
-     - r7
+       (limit 2.0%), with each partition at its own sign-off power, in
+       both revisions
+     - r10
    * - static drop, bank from its own pins
      - passes 1.0%
      - r4

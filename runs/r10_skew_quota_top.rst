@@ -121,7 +121,10 @@ other routes and a DRC run, ended with no marker (route and finish
 
 Every layout and timing check that ran passes on r10b, so the top hands
 off its ECO database (``ECO_LEVELS_base`` takes ``ptc_top``, and
-sign-off, flat timing and scan read ``base_eco``).
+sign-off, flat timing and scan read ``base_eco``). A second run on it
+passed power, IR (1.86% on VDD and 1.73% on VSS at ``u_miss``, as in r7)
+and DRC (no judged marker on 168 of 840 windows, 37 min), and ``make
+scan-ptc_top`` shifted all 24 chains without a mismatch.
 
 The drop's top from synthesis
 -----------------------------
@@ -240,10 +243,21 @@ breaks the 60 ps clock slew limit and still misses by 19.7 ps. Neither
 version was routed, and the step is not in the ECO script. About half
 of the miss comes from the enable's logic: ``in1_inv`` selects lane 1's
 compare mask, fans out to all 32 comparators, and the hit reduction,
-``alloc_take`` and the victim choice follow before the 32 enables. An
-allocation compares exactly, so its presence check need not pass
-through the invalidate's mask select; that RTL change, or the tag write
-a cycle later with a bypass to the compare, is the next attempt.
+``alloc_take`` and the victim choice follow before the 32 enables.
+
+That worst path cannot occur. ``op_hit`` takes lane 1's match only for
+a lookup, allocation or commit in lane 1, and ``in1_inv`` is set only
+when lane 1 holds an INV, so whenever ``in1_inv`` moves the mask the
+hit takes lane 0's match. A session on the r8 database with a false
+path from ``in1_inv`` to the 32 enables (for the reading only; no such
+exception is in the constraints, and it would need a proof of that
+invariant) still read -33.8 ps, from ``in0_inv``: a lane-0 INV frees a
+slot late from its compare, and a lane-1 allocation in the same cycle
+picks its victim among the freed slots (``free_late``). That path is
+real, so neither the exception nor the clock-side step closes the
+enables, even together (about 12 and 20 ps). The fix is in the RTL: the
+late free term, or the whole tag write, a cycle later with a bypass to
+the compare.
 
 Miss partition input hold, the top's side
 -----------------------------------------
@@ -276,3 +290,58 @@ partition's mean, which ``make budget-fast`` uses, the same arrivals
 stand about 20 ps lower, so the derivation in ``doc/constraints.rst``
 still gives the miss partition no minimum input delay, and its hold
 misses stay to be mended inside it.
+
+Quota flags at a release
+------------------------
+
+The drop's bank meets its mutant bars only with the bank-alone bench of
+the quota flags, which sign-off counts as an extra bench and so not at
+a release. Its main bench, ``ptc_tb``, cannot check the flags: the
+design check rejects a bench that reaches inside ``dut`` (a one-line
+probe of ``dut.u_bank0.qst_full`` failed ``bench/inside`` in 13 s), and
+the flags reach no port of ``ptc_top``. Without the extra bench the
+drop's bank reads 25 of 30 over all modules (bar 26) and 18 of 20 in
+control, coverage 100% of lines and branches (50 min run, with the
+main bench's twelve runs taking 58 s). The five survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Where
+     - Why the ports cannot show it
+   * - 13, 19, 23
+     - the per-class counts and recount
+     - they drive only ``qst_full``
+   * - 2
+     - slot 23's tag clock gate inverted
+     - the slot takes its key half a cycle early in the cycle after its
+       FILL_ALLOC, when lookups are kept off it, so only that cycle's
+       recount changes
+   * - 20
+     - ``u_lru.named_excluded[17]`` stuck at 0
+     - installs go one at a time, so no slot is filling when the next
+       FILL_ALLOC reads the pseudo-LRU victim
+
+For mutant 20, a counter added to a copy of the drop's bank saw no
+filling slot at any of 6,191 FILL_ALLOCs over the twelve bench runs,
+and the base's ``bank_named_excluded`` proof, adapted to the drop's
+bank in a copy outside the repository, passed by induction in 5 s (and
+failed on a deliberately wrong victim). The adapted proof is not yet in
+``tests/proofs.mk``. The bar at a release therefore stays unmet for the
+drop's bank with this draw.
+
+Not run, and other notes
+------------------------
+
+- Gatesim, equivalence and the function checks did not run on r10b or
+  on the drop's r10 top, and no whole sign-off run was made on either.
+- Flat timing of the drop reads the base's constraints (the drop frees
+  the ``qst_full`` pins at the top), which the skew figures do not
+  depend on.
+- The bank's and the miss partition's databases are those of r8 and
+  r5. ``flow/common/eco.tcl`` changed again, so ``make eco-ptc_bank``
+  will run the bank's ECO stage anew.
+- r10a and r10b ran from the same r9 database and settings, and only
+  the script's split step differs between them. The base's ECO
+  database that sign-off reads (``base_eco``) is r10b's.

@@ -33,8 +33,10 @@ Runs r4 (`runs/r4_bank_outline.rst`, `runs/r4_miss.rst`), r5
 (`runs/r6_top_clock_quota.rst`) made the layout figures: the bank at
 58 x 175 um at 0e8c1bc (r4), the miss partition routed, finished and
 run through sign-off at 93a900b (r5), and the top rebuilt on those two
-at d6c35fe (r7). Flat timing ran in r7 on the three final netlists with
-each copy's SPEF (`make flat-slow`, `make flat-fast`). Rows not
+at d6c35fe (r7), then again on the bank's ECO views (r9) and through its
+own ECO stage at e0ae008 (r10, `runs/r10_skew_quota_top.rst`). Flat
+timing last ran in r10 on the three final netlists with each copy's
+SPEF (`make flat-slow`, `make flat-fast`). Rows not
 measured again still give r3's figures. Macro paths rest on
 typical-only macro models, so every timing figure is an estimate. Nothing is signed off: "met" below means that the figure
 meets the target where it was measured, not more.
@@ -56,10 +58,10 @@ meets the target where it was measured, not more.
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
 | Clock insertion | at most 595 ps | 540.9 ps at SS (flat, latest at `u_bank3`, r10 top after its ECO stage on the bank's ECO views); final drop 548.4 ps (r10) | r10: e0ae008 | met |
 | Clock skew | at most 100 ps | 88.5 ps at SS and 92.1 ps at FF (flat, r10 top after its ECO stage, which delays the top's clock cells with registers before 452 ps; 116.3 and 109.7 ps in r9). Final drop: 145.1 ps at SS and 130.6 ps at FF (r10; its ECO trial reached 116.9 ps and broke hold) | r10: e0ae008 | base met, final drop open |
-| DRC, LVS | clean | top: LVS passes (r9), and no judged DRC marker on the 168 of 840 windows that the deck ran on (r7); bank (r4) and miss partition (r5) clean in their own sign-off. Final drop (r8): bank DRC and LVS clean, miss partition LVS clean, top LVS 7 shorts in r9 (4 in r8): its floorplan read the miss partition's global-route abstract | r9: d8d22a0 (top LVS, both revisions); r8: 03e0579, d78aba9; r7: d6c35fe; r5: 93a900b; r4: 0e8c1bc | base met where run (DRC not run on the r9 top); final drop top open |
-| Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss` (r7 with M8 and M9 at half r3's pitch, and each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
+| DRC, LVS | clean | top: LVS passes and no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r4) and miss partition (r5) clean in their own sign-off. Final drop: bank DRC and LVS clean (r8), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b; r4: 0e8c1bc | met where run |
+| Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r10 top after its ECO stage and on the final drop's r10 top alike (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
-| Scan shift | every chain | top 24 chains across the hierarchy, 3,562 shifts each (r9 top with the bank's ECO netlist and the r5 miss partition), bank 4 chains (ECO netlist, r8), miss partition 5 chains (r5): all pass | r9: c305d9f; r8: ae1301e; r5: 93a900b | met |
+| Scan shift | every chain | top 24 chains across the hierarchy, 3,562 shifts each (r10 top after its ECO stage, with the bank's ECO netlist and the r5 miss partition), bank 4 chains (ECO netlist, r8), miss partition 5 chains (r5): all pass | r10: e0ae008; r8: ae1301e; r5: 93a900b | met |
 
 ## Layout
 
@@ -169,9 +171,11 @@ and cause. What is open:
   stays at -45.6 ps on the tag clock-gate enables, whose gates sit on
   the macros' branch about 90 ps ahead of the launching register. A
   clock-side ECO trial (r10) closed the enables only by moving the tag
-  registers 20 to 55 ps later, which flat skew cannot take, so the
-  enable path needs an RTL change (an exact compare for the
-  allocation's presence check, or the tag write a cycle later). DRC of
+  registers 20 to 55 ps later, which flat skew cannot take. Without
+  the worst path, which cannot occur, the enables still read -33.8 ps
+  from a lane-0 INV that frees a slot for a lane-1 allocation in the
+  same cycle, so the fix is in the RTL (that late free term, or the tag
+  write, a cycle later with a bypass to the compare). DRC of
   the ECO database did not finish in r8. The hold fix comes from input
   minimums derived from flat timing (`make budget-fast`, `make
   budget-slow`, `doc/constraints.rst`), which the r4 database was not
@@ -211,7 +215,10 @@ and cause. What is open:
   broke slew, and is not handed off. Its miss partition's and
   top's function checks pass (r8). The drop's bank passes its mutant
   bars only with its bank-alone bench of the quota flags, which does not
-  count at a release.
+  count at a release. The main bench cannot check the flags, since the
+  design check rejects a bench that reaches inside the design and the
+  flags reach no port, and its five survivors cannot be seen at the
+  ports (r10), so the bar at a release stays unmet for that bank.
 - Mutant survivors of the base (`make proofs`, `tests/cases/directed.rst`):
   - proved equivalent in context: the bank's `in1_valid` stuck at 1,
     the pseudo-LRU exclusion term, the fill-write valid reset, the fetch
