@@ -301,6 +301,13 @@ if { [info exists ::env(ECO_CLOCK_FLOOR)] } {
 set split_cell [lindex [get_lib_cells */$::env(ECO_SPLIT_CELL)] 0]
 set splits 0
 
+# Centre of a pin's shapes, in um
+proc pin_centre { pin } {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
 # Manhattan length from (X1, Y1) to (X2, Y2) that goes round BOX
 proc length_around { x1 y1 x2 y2 box } {
   lassign $box x_min y_min x_max y_max
@@ -319,7 +326,6 @@ foreach net [get_nets *] {
   set loads {}
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
     if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
       if { $driver eq "" || [[[sta::sta_to_db_inst [$driver instance]] getMaster] isBlock] } {
         continue
@@ -328,8 +334,7 @@ foreach net [get_nets *] {
     } else {
       set slew [get_property $pin slew_max]
     }
-    lappend loads [list $pin $slew [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
-      [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+    lappend loads [list $pin $slew {*}[pin_centre $pin]]
     set worst [expr { max($worst, $slew) }]
   }
   if { $worst <= $::env(ECO_SLEW_SPLIT) } {
@@ -356,9 +361,7 @@ foreach net [get_nets *] {
   set driver_x $x
   set driver_y $y
   if { $driver ne "" } {
-    set box [[sta::sta_to_db_pin $driver] getBBox]
-    set driver_x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-    set driver_y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    lassign [pin_centre $driver] driver_x driver_y
     if { [llength $far] == 1 || [llength $far] == [llength $loads] } {
       set x [expr { ($x + $driver_x) / 2 }]
       set y [expr { ($y + $driver_y) / 2 }]
