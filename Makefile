@@ -58,8 +58,8 @@ include scripts/targets.mk
 SIGNOFF_CHECKS := $(LEVELS:%=signoff-%) $(LEVELS:%=scan-%) $(LEVELS:%=targets-%) flat-slow flat-fast
 
 signoff:
-	$(MAKE) BLOCK_VIEW_STAGE=6_final finish-ptc_bank finish-ptc_miss eco-ptc_bank
-	$(MAKE) BLOCK_VIEW_STAGE=6_final finish-ptc_top eco-ptc_top
+	$(MAKE) BLOCK_VIEW_STAGE=6_final finish-ptc_bank finish-ptc_miss $(addprefix eco-,$(filter-out ptc_top,$(ECO_LEVELS_base)))
+	$(MAKE) BLOCK_VIEW_STAGE=6_final finish-ptc_top $(addprefix eco-,$(filter ptc_top,$(ECO_LEVELS_base)))
 	$(MAKE) signoff-checks
 
 # The shell stops at the first failing command, so each check's exit status
