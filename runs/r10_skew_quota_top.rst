@@ -119,6 +119,17 @@ other routes and a DRC run, ended with no marker (route and finish
      - +19.6 / +1.7 ps
      - +19.1 / +1.7 ps
 
+From the r10b sign-off run and flat timing::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          7 of 7 items passed
+    slow  core_clk skew    88.5 ps  top to u_bank3, limit 100 ps  PASS
+    fast  core_clk skew    92.1 ps  top to u_bank3, limit 100 ps  PASS
+    core_clk registers, 15969 pins: latest 540.9 ps at u_bank3/slot_valid[5]$_SDFF_PN0_/CLK,
+      earliest 452.4 ps at u_answer.g_entry[5].stored_answer[27]$_DFF_P_/CLK, spread 88.5 ps
+
 Every layout and timing check that ran passes on r10b, so the top hands
 off its ECO database (``ECO_LEVELS_base`` takes ``ptc_top``, and
 sign-off, flat timing and scan read ``base_eco``). A second run on it
@@ -171,6 +182,15 @@ power, IR, DRC and antenna in a run of their own:
    * - IR drop, VDD / VSS
      - not run
      - 1.86% / 1.73% at ``u_miss``
+
+From the drop's r10 sign-off runs (the row was then removed, and a
+later run on the final configuration passed slack, clocks, electrical,
+macros, routing and frozen)::
+
+    FAIL  lvs          7 of 8 items passed, 946 s
+            fail pending/shorts: nothing fails under the pending row ptc_top_quota:lvs:shorts: remove the row
+    PASS  drc          3 of 3 items passed, 4021 s
+    drop/VDD 1.8603 % (at most 2), 13 mV at u_miss (85.43, 100.256)
 
 The drop's sign-off configuration gave the partitions no power, and its
 first IR run read 0.90% for a top of 39.4 mW. It now counts each

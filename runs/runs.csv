@@ -58,5 +58,6 @@ r9,2808985,ptc_top,ECO (GDS),-117.1,,-3.4,0,,,,,top ECO trial on the r9 database
 r10,e0ae008,ptc_top,ECO (GDS),19.2,,3.8,0,,,,,r10a: ECO stage on the r9 top with the early-cell step on core_clk gates and buffers (13 delay buffers; earliest register 426.6 -> 448.0 ps) and split points moved out of partitions: 0 markers, route and finish 1 h 10 min on six threads; sign-off: slack clocks LVS pass; slew 348 ps on 3 pins; flat skew 93.4 ps at SS and 95.6 ps at FF
 r10,e0ae008,ptc_top,ECO (GDS),16.7,,3.1,0,0,,,,r10b (handed off): r10a's stage with splits at the edge that halves the way round a partition and partition pins judged by their top driver (31 splits): 0 markers, route and finish 1 h 30 min on five threads; sign-off: every layout and timing check that ran passes, DRC and IR (1.86%) too; flat skew 88.5 ps at SS and 92.1 ps at FF; flat setup -42.5 ps (banks' own)
 r10,e0ae008,ptc_top,GDS,59.2,,11.5,0,0,,,,final drop's top from its synthesis database on the final views: no overflow at global route (+9.5/+15.0 ps); 0 markers, route and finish 1 h 25 min on six threads; sign-off: LVS macros slew clock slew frozen DRC IR (1.86%) pass; flat skew 145.1 ps at SS
+r10,e0ae008,ptc_top,ECO (detailed route),,,,,,,,,final drop's top ECO trial with the base's settings (452 ps floor, 5 ps hold room): 261 delay buffers, earliest register 421 ps (clkbuf_3_6_0_clk_regs kept for 0.1 ps of hold); stopped in detailed route, since flat skew could not close
 r10,e0ae008,ptc_top,ECO (GDS),,,-4.1,0,,,,,final drop's top ECO trial (455 ps floor, hold room given up to the hold repair; 319 delay and 179 hold buffers): 0 markers; sign-off hold -4.1 ps at FF on 11 scan hops; flat skew 116.9 ps at SS and 105.2 ps at FF; not handed off
 r10,a6dd505+trial,ptc_bank,ECO (global route),,,,,,,,,tag-gate clock trial in the ECO session only (SLVT gate, shorter gated branch, delay buffers ahead of the gate): enables closed only with the tag registers 20 to 55 ps later, or kept in place at -19.7 ps with 75 to 140 ps of register clock slew; not routed
