@@ -156,6 +156,14 @@ reaches the macros, and the bank needs no fill buffer. A filling slot is
 never a victim, and the miss partition runs one install at a time, so a
 bank has at most one filling slot.
 
+The victim is chosen and its valid bit cleared at FILL_ALLOC, but its
+tag register is written in the next cycle from an install key register.
+The tag clock gates sample their enable early in the cycle, and the
+victim choice comes late from the compare (an INV in slot 0 can free a
+slot for a FILL_ALLOC in slot 1). No hit reads a filling slot's tag, and
+an INV is matched against the install key register, so the bank's
+behaviour at its ports does not change.
+
 Order is the order of acceptance, lane 0 first within a cycle. The
 dispatch never sends a beat ahead of an older one, and slot 0 carries
 the older of two. When an INV and a tag-using op reach a bank in the

@@ -156,6 +156,8 @@ module ptc_bank (
     wire [31:0] match0;
     wire [31:0] match1;
     wire [31:0] tag_write;
+    reg  [31:0] install_key;
+    reg  [3:0]  install_class;
 
     // TAG COMPARE
     // Each dispatch slot has its own comparator. An INV compares under its
@@ -174,8 +176,8 @@ module ptc_bank (
             );
 
             always @(posedge tag_clk) begin
-                tag <= op_key;
-                tenant_class <= op_class;
+                tag <= install_key;
+                tenant_class <= install_class;
             end
 
             assign match0[s] = ((tag ^ in0_key) & care0) == 32'h0;
@@ -192,9 +194,14 @@ module ptc_bank (
     wire        key_present = |op_hit;
 
     // INSTALL
-    wire        inv_hits_install = |((clear0 | clear1) & slot_filling);
+    // The filling slot's tag is written a cycle after FILL_ALLOC, so an INV
+    // is matched against the install's key register instead.
+    wire        install_open = |slot_filling;
+    wire        inv0_covers_install = inv0 && ((install_key ^ in0_key) & in0_mask) == 32'h0;
+    wire        inv1_covers_install = inv1 && ((install_key ^ in1_key) & in1_mask) == 32'h0;
+    wire        inv_hits_install = install_open && (inv0_covers_install || inv1_covers_install);
     wire        inv_hits_new_key = inv1 && alloc0 && ((in0_key ^ in1_key) & in1_mask) == 32'h0;
-    wire        commit_cancelled = install_cancelled || (|(clear0 & slot_filling));
+    wire        commit_cancelled = install_cancelled || (install_open && inv0_covers_install);
     wire        commit_stale = op_index[0];
     wire        commit_take = commit && !commit_stale && !commit_cancelled && !install_dropped;
     wire        alloc_take = alloc && !key_present;
@@ -231,7 +238,27 @@ module ptc_bank (
     );
 
     assign victim = any_free ? first_free : lru_victim;
-    assign tag_write = alloc_take ? victim : 32'h0;
+
+    // INSTALL REGISTER
+    // The victim is taken and its valid bit cleared at FILL_ALLOC, and its
+    // tag is written in the next cycle from these registers. The victim
+    // choice then never reaches the tag gate enables, which sample early.
+    reg         tag_load;
+    wire        install_clk;
+
+    ptc_clock_gate u_install_gate (
+        .clk         (clk),
+        .enable      (alloc),
+        .test_enable (scan_en),
+        .gated_clk   (install_clk)
+    );
+
+    always @(posedge install_clk) begin
+        install_key <= op_key;
+        install_class <= op_class;
+    end
+
+    assign tag_write = tag_load ? slot_filling : 32'h0;
 
     // STATE UPDATE
     // Only a victim named by the pseudo-LRU can be valid, so the valid clear
@@ -246,8 +273,10 @@ module ptc_bank (
             slot_filling <= 32'h0;
             install_cancelled <= 1'b0;
             install_dropped <= 1'b0;
+            tag_load <= 1'b0;
         end else begin
             slot_valid <= valid_after_op & ~clear1;
+            tag_load <= alloc_take;
 
             if (commit)
                 slot_filling <= 32'h0;

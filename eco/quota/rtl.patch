@@ -30,7 +30,7 @@
      // Fields of the tag-using op
      wire [31:0] op_key = tag_op_in1 ? in1_key : in0_key;
      wire [7:0]  op_index = tag_op_in1 ? in1_index : in0_index;
-@@ -156,6 +164,12 @@
+@@ -156,6 +164,10 @@
      wire [31:0] match0;
      wire [31:0] match1;
      wire [31:0] tag_write;
@@ -38,20 +38,10 @@
 +    wire [31:0] own_member;         // slots whose block is of the tag op's class
 +    wire [31:0] turn_member;        // slots whose block is of the class whose turn it is
 +    reg  [3:0]  recount_turn;
-+    reg  [31:0] install_key;
-+    reg  [3:0]  install_class;
+     reg  [31:0] install_key;
+     reg  [3:0]  install_class;
  
-     // TAG COMPARE
-     // Each dispatch slot has its own comparator. An INV compares under its
-@@ -174,12 +188,14 @@
-             );
- 
-             always @(posedge tag_clk) begin
--                tag <= op_key;
--                tenant_class <= op_class;
-+                tag <= install_key;
-+                tenant_class <= install_class;
-             end
+@@ -182,6 +194,8 @@
  
              assign match0[s] = ((tag ^ in0_key) & care0) == 32'h0;
              assign match1[s] = ((tag ^ in1_key) & care1) == 32'h0;
@@ -60,7 +50,7 @@
          end
      endgenerate
  
-@@ -188,16 +204,26 @@
+@@ -190,8 +204,12 @@
      wire [31:0] clear0 = inv0 ? match0 : 32'h0;
      wire [31:0] clear1 = inv1 ? match1 : 32'h0;
      wire [31:0] seen_valid = slot_valid & ~clear0;
@@ -74,16 +64,9 @@
 +    wire [31:0] op_hit = key_match & ~victim_clear;
  
      // INSTALL
--    wire        inv_hits_install = |((clear0 | clear1) & slot_filling);
-+    // The filling slot's tag is written a cycle after FILL_ALLOC, so an INV
-+    // is matched against the install's key register instead.
-+    wire        install_open = |slot_filling;
-+    wire        inv0_covers_install = inv0 && ((install_key ^ in0_key) & in0_mask) == 32'h0;
-+    wire        inv1_covers_install = inv1 && ((install_key ^ in1_key) & in1_mask) == 32'h0;
-+    wire        inv_hits_install = install_open && (inv0_covers_install || inv1_covers_install);
-     wire        inv_hits_new_key = inv1 && alloc0 && ((in0_key ^ in1_key) & in1_mask) == 32'h0;
--    wire        commit_cancelled = install_cancelled || (|(clear0 & slot_filling));
-+    wire        commit_cancelled = install_cancelled || (install_open && inv0_covers_install);
+     // The filling slot's tag is written a cycle after FILL_ALLOC, so an INV
+@@ -204,7 +222,8 @@
+     wire        commit_cancelled = install_cancelled || (install_open && inv0_covers_install);
      wire        commit_stale = op_index[0];
      wire        commit_take = commit && !commit_stale && !commit_cancelled && !install_dropped;
 -    wire        alloc_take = alloc && !key_present;
@@ -92,7 +75,7 @@
      wire        write_take = fill_write && !install_dropped;
  
      // VICTIM CHOICE
-@@ -210,7 +236,10 @@
+@@ -217,7 +236,10 @@
      wire [31:0] first_free;
      wire [31:0] lru_victim;
      wire [31:0] lru_touch;
@@ -104,7 +87,7 @@
  
      assign first_free[0] = free[0];
  
-@@ -220,25 +249,124 @@
+@@ -227,23 +249,96 @@
          end
      endgenerate
  
@@ -124,8 +107,9 @@
 +        .own        (own_blocks),
 +        .victim     (lru_victim),
 +        .own_victim (own_victim)
-+    );
-+
+     );
+ 
+-    assign victim = any_free ? first_free : lru_victim;
 +    assign base_victim = any_free ? first_free : lru_victim;
 +
 +    // QUOTA REGISTERS
@@ -193,36 +177,34 @@
 +        else if (!alloc)
 +            recount_turn <= recount_turn + 4'd1;
 +    end
-+
+ 
+-    // INSTALL REGISTER
+-    // The victim is taken and its valid bit cleared at FILL_ALLOC, and its
+-    // tag is written in the next cycle from these registers. The victim
+-    // choice then never reaches the tag gate enables, which sample early.
 +    // TAG WRITE
 +    // FILL_ALLOC registers its class's recount and quota, the class walk's
 +    // candidate and the key. The victim is picked, its valid bit cleared and
 +    // its tag written in the next cycle, so that neither the walk nor the
 +    // recount reaches the tag gate enables. Lookups in that cycle are kept off
 +    // the victim, so at the ports the FILL_ALLOC still takes its victim at once.
-+    reg         tag_load;
+     reg         tag_load;
 +    reg  [5:0]  own_count;
 +    reg  [5:0]  own_quota;
 +    reg  [31:0] own_candidate;
-+    wire        install_clk;
-+
-+    ptc_clock_gate u_install_gate (
-+        .clk         (clk),
-+        .enable      (alloc),
-+        .test_enable (scan_en),
-+        .gated_clk   (install_clk)
-     );
+     wire        install_clk;
  
--    assign victim = any_free ? first_free : lru_victim;
--    assign tag_write = alloc_take ? victim : 32'h0;
-+    always @(posedge install_clk) begin
-+        install_key <= op_key;
-+        install_class <= op_class;
+     ptc_clock_gate u_install_gate (
+@@ -256,16 +351,22 @@
+     always @(posedge install_clk) begin
+         install_key <= op_key;
+         install_class <= op_class;
 +        own_count <= recount_value;
 +        own_quota <= quota[6 * op_class +: 6];
 +        own_candidate <= own_victim;
-+    end
-+
+     end
+ 
+-    assign tag_write = tag_load ? slot_filling : 32'h0;
 +    // A class at its quota replaces one of its own blocks
 +    assign own_only = own_count >= own_quota;
 +
@@ -241,14 +223,9 @@
  
      always @(posedge clk) begin
          if (!reset_n) begin
-@@ -246,12 +374,18 @@
-             slot_filling <= 32'h0;
-             install_cancelled <= 1'b0;
-             install_dropped <= 1'b0;
-+            tag_load <= 1'b0;
-         end else begin
+@@ -278,9 +379,13 @@
              slot_valid <= valid_after_op & ~clear1;
-+            tag_load <= alloc_take;
+             tag_load <= alloc_take;
  
 +            // A dropped or declined install also holds its slot until the
 +            // commit, which keeps the key compare off this register.
@@ -261,7 +238,7 @@
                  slot_filling <= victim;
  
              if (commit)
-@@ -264,10 +398,47 @@
+@@ -293,10 +398,47 @@
              if (commit)
                  install_dropped <= 1'b0;
              else if (alloc)
@@ -310,7 +287,7 @@
      // SLOT REGISTER
      // One-hot to slot number
      function [4:0] slot_number;
-@@ -308,7 +479,7 @@
+@@ -337,7 +479,7 @@
              write_valid <= 1'b0;
          end else begin
              look_valid <= lookup;
@@ -319,7 +296,7 @@
              write_valid <= write_take;
          end
      end
-@@ -420,7 +591,7 @@
+@@ -449,7 +591,7 @@
      assign ret_data = return_data;
  
      // STATUS AND SCAN
@@ -328,7 +305,7 @@
      assign scan_out = 4'h0;
  
      // Assertions judge state only once the registered reset has been seen low: from a random start the
-@@ -434,8 +605,12 @@
+@@ -463,8 +605,12 @@
      // INVARIANTS
      always @(posedge clk) begin
          if (checks_armed && reset_n) begin

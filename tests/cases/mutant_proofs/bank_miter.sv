@@ -95,15 +95,15 @@ module bank_miter (
     always_comb
         if (first)
             assume (gold.reset_n && gold.slot_valid == 32'h0 && gold.slot_filling == 32'h0
-                    && !gold.install_dropped && !gold.install_cancelled && !gold.look_hit && !gold.read_hit
-                    && !gold.write_valid && !gold.in0_valid && !gold.in1_valid && gold.in0_op == 3'd0
+                    && !gold.install_dropped && !gold.install_cancelled && !gold.tag_load && !gold.look_hit
+                    && !gold.read_hit && !gold.write_valid && !gold.in0_valid && !gold.in1_valid && gold.in0_op == 3'd0
                     && gold.in1_op == 3'd0 && !gold.in0_inv && !gold.in1_inv);
 
     always_comb
         if (cleared_last)
             assert (!gold.in0_valid && !gold.in1_valid && gold.slot_valid == 32'h0 && gold.slot_filling == 32'h0
-                    && !gold.install_cancelled && !gold.install_dropped && !gold.look_hit && !gold.read_hit
-                    && !gold.write_valid);
+                    && !gold.install_cancelled && !gold.install_dropped && !gold.tag_load && !gold.look_hit
+                    && !gold.read_hit && !gold.write_valid);
 
     // DISPATCH CONTEXT
     always_comb begin
@@ -268,6 +268,7 @@ module bank_miter (
                   && `SAME_BANK(in1_bank) && `SAME_BANK(in1_key) && `SAME_BANK(in1_index) && `SAME_BANK(in1_class)
                   && `SAME_BANK(in1_mask) && `SAME_BANK(slot_valid) && `SAME_BANK(slot_filling)
                   && `SAME_BANK(install_cancelled) && `SAME_BANK(install_dropped) && `SAME_BANK(u_lru.node)
+                  && `SAME_BANK(tag_load) && `SAME_BANK(install_key) && `SAME_BANK(install_class)
                   && `SAME_BANK(look_valid) && `SAME_BANK(look_hit) && `SAME_BANK(look_row) && `SAME_BANK(look_macro)
                   && `SAME_BANK(look_select) && `SAME_BANK(write_row) && `SAME_BANK(write_upper)
                   && `SAME_BANK(beat_data) && `SAME_BANK(read_valid) && `SAME_BANK(read_hit) && `SAME_BANK(read_macro)
@@ -316,7 +317,9 @@ module bank_miter (
 `ifdef UNIQUE_TAGS
     // UNIQUE TAGS
     // Two slots in use never share a tag, as an install of a cached block is
-    // dropped. The pair of slots is free, so the proof covers every pair.
+    // dropped, and a filling slot is never valid. The pair of slots is free,
+    // so the proof covers every pair. In the cycle after FILL_ALLOC the
+    // filling slot's tag is still the install key register.
     logic [4:0]  slot_a;
     logic [4:0]  slot_b;
     logic [31:0] tags [32];
@@ -327,13 +330,14 @@ module bank_miter (
     end
 
     for (genvar s = 0; s < 32; s++) begin : g_tag
-        assign tags[s] = gold.g_slot[s].tag;
+        assign tags[s] = (gold.tag_load && gold.slot_filling[s]) ? gold.install_key : gold.g_slot[s].tag;
     end
 
     wire [31:0] slot_used = gold.slot_valid | gold.slot_filling;
 
     always_comb begin
         assume (slot_a != slot_b);
+        assert ((gold.slot_valid & gold.slot_filling) == 32'h0);
         assert (!(slot_used[slot_a] && slot_used[slot_b] && tags[slot_a] == tags[slot_b]));
     end
 `endif
