@@ -1366,6 +1366,45 @@ module ptc_tb;
       wait_quiet();
     end
 
+    // A lone INV is dispatched in slot 0 from either lane. On lane 1 it is
+    // therefore accepted in the same cycle as a hit of b on lane 0, which
+    // puts it in slot 1.
+    step("INV of another key swept across an install, both slots");
+    latency_min = 4;
+    latency_max = 4;
+    b = random32();
+    install('{b}, 300);
+    for (int delay = 0; delay <= 36; delay += 4) begin
+      int lane;
+      lane = (delay / 4) % 2;
+      a = random32();
+      do
+        key = random32();
+      while (key == a || key == b);
+      lookup(0, a);
+      while (ar_count_of(block_now(a)) == 0 || bursts_open != 0)
+        @(negedge clk);
+      wait_cycles(delay);
+      if (lane == 0) begin
+        invalidate(0, key, 32'hffffffff);
+      end else begin
+        tags.delete();
+        send(1, mask_item(32'hffffffff));
+        item = inv_item(key);
+        tags.push_back(tag_item(item));
+        send(1, item);
+        item = lookup_item(b, -1, -1, 1);
+        tags.push_back(tag_item(item));
+        send(0, item);
+      end
+      wait_quiet();
+      if (lane == 1 && beat_of(tags[0]).accept_cycle != beat_of(tags[1]).accept_cycle)
+        bench_fail("INV and hit not accepted in one cycle while the lanes were idle", $realtime);
+      wait_cycles(100);
+      lookup(lane, a, 0, 1);
+      wait_quiet();
+    end
+
     step("INV then a lookup in the next cycle, swept after a fetch");
     latency_min = 4;
     latency_max = 4;
