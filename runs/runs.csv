@@ -61,3 +61,9 @@ r10,e0ae008,ptc_top,GDS,59.2,,11.5,0,0,,,,final drop's top from its synthesis da
 r10,e0ae008,ptc_top,ECO (detailed route),,,,,,,,,final drop's top ECO trial with the base's settings (452 ps floor, 5 ps hold room): 261 delay buffers, earliest register 421 ps (clkbuf_3_6_0_clk_regs kept for 0.1 ps of hold); stopped in detailed route, since flat skew could not close
 r10,e0ae008,ptc_top,ECO (GDS),,,-4.1,0,,,,,final drop's top ECO trial (455 ps floor, hold room given up to the hold repair; 319 delay and 179 hold buffers): 0 markers; sign-off hold -4.1 ps at FF on 11 scan hops; flat skew 116.9 ps at SS and 105.2 ps at FF; not handed off
 r10,a6dd505+trial,ptc_bank,ECO (global route),,,,,,,,,tag-gate clock trial in the ECO session only (SLVT gate, shorter gated branch, delay buffers ahead of the gate): enables closed only with the tag registers 20 to 55 ps later, or kept in place at -19.7 ps with 75 to 140 ps of register clock slew; not routed
+r11,b4158df,ptc_bank,global route,-13.7,-10325.9,-1.6,0,,,,,tag written a cycle after FILL_ALLOC from install key registers: the tag gate enables leave the worst paths; worst slot_valid[13] (flow's repair at global route)
+r11,b4158df,ptc_bank,GDS,-48.6,,,0,,,,,detailed route 0 markers in 47 min on ten threads; routed database before the ECO stage (by hand, not sign-off): in0_inv to slot_valid[13] with the slot state's leaves 50 to 85 ps before the input registers; tag gate enables +452 ps
+r11,b4158df,ptc_bank,ECO (GDS),-79.6,-2407.0,3.7,0,0,1835.3,,,make eco-ptc_bank (1 h 55 min with the flow): ECO route 0 markers in 40 min; sign-off: setup -79.6 ps (73 endpoints; in0_inv's mask tree routed again at 158 ps), clock slew 98.9 ps on 2 pins (one leaf copy between two far registers), hold, DRC, LVS, IR, electrical pass; not handed off, since the pin placer moved 457 of the 468 pins that the top and the final drop were built on
+r11,b4158df,ptc_top,flat,-79.6,-9353.0,3.1,,,,,,flat timing of the r10 top after its ECO stage with the r11 bank's ECO database: setup is the bank's own; hold +19.1 ps at SS and +3.1 ps at FF; skew 89.9 ps at SS and 96.2 ps at FF
+r11,b4158df+trial,ptc_bank,ECO (detailed route),,,,,,,,,ECO with the early-cell step on the bank (floor 252 ps; two delay buffers each ahead of leaf_0, leaf_1, leaf_12 and the three leaf copies): stopped at 2 markers in stubborn-tile round 11 after 67 min on ten threads
+r11,b4158df+trial,ptc_bank,ECO (detailed route),,,,,,,,,as the trial before with one leaf copy for each cluster of far registers: stopped at 8 markers in stubborn-tile round 6 after 45 min on ten threads

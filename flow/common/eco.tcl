@@ -101,33 +101,47 @@ proc clock_buffer { master name net_name input loads x y } {
 # CLOCK SINKS FAR FROM THEIR LEAF
 # A few port registers hang on a leaf buffer 70 um away, and their clock slew
 # broke the limit at TT. Registers further than ECO_CLOCK_REACH um from their
-# leaf buffer get a copy of it beside them, driven from the same net.
+# leaf buffer get a copy of it beside them, driven from the same net. Far
+# registers on opposite sides of their leaf once shared one copy placed
+# between them, 60 um from each (r11), so each copy takes only registers
+# within half the reach of the first one it took.
 set reach [expr { $::env(ECO_CLOCK_REACH) * $dbu }]
 set copies 0
 foreach leaf $leaves {
   lassign $leaf inst net
   lassign [$inst getLocation] x y
-  set far {}
+  set groups {}
   foreach iterm [leaf_registers $net] {
     lassign [[$iterm getInst] getLocation] sink_x sink_y
-    if { abs($sink_x - $x) + abs($sink_y - $y) > $reach } {
-      lappend far $iterm
+    if { abs($sink_x - $x) + abs($sink_y - $y) <= $reach } {
+      continue
+    }
+    set joined 0
+    for { set index 0 } { $index < [llength $groups] } { incr index } {
+      lassign [[[lindex $groups $index 0] getInst] getLocation] seed_x seed_y
+      if { abs($sink_x - $seed_x) + abs($sink_y - $seed_y) <= $reach / 2 } {
+        lset groups $index [concat [lindex $groups $index] [list $iterm]]
+        set joined 1
+        break
+      }
+    }
+    if { !$joined } {
+      lappend groups [list $iterm]
     }
   }
-  if { ![llength $far] } {
-    continue
+  foreach far $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr sum_x $sink_x
+      incr sum_y $sink_y
+    }
+    clock_buffer [$inst getMaster] eco_leaf_$copies eco_leaf_net_$copies [[$inst findITerm A] getNet] $far \
+      [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
+    puts "eco: [llength $far] registers of [$inst getName] move to eco_leaf_$copies"
+    incr copies
   }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $far {
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    incr sum_x $sink_x
-    incr sum_y $sink_y
-  }
-  clock_buffer [$inst getMaster] eco_leaf_$copies eco_leaf_net_$copies [[$inst findITerm A] getNet] $far \
-    [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
-  puts "eco: [llength $far] registers of [$inst getName] move to eco_leaf_$copies"
-  incr copies
 }
 
 # EARLY LEAVES

@@ -27,6 +27,15 @@ export DIE_AREA = 0 0 $(BANK_WIDTH) 175
 export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN { print $(BANK_WIDTH) - 1.08 }') 173.92
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ptc_bank/macro_place.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/ptc_bank/pins.tcl
+
+# FROZEN PINS
+# The top and the final drop were built on the pins of the r4 placement. The
+# pin placer moved them by up to 1.6 um when the bank was placed again after
+# an RTL change (r11), so the base places each pin from that placement's boxes.
+ifneq ($(FLOW_VARIANT),quota)
+export BASE_PIN_FILE = $(PROJECT_ROOT)/flow/ptc_bank/frozen_pins.txt
+export PRE_IO_PLACEMENT_TCL = $(FLOW_COMMON)/base_pins.tcl
+endif
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 

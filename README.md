@@ -50,7 +50,7 @@ meets the target where it was measured, not more.
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 665850e | met |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload`, bank sign-off at 665850e | met |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9%; final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | CI trial at 8e49b0a; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 96.7% / 90%, miss 96.7% / 95%, top 96.7% / 90%; final drop: bank 96.7% / 90% with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 93.3% / 95% | base: `signoff run --only coverage,mutants` at 515ab15; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8; the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
+| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r11, after the tag-write change and its new bench step), miss 96.7% / 95%, top 96.7% / 90%; final drop: bank 96.7% / 90% with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 93.3% / 95% | base: bank at d95c275 (r11), miss and top `signoff run --only coverage,mutants` at 515ab15; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8; the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
 | Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.0% at 58 x 175 um (routed on the base's pins, own target script, r6), miss 48.9% at 89.2 x 175 um (global route, r6); base: bank 44.0% (r4), miss 48.4% (r5) | r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | open: the miss partition's frozen outline leaves it at 48.9% |
@@ -226,7 +226,17 @@ and cause. What is open:
     and `frq_op[2]`. The fill-write valid proof assumes that a lookup
     never hits two slots, which `bank_single_hit` proves in 14 s for a
     free pair of slots. All eleven runs of `make proofs` end with their
-    expected verdicts, in 15 minutes together;
+    expected verdicts (`make -j4 proofs` in 46 min at d95c275, r11; the
+    fill-write valid proof alone takes 46 min since the bank's install
+    registers came in);
+  - not seen at the ports (r11): the bank's tag gate of one slot clocked
+    from the inverted beat-gate clock, which writes that slot's tag half
+    a cycle early, in the cycle after FILL_ALLOC, from the install key
+    register that is already stable, while no lookup reads a filling
+    slot;
+  - killed by a new test (r11): the inverted compare of an INV against
+    the install key register, by the step that sweeps an INV of another
+    key across an install in both dispatch slots;
   - killed by a new test: the miss partition's `g_entry[46].key[26]`;
   - surviving: the top's answer-blocking term and one free-list node.
     Applied by hand at c5ecb8f, both pass all twelve bench runs, and
