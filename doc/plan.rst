@@ -413,6 +413,10 @@ the upper macros' read pins lie at the north end by the return
 register. Each macro's 16-bit entry is selected beside the macro.
 ``dsp_`` and ``ret_`` pins are on the bank's north edge, and ``fil_``,
 clock, reset and scan on its south edge, all within the logic column.
+The pin placer chose their positions in run r4. The top and the final
+drop were built on them, so the bank now places every pin from that
+placement (``flow/ptc_bank/frozen_pins.txt``), and a later RTL change
+cannot move them.
 
 Utilization is standard-cell area, with buffers and taps, over core
 area less macro area. On the final drop it is 55% in a bank and 53% in

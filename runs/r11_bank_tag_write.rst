@@ -140,3 +140,44 @@ What was not run
 - Sign-off of the top on the r11 bank views: the pins moved, so the
   top's routes do not meet them.
 - The final drop's levels: their RTL did not change.
+Rebuild on the frozen pins (r11b)
+---------------------------------
+
+``make finish-ptc_bank`` from synthesis with the frozen pins took 45 min
+on ten threads (detailed route 0 markers in 30 min). All 468 pins equal
+the r4 placement's. Global route read -35.7 ps after the flow's repair
+(``in0_key[25]`` at its input register). Sign-off's timing and layout
+checks on the routed database, before the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r11, ECO stage (pins moved)
+     - r11b, routed, no ECO stage yet
+   * - setup at SS
+     - -79.6 ps (73 endpoints)
+     - -58.7 ps (52 endpoints), ``in0_inv`` to ``slot_valid[22]``
+   * - hold at FF
+     - +3.7 ps
+     - +8.2 ps
+   * - signal slew
+     - pass
+     - 334 ps on 7 pins
+   * - clock slew at TT
+     - 98.9 ps on 2 pins
+     - 94.2 ps on 8 pins (``in0_key[25]``, the far port registers)
+   * - LVS, equivalence, routing, macros
+     - pass
+     - pass
+
+The slew misses are the kind that the ECO stage mends (r8 closed both on
+the r4 database). The ECO stage on r11b was not run in this session.
+
+Flat timing of the r10 top with the r11b bank (its pins are the ones
+the top was routed on) read setup -58.7 ps at SS, only the bank's own
+paths, and hold +19.1 ps at SS and +3.1 ps at FF. Skew rose to 107.4 ps
+at SS and 105.3 ps at FF, because the r11b bank's latest register
+stands at 559.8 ps (``u_bank3``), 19 ps later than r8's, while the top's
+ECO floor of 452 ps was set against r8's bank. The top's ECO stage must
+run again on the new bank.

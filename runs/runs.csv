@@ -67,3 +67,6 @@ r11,b4158df,ptc_bank,ECO (GDS),-79.6,-2407.0,3.7,0,0,1835.3,,,make eco-ptc_bank 
 r11,b4158df,ptc_top,flat,-79.6,-9353.0,3.1,,,,,,flat timing of the r10 top after its ECO stage with the r11 bank's ECO database: setup is the bank's own; hold +19.1 ps at SS and +3.1 ps at FF; skew 89.9 ps at SS and 96.2 ps at FF
 r11,b4158df+trial,ptc_bank,ECO (detailed route),,,,,,,,,ECO with the early-cell step on the bank (floor 252 ps; two delay buffers each ahead of leaf_0, leaf_1, leaf_12 and the three leaf copies): stopped at 2 markers in stubborn-tile round 11 after 67 min on ten threads
 r11,b4158df+trial,ptc_bank,ECO (detailed route),,,,,,,,,as the trial before with one leaf copy for each cluster of far registers: stopped at 8 markers in stubborn-tile round 6 after 45 min on ten threads
+r11b,656e65e,ptc_bank,global route,-35.7,-10354.7,10.0,0,,,,,rebuilt from synthesis on the frozen r4 pins (make finish-ptc_bank, 45 min on ten threads): worst in0_key[25] at its input register after the flow's repair
+r11b,656e65e,ptc_bank,GDS,-58.7,-1199.0,8.2,0,,1755.7,,,detailed route 0 markers in 30 min on ten threads; sign-off before the ECO stage (timing and layout checks): setup -58.7 ps (52 endpoints; in0_inv to slot_valid[22]), signal slew 334 ps on 7 pins, clock slew 94.2 ps on 8 pins (in0_key[25]), hold, LVS, equivalence, routing, macros pass; pins equal the r4 placement's (0 of 468 differ)
+r11b,656e65e,ptc_top,flat,-58.7,-4702.5,3.1,,,,,,flat timing of the r10 top after its ECO stage with the r11b bank (before its ECO stage): setup is the bank's own; hold +19.1 ps at SS and +3.1 ps at FF; skew 107.4 ps at SS and 105.3 ps at FF (the bank's latest register at 559.8 ps against the top's earliest at 452.4 ps)

@@ -19,8 +19,11 @@ stage in r10 closed its own layout and timing checks and the flat skew
 (`runs/r10_skew_quota_top.rst`). The final drop's three levels were
 routed and run through sign-off's layout checks in r8, and its top was
 built again from synthesis in r10, where its layout, timing, DRC and IR
-checks pass. Their misses stand in `signoff/pending` with their
-figures. The RTL is frozen (see "RTL freeze" in `doc/plan.rst`): a
+checks pass. In r11 the bank's tag is written a cycle after FILL_ALLOC
+(`runs/r11_bank_tag_write.rst`), which took the tag gate enables off the
+bank's worst paths, and the bank is built again on its frozen pins; the
+top has not yet been rebuilt on it. Their misses stand in
+`signoff/pending` with their figures. The RTL is frozen (see "RTL freeze" in `doc/plan.rst`): a
 later change needs a reason from a report, a review or a failing test,
 named in its commit. The final drop (per-class quota) is specified in
 `doc/interface.rst` and kept as patches in `eco/quota` (`make
@@ -43,10 +46,10 @@ meets the target where it was measured, not more.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+16.7 ps after its ECO stage, r10); bank -45.6 ps after its ECO stage (r8; -72 ps in r4, tag clock-gate enables), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -42.5 ps, only the banks' own tag clock-gate enables (r10) | r10: e0ae008; r8: ae1301e; r5: 93a900b | open |
+| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+16.7 ps after its ECO stage, r10); bank -58.7 ps on the INV compare into the slot state (r11b, routed on the frozen pins, before its ECO stage; -79.6 ps after the ECO stage of the first r11 database, whose pins moved), -45.6 ps in r8 at the tag clock-gate enables, which the r11 RTL change took off the worst paths, miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -58.7 ps with the r11b bank, only the bank's own paths (-42.5 ps with the r8 bank, r10) | r11b: 656e65e; r11: b4158df; r10: e0ae008; r8: ae1301e; r5: 93a900b | open |
 | Clock, core, final drop | 1.0 GHz | setup at SS: top met (+59.2 ps, r10), bank -32.6 ps (the quota's victim choice), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met (+11.5 ps), bank -2.4 ps on one scan hop, miss partition -17.9 ps at TT on its dispatch inputs; flat setup -32.6 ps and hold -2.4 ps at FF (the drop's bank's own paths) and flat skew 145.1 ps at SS (r10) | r10: e0ae008 (top, from synthesis); r8: routed at 078e40e, sign-off at 03e0579 (bank, miss) | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
-| Hold at SS and FF | no violation | sign-off: top met (+3.1 ps after its ECO stage, r10; -0.3 ps on one scan hop in r7), bank met with the input minimums derived from flat timing (+6.3 ps on the r4 database, and met on its ECO database, r8; -27 ps with 0 ps minimums), miss partition -12.7 ps (staging inputs, where the budget's OCV leaves too little setup room for delay cells, r9); flat at FF met, +1.7 ps, and at SS +19.1 ps (r10) | r10: e0ae008; r9: d8d22a0; r8: 2e15a34; r5: 93a900b; r4: 0e8c1bc | open |
+| Hold at SS and FF | no violation | sign-off: top met (+3.1 ps after its ECO stage, r10; -0.3 ps on one scan hop in r7), bank met with the input minimums derived from flat timing (+6.3 ps on the r4 database, and met on its ECO database, r8; +8.2 ps on r11b before its ECO stage; -27 ps with 0 ps minimums), miss partition -12.7 ps (staging inputs, where the budget's OCV leaves too little setup room for delay cells, r9); flat at FF met, +1.7 ps, and at SS +19.1 ps (r10) | r10: e0ae008; r9: d8d22a0; r8: 2e15a34; r5: 93a900b; r4: 0e8c1bc | open |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 665850e | met |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload`, bank sign-off at 665850e | met |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9%; final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | CI trial at 8e49b0a; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
@@ -56,8 +59,8 @@ meets the target where it was measured, not more.
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.0% at 58 x 175 um (routed on the base's pins, own target script, r6), miss 48.9% at 89.2 x 175 um (global route, r6); base: bank 44.0% (r4), miss 48.4% (r5) | r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | open: the miss partition's frozen outline leaves it at 48.9% |
 | SLVT share | at most 28% | bank 10.1%, miss 8.2%, top 10.4%; final drop's bank 6.4% | r7: d6c35fe; r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | met |
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
-| Clock insertion | at most 595 ps | 540.9 ps at SS (flat, latest at `u_bank3`, r10 top after its ECO stage on the bank's ECO views); final drop 548.4 ps (r10) | r10: e0ae008 | met |
-| Clock skew | at most 100 ps | 88.5 ps at SS and 92.1 ps at FF (flat, r10 top after its ECO stage, which delays the top's clock cells with registers before 452 ps; 116.3 and 109.7 ps in r9). Final drop: 145.1 ps at SS and 130.6 ps at FF (r10; its ECO trial reached 116.9 ps and broke hold) | r10: e0ae008 | base met, final drop open |
+| Clock insertion | at most 595 ps | 540.9 ps at SS (flat, latest at `u_bank3`, r10 top after its ECO stage on the bank's ECO views); 559.8 ps with the r11b bank before its ECO stage (r11b); final drop 548.4 ps (r10) | r11b: 656e65e; r10: e0ae008 | met |
+| Clock skew | at most 100 ps | 88.5 ps at SS and 92.1 ps at FF (flat, r10 top after its ECO stage, which delays the top's clock cells with registers before 452 ps; 116.3 and 109.7 ps in r9). With the r11b bank, whose latest register stands 19 ps later, 107.4 ps at SS and 105.3 ps at FF, so the top's ECO stage must run again on it (r11b). Final drop: 145.1 ps at SS and 130.6 ps at FF (r10; its ECO trial reached 116.9 ps and broke hold) | r11b: 656e65e; r10: e0ae008 | open: base with the r11b bank, and final drop |
 | DRC, LVS | clean | top: LVS passes and no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r4) and miss partition (r5) clean in their own sign-off. Final drop: bank DRC and LVS clean (r8), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b; r4: 0e8c1bc | met where run |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r10 top after its ECO stage and on the final drop's r10 top alike (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8, and r10 for the drop's rebuilt top); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
@@ -67,7 +70,7 @@ meets the target where it was measured, not more.
 
 | Level | Picture |
 |---|---|
-| `ptc_bank` | <img src="doc/images/ptc_bank_routed.png" width="120"> (routed, r4 at 0e8c1bc, 58 x 175 um) |
+| `ptc_bank` | <img src="doc/images/ptc_bank_routed.png" width="120"> (routed and finished on the frozen pins, r11b at 656e65e, 58 x 175 um, before its ECO stage) |
 | `ptc_bank`, ECO stage | <img src="doc/images/ptc_bank_eco_routed.png" width="120"> (r4 database after `make eco-ptc_bank`, routed in r8 at 90cc614) |
 | `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (routed and finished in r6 at f6fc1ae, on the base's pins) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished in r5 at 93a900b) |
@@ -165,21 +168,27 @@ and cause. What is open:
   drop's 55%, no macro arrangement tried made global route converge, so
   the bank is frozen at 58 x 175 um. The top's die grows from the goal's
   405.4 um to 418.2 um.
-- The bank's sign-off (ECO stage on the r4 database, r8): `make
-  eco-ptc_bank` (`flow/common/eco.tcl`) now legalizes its new cells and
-  routes clean, and it closes hold, clock slew and signal slew. Setup
-  stays at -45.6 ps on the tag clock-gate enables, whose gates sit on
-  the macros' branch about 90 ps ahead of the launching register. A
-  clock-side ECO trial (r10) closed the enables only by moving the tag
-  registers 20 to 55 ps later, which flat skew cannot take. Without
-  the worst path, which cannot occur, the enables still read -33.8 ps
-  from a lane-0 INV that frees a slot for a lane-1 allocation in the
-  same cycle, so the fix is in the RTL (that late free term, or the tag
-  write, a cycle later with a bypass to the compare). DRC of
-  the ECO database did not finish in r8. The hold fix comes from input
-  minimums derived from flat timing (`make budget-fast`, `make
-  budget-slow`, `doc/constraints.rst`), which the r4 database was not
-  built with; `make signoff` rebuilds it.
+- The bank's sign-off. Up to r8 (ECO stage on the r4 database) setup
+  stood at -45.6 ps on the tag clock-gate enables, whose gates sit on
+  the macros' branch about 90 ps ahead of the launching register. In
+  r11 the victim's tag is written a cycle after FILL_ALLOC from install
+  key registers, and the enables now have 452 ps of slack. The worst
+  paths now run from the dispatch input registers through the INV
+  compare into the slot state: -79.6 ps after the ECO stage of the first
+  r11 database, with hold, DRC, LVS and IR passing and clock slew at
+  98.9 ps on two pins (a leaf copy placed between two far registers,
+  fixed in `flow/common/eco.tcl` but not yet routed). That database is
+  not handed off, because the pin placer had moved 457 of the 468 pins
+  that the top and the final drop were built on. The base bank now
+  places its pins from the r4 placement (`flow/ptc_bank/frozen_pins.txt`),
+  and its rebuild (r11b) keeps them exactly. Routed, before its ECO
+  stage, r11b reads setup -58.7 ps on the same paths, hold +8.2 ps,
+  signal slew 334 ps on 7 pins and clock slew 94.2 ps on 8 far port
+  registers, with LVS and equivalence passing. Its ECO stage and the
+  top's rebuild on it are next, and the next fix of the slot-state paths is in the RTL (the
+  LRU victim's valid clear a cycle later, as the final drop does). The
+  hold fix comes from input minimums derived from flat timing (`make
+  budget-fast`, `make budget-slow`, `doc/constraints.rst`).
 - The miss partition (r5): setup -15.1 ps into the waiter register
   file's read address (an estimate), -25.0 ps on the `fil_data`
   outputs, and hold -12.7 ps at FF on the staging inputs. The input
