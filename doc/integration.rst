@@ -11,7 +11,12 @@ final drop adds the per-class quota of the Yecla-PTC interface. Both
 are built to the same ports, outline and pin positions. Neither is signed
 off. The base's top was routed on the frozen 58 um banks and finished
 with its ECO stage in run r10, and the final drop's three levels have
-been routed on the base's pins (its top again in run r10).
+been routed on the base's pins (its top again in run r10). The base's
+bank changed in run r11 (its tag is written a cycle after FILL_ALLOC)
+and was routed again on the same pins (r11b). Its latest register
+stands 19 ps later than before, so the base top's figures below, which
+were measured with the earlier bank, will move when the top is built
+again on it.
 
 Hand-off views
 --------------

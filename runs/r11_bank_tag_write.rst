@@ -29,8 +29,8 @@ Checks on the change (commit b4158df and the bench step after it):
 - The bank's bench passes (15 of 15), coverage 100% of lines and
   branches.
 - Mutants: the first run read 27 of 30, with a new survivor that inverts
-  the compare of ``inv0_covers_install``. No bench step sent an INV that
-  does not cover an install while the install was open. A new step in
+  the compare of ``inv0_covers_install``. No bench step required a hit
+  after an INV that did not cover an install in progress. A new step in
   the invalidate test sweeps an INV of another key across an install in
   both dispatch slots and then requires the block to hit. Applied by
   hand, the inverted compare of either slot fails that step (four
