@@ -181,3 +181,9 @@ at SS and 105.3 ps at FF, because the r11b bank's latest register
 stands at 559.8 ps (``u_bank3``), 19 ps later than r8's, while the top's
 ECO floor of 452 ps was set against r8's bank. The top's ECO stage must
 run again on the new bank.
+
+``make eco-ptc_bank`` on r11b was started at the end of the session and
+stopped in its detailed route (836 markers in the second round), so
+that nothing was left running. Its ECO session split the far registers
+of ``clkbuf_leaf_18_clk_regs`` over three leaf copies (3, 3 and 1
+registers) and split ten signal nets, with 19 cells resized.
