@@ -206,7 +206,7 @@ and cause. What is open:
   delays the top's core-clock gates and buffers whose registers stand
   before 452 ps at SS, where their paths keep room. Open are `levels`
   (the partitions fail), the die area goal, and the flat setup of the
-  banks' own enables (-42.5 ps).
+  banks' own paths (-42.5 ps with the r8 bank, -58.7 ps with the r11b bank). With the r11b bank flat skew reads 107.4 ps at SS, so the top's ECO stage must run again on it.
 - The final drop (r8 to r10, `runs/r8_budgets_quota.rst`, `runs/r9_eco_top.rst`, `runs/r10_skew_quota_top.rst`): all three levels
   are routed and finished on the base's pins, and sign-off's layout
   checks ran at each. The bank misses setup by 32.6 ps, hold by 2.4 ps
