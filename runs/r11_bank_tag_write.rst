@@ -134,6 +134,14 @@ to 100 lines stopped the step (369 pins not placed).
 Neither r11 database is handed off, since both keep the moved pins. The
 bank is being built again from synthesis with the frozen pins.
 
+Final drop's views
+------------------
+
+``make views-quota`` wrote every view of the final drop from its final
+databases (bank r6, miss partition r8, top r10) in 5 min: GDS, LEF,
+netlist, SPEF, Liberty at SS, TT and FF, and the SDC of each mode. The
+base's views were not written, since its bank changed.
+
 What was not run
 ----------------
 

@@ -71,3 +71,4 @@ r11b,656e65e,ptc_bank,global route,-35.7,-10354.7,10.0,0,,,,,rebuilt from synthe
 r11b,656e65e,ptc_bank,GDS,-58.7,-1199.0,8.2,0,,1755.7,,,detailed route 0 markers in 30 min on ten threads; sign-off before the ECO stage (timing and layout checks): setup -58.7 ps (52 endpoints; in0_inv to slot_valid[22]), signal slew 334 ps on 7 pins, clock slew 94.2 ps on 8 pins (in0_key[25]), hold, LVS, equivalence, routing, macros pass; pins equal the r4 placement's (0 of 468 differ)
 r11b,656e65e,ptc_top,flat,-58.7,-4702.5,3.1,,,,,,flat timing of the r10 top after its ECO stage with the r11b bank (before its ECO stage): setup is the bank's own; hold +19.1 ps at SS and +3.1 ps at FF; skew 107.4 ps at SS and 105.3 ps at FF (the bank's latest register at 559.8 ps against the top's earliest at 452.4 ps)
 r11b,656e65e,ptc_bank,ECO (detailed route),,,,,,,,,make eco-ptc_bank on r11b: ECO session with one leaf copy for each cluster of far registers (three for clkbuf_leaf_18) and ten split nets; stopped in detailed route at the end of the session
+r11,b4158df,ptc_top,views,,,,,,,,,make views-quota: every view of the final drop (bank r6, miss r8, top r10) in 5 min

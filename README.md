@@ -61,7 +61,7 @@ meets the target where it was measured, not more.
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
 | Clock insertion | at most 595 ps | 540.9 ps at SS (flat, latest at `u_bank3`, r10 top after its ECO stage on the bank's ECO views); 559.8 ps with the r11b bank before its ECO stage (r11b); final drop 548.4 ps (r10) | r11b: 656e65e; r10: e0ae008 | met |
 | Clock skew | at most 100 ps | 88.5 ps at SS and 92.1 ps at FF (flat, r10 top after its ECO stage, which delays the top's clock cells with registers before 452 ps; 116.3 and 109.7 ps in r9). With the r11b bank, whose latest register stands 19 ps later, 107.4 ps at SS and 105.3 ps at FF, so the top's ECO stage must run again on it (r11b). Final drop: 145.1 ps at SS and 130.6 ps at FF (r10; its ECO trial reached 116.9 ps and broke hold) | r11b: 656e65e; r10: e0ae008 | open: base with the r11b bank, and final drop |
-| DRC, LVS | clean | top: LVS passes and no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r4) and miss partition (r5) clean in their own sign-off. Final drop: bank DRC and LVS clean (r8), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b; r4: 0e8c1bc | met where run |
+| DRC, LVS | clean | top: LVS passes and no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r4) and miss partition (r5) clean in their own sign-off; the r11b bank passes LVS (routed, before its ECO stage; DRC not run on it). Final drop: bank DRC and LVS clean (r8), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r11b: 656e65e; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b; r4: 0e8c1bc | met where run |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r10 top after its ECO stage and on the final drop's r10 top alike (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8, and r10 for the drop's rebuilt top); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
 | Scan shift | every chain | top 24 chains across the hierarchy, 3,562 shifts each (r10 top after its ECO stage, with the bank's ECO netlist and the r5 miss partition), bank 4 chains (ECO netlist, r8), miss partition 5 chains (r5): all pass | r10: e0ae008; r8: ae1301e; r5: 93a900b | met |
