@@ -333,8 +333,10 @@ single instant by one halving, either way.
 Each bank holds 32 blocks. A block maps to bank
 ``b = fold(vrf ^ root)``, the XOR of the eight 2-bit fields of the 16-bit
 value. Replacement takes an invalid slot first, then the slot that a
-tree pseudo-LRU names. An install of a block that is already cached in
-its bank is dropped, so a bank never holds two copies of one block.
+tree pseudo-LRU names. Whether a slot that an INV frees in the cycle of a
+FILL_ALLOC counts as invalid for it is free. An install of a block that
+is already cached in its bank is dropped, so a bank never holds two
+copies of one block.
 
 AXI read port
 -------------

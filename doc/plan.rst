@@ -156,13 +156,22 @@ reaches the macros, and the bank needs no fill buffer. A filling slot is
 never a victim, and the miss partition runs one install at a time, so a
 bank has at most one filling slot.
 
-The victim is chosen and its valid bit cleared at FILL_ALLOC, but its
-tag register is written in the next cycle from an install key register.
-The tag clock gates sample their enable early in the cycle, and the
-victim choice comes late from the compare (an INV in slot 0 can free a
-slot for a FILL_ALLOC in slot 1). No hit reads a filling slot's tag, and
-an INV is matched against the install key register, so the bank's
-behaviour at its ports does not change.
+The victim is chosen at FILL_ALLOC, but its tag register is written and
+its valid bit cleared in the next cycle, from an install key register.
+The tag clock gates sample their enable early in the cycle, and the key
+compare of the FILL_ALLOC comes late. A lookup in that next cycle is
+kept off the victim, no hit reads a filling slot's tag, and an INV is
+matched against the install key register, so at the ports the victim is
+still taken at FILL_ALLOC.
+
+The victim choice reads registers only. A slot that an INV in slot 0
+frees is free for a FILL_ALLOC from the next cycle, not for one in slot 1
+of the same cycle. A lookup or FILL_ALLOC in slot 1 still sees the slot-0
+INV's clears: a slot that it matches exactly holds its key, so the INV
+clears that slot when the INV covers the key, and this key-to-key check
+runs beside the tag compare. The INV compare then reaches the slot state
+through one gate after the compare, which the r11b routed database missed
+by 58.7 ps through the longer chain.
 
 Order is the order of acceptance, lane 0 first within a cycle. The
 dispatch never sends a beat ahead of an older one, and slot 0 carries

@@ -156,6 +156,7 @@ module ptc_bank (
     wire [31:0] match0;
     wire [31:0] match1;
     wire [31:0] tag_write;
+    wire [31:0] victim_clear;       // victim of the FILL_ALLOC one cycle back
     reg  [31:0] install_key;
     reg  [3:0]  install_class;
 
@@ -189,8 +190,13 @@ module ptc_bank (
     // slot-1 INV clears after the slot-0 op.
     wire [31:0] clear0 = inv0 ? match0 : 32'h0;
     wire [31:0] clear1 = inv1 ? match1 : 32'h0;
-    wire [31:0] seen_valid = slot_valid & ~clear0;
-    wire [31:0] op_hit = (tag_op_in1 ? match1 : match0) & seen_valid;
+
+    // A slot-1 op compares exactly, so a slot that it matches holds its key,
+    // and the slot-0 INV clears that slot when the INV covers the key. That
+    // key check runs beside the tag compare rather than after it.
+    wire        inv0_covers_op = inv0 && ((in0_key ^ in1_key) & in0_mask) == 32'h0;
+    wire [31:0] op_match = tag_op_in1 ? (inv0_covers_op ? 32'h0 : match1) : match0;
+    wire [31:0] op_hit = op_match & slot_valid & ~victim_clear;
     wire        key_present = |op_hit;
 
     // INSTALL
@@ -208,11 +214,9 @@ module ptc_bank (
     wire        write_take = fill_write && !install_dropped;
 
     // VICTIM CHOICE
-    // A slot that the slot-0 INV frees comes late from the compare, so its
-    // priority term is kept apart from the slots already free in the flops.
-    wire [31:0] free_early = ~slot_valid & ~slot_filling;
-    wire [31:0] free_late = slot_valid & clear0;
-    wire [31:0] free = free_early | free_late;
+    // A slot that an INV frees is free for a FILL_ALLOC from the next cycle
+    // on, so the choice reads registers only.
+    wire [31:0] free = ~slot_valid & ~slot_filling;
     wire        any_free = |free;
     wire [31:0] first_free;
     wire [31:0] lru_victim;
@@ -223,7 +227,7 @@ module ptc_bank (
 
     generate
         for (s = 1; s < 32; s = s + 1) begin : g_first_free
-            assign first_free[s] = free[s] && !(|free_early[s - 1:0]) && !(|free_late[s - 1:0]);
+            assign first_free[s] = free[s] && !(|free[s - 1:0]);
         end
     endgenerate
 
@@ -240,9 +244,11 @@ module ptc_bank (
     assign victim = any_free ? first_free : lru_victim;
 
     // INSTALL REGISTER
-    // The victim is taken and its valid bit cleared at FILL_ALLOC, and its
-    // tag is written in the next cycle from these registers. The victim
-    // choice then never reaches the tag gate enables, which sample early.
+    // The victim is taken at FILL_ALLOC, and its tag is written and its valid
+    // bit cleared in the next cycle from these registers. Neither the victim
+    // choice nor the key compare then reaches the tag gate enables, which
+    // sample early, or slot_valid. Lookups in that cycle are kept off the
+    // victim, so at the ports it is taken at once.
     reg         tag_load;
     wire        install_clk;
 
@@ -259,13 +265,11 @@ module ptc_bank (
     end
 
     assign tag_write = tag_load ? slot_filling : 32'h0;
+    assign victim_clear = tag_write;
 
     // STATE UPDATE
-    // Only a victim named by the pseudo-LRU can be valid, so the valid clear
-    // does not wait for the free-slot priority.
-    wire [31:0] valid_clear = (alloc_take && !any_free) ? lru_victim : 32'h0;
     wire [31:0] valid_set = commit_take ? slot_filling : 32'h0;
-    wire [31:0] valid_after_op = (seen_valid & ~valid_clear) | valid_set;
+    wire [31:0] valid_after_op = (slot_valid & ~clear0 & ~victim_clear) | valid_set;
 
     always @(posedge clk) begin
         if (!reset_n) begin

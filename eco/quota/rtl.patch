@@ -30,18 +30,17 @@
      // Fields of the tag-using op
      wire [31:0] op_key = tag_op_in1 ? in1_key : in0_key;
      wire [7:0]  op_index = tag_op_in1 ? in1_index : in0_index;
-@@ -156,6 +164,10 @@
-     wire [31:0] match0;
+@@ -157,6 +165,9 @@
      wire [31:0] match1;
      wire [31:0] tag_write;
-+    wire [31:0] victim_clear;       // victim of the FILL_ALLOC one cycle back
+     wire [31:0] victim_clear;       // victim of the FILL_ALLOC one cycle back
 +    wire [31:0] own_member;         // slots whose block is of the tag op's class
 +    wire [31:0] turn_member;        // slots whose block is of the class whose turn it is
 +    reg  [3:0]  recount_turn;
      reg  [31:0] install_key;
      reg  [3:0]  install_class;
  
-@@ -182,6 +194,8 @@
+@@ -183,6 +194,8 @@
  
              assign match0[s] = ((tag ^ in0_key) & care0) == 32'h0;
              assign match1[s] = ((tag ^ in1_key) & care1) == 32'h0;
@@ -50,12 +49,19 @@
          end
      endgenerate
  
-@@ -190,8 +204,12 @@
+@@ -190,14 +203,13 @@
+     // slot-1 INV clears after the slot-0 op.
      wire [31:0] clear0 = inv0 ? match0 : 32'h0;
      wire [31:0] clear1 = inv1 ? match1 : 32'h0;
-     wire [31:0] seen_valid = slot_valid & ~clear0;
--    wire [31:0] op_hit = (tag_op_in1 ? match1 : match0) & seen_valid;
+-
+-    // A slot-1 op compares exactly, so a slot that it matches holds its key,
+-    // and the slot-0 INV clears that slot when the INV covers the key. That
+-    // key check runs beside the tag compare rather than after it.
+-    wire        inv0_covers_op = inv0 && ((in0_key ^ in1_key) & in0_mask) == 32'h0;
+-    wire [31:0] op_match = tag_op_in1 ? (inv0_covers_op ? 32'h0 : match1) : match0;
+-    wire [31:0] op_hit = op_match & slot_valid & ~victim_clear;
 -    wire        key_present = |op_hit;
++    wire [31:0] seen_valid = slot_valid & ~clear0;
 +    wire [31:0] key_match = (tag_op_in1 ? match1 : match0) & seen_valid;
 +    wire        key_present = |key_match;
 +
@@ -65,7 +71,7 @@
  
      // INSTALL
      // The filling slot's tag is written a cycle after FILL_ALLOC, so an INV
-@@ -204,7 +222,8 @@
+@@ -210,46 +222,123 @@
      wire        commit_cancelled = install_cancelled || (install_open && inv0_covers_install);
      wire        commit_stale = op_index[0];
      wire        commit_take = commit && !commit_stale && !commit_cancelled && !install_dropped;
@@ -75,7 +81,15 @@
      wire        write_take = fill_write && !install_dropped;
  
      // VICTIM CHOICE
-@@ -217,7 +236,10 @@
+-    // A slot that an INV frees is free for a FILL_ALLOC from the next cycle
+-    // on, so the choice reads registers only.
+-    wire [31:0] free = ~slot_valid & ~slot_filling;
++    // A slot that the slot-0 INV frees comes late from the compare, so its
++    // priority term is kept apart from the slots already free in the flops.
++    wire [31:0] free_early = ~slot_valid & ~slot_filling;
++    wire [31:0] free_late = slot_valid & clear0;
++    wire [31:0] free = free_early | free_late;
+     wire        any_free = |free;
      wire [31:0] first_free;
      wire [31:0] lru_victim;
      wire [31:0] lru_touch;
@@ -87,7 +101,10 @@
  
      assign first_free[0] = free[0];
  
-@@ -227,23 +249,96 @@
+     generate
+         for (s = 1; s < 32; s = s + 1) begin : g_first_free
+-            assign first_free[s] = free[s] && !(|free[s - 1:0]);
++            assign first_free[s] = free[s] && !(|free_early[s - 1:0]) && !(|free_late[s - 1:0]);
          end
      endgenerate
  
@@ -179,9 +196,11 @@
 +    end
  
 -    // INSTALL REGISTER
--    // The victim is taken and its valid bit cleared at FILL_ALLOC, and its
--    // tag is written in the next cycle from these registers. The victim
--    // choice then never reaches the tag gate enables, which sample early.
+-    // The victim is taken at FILL_ALLOC, and its tag is written and its valid
+-    // bit cleared in the next cycle from these registers. Neither the victim
+-    // choice nor the key compare then reaches the tag gate enables, which
+-    // sample early, or slot_valid. Lookups in that cycle are kept off the
+-    // victim, so at the ports it is taken at once.
 +    // TAG WRITE
 +    // FILL_ALLOC registers its class's recount and quota, the class walk's
 +    // candidate and the key. The victim is picked, its valid bit cleared and
@@ -195,7 +214,7 @@
      wire        install_clk;
  
      ptc_clock_gate u_install_gate (
-@@ -256,16 +351,22 @@
+@@ -262,14 +351,22 @@
      always @(posedge install_clk) begin
          install_key <= op_key;
          install_class <= op_class;
@@ -205,6 +224,7 @@
      end
  
 -    assign tag_write = tag_load ? slot_filling : 32'h0;
+-    assign victim_clear = tag_write;
 +    // A class at its quota replaces one of its own blocks
 +    assign own_only = own_count >= own_quota;
 +
@@ -214,16 +234,13 @@
 +    assign tag_write = victim_clear;
  
      // STATE UPDATE
--    // Only a victim named by the pseudo-LRU can be valid, so the valid clear
--    // does not wait for the free-slot priority.
--    wire [31:0] valid_clear = (alloc_take && !any_free) ? lru_victim : 32'h0;
      wire [31:0] valid_set = commit_take ? slot_filling : 32'h0;
--    wire [31:0] valid_after_op = (seen_valid & ~valid_clear) | valid_set;
+-    wire [31:0] valid_after_op = (slot_valid & ~clear0 & ~victim_clear) | valid_set;
 +    wire [31:0] valid_after_op = (seen_valid & ~victim_clear) | valid_set;
  
      always @(posedge clk) begin
          if (!reset_n) begin
-@@ -278,9 +379,13 @@
+@@ -282,9 +379,13 @@
              slot_valid <= valid_after_op & ~clear1;
              tag_load <= alloc_take;
  
@@ -238,7 +255,7 @@
                  slot_filling <= victim;
  
              if (commit)
-@@ -293,10 +398,47 @@
+@@ -297,10 +398,47 @@
              if (commit)
                  install_dropped <= 1'b0;
              else if (alloc)
@@ -287,7 +304,7 @@
      // SLOT REGISTER
      // One-hot to slot number
      function [4:0] slot_number;
-@@ -337,7 +479,7 @@
+@@ -341,7 +479,7 @@
              write_valid <= 1'b0;
          end else begin
              look_valid <= lookup;
@@ -296,7 +313,7 @@
              write_valid <= write_take;
          end
      end
-@@ -449,7 +591,7 @@
+@@ -453,7 +591,7 @@
      assign ret_data = return_data;
  
      // STATUS AND SCAN
@@ -305,7 +322,7 @@
      assign scan_out = 4'h0;
  
      // Assertions judge state only once the registered reset has been seen low: from a random start the
-@@ -463,8 +605,12 @@
+@@ -467,8 +605,12 @@
      // INVARIANTS
      always @(posedge clk) begin
          if (checks_armed && reset_n) begin

@@ -317,9 +317,9 @@ module bank_miter (
 `ifdef UNIQUE_TAGS
     // UNIQUE TAGS
     // Two slots in use never share a tag, as an install of a cached block is
-    // dropped, and a filling slot is never valid. The pair of slots is free,
-    // so the proof covers every pair. In the cycle after FILL_ALLOC the
-    // filling slot's tag is still the install key register.
+    // dropped, and a filling slot is valid only in the cycle after its
+    // FILL_ALLOC. The pair of slots is free, so the proof covers every pair.
+    // In that cycle the filling slot's tag is still the install key register.
     logic [4:0]  slot_a;
     logic [4:0]  slot_b;
     logic [31:0] tags [32];
@@ -337,7 +337,7 @@ module bank_miter (
 
     always_comb begin
         assume (slot_a != slot_b);
-        assert ((gold.slot_valid & gold.slot_filling) == 32'h0);
+        assert (gold.tag_load || (gold.slot_valid & gold.slot_filling) == 32'h0);
         assert (!(slot_used[slot_a] && slot_used[slot_b] && tags[slot_a] == tags[slot_b]));
     end
 `endif

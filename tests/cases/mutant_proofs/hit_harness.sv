@@ -44,9 +44,9 @@ module hit_harness (
 
     // FACTS OF EVERY REACHABLE STATE
     // The INV flags match their ops, as the bank miter proves, and two slots
-    // in use never share a tag and a filling slot is never valid, as
-    // bank_unique_tags proves (a filling slot's tag counts as the install key
-    // register in the cycle after FILL_ALLOC).
+    // in use never share a tag and a filling slot is valid only in the cycle
+    // after its FILL_ALLOC, as bank_unique_tags proves (in that cycle a
+    // filling slot's tag counts as the install key register).
     logic [31:0] tags [32];
 
     for (genvar s = 0; s < 32; s++) begin : g_tag
@@ -59,7 +59,7 @@ module hit_harness (
         assume (gold.in0_inv == (gold.in0_valid && gold.in0_op == 3'd3));
         assume (gold.in1_inv == (gold.in1_valid && gold.in1_op == 3'd3));
         assume (slot_a < slot_b);
-        assume ((gold.slot_valid & gold.slot_filling) == 32'h0);
+        assume (gold.tag_load || (gold.slot_valid & gold.slot_filling) == 32'h0);
         assume (!(slot_used[slot_a] && slot_used[slot_b] && tags[slot_a] == tags[slot_b]));
     end
 

@@ -235,14 +235,14 @@ and cause. What is open:
     and `frq_op[2]`. The fill-write valid proof assumes that a lookup
     never hits two slots, which `bank_single_hit` proves in 14 s for a
     free pair of slots. All eleven runs of `make proofs` end with their
-    expected verdicts (`make -j4 proofs` in 46 min at d95c275, r11; the
-    fill-write valid proof alone takes 46 min since the bank's install
-    registers came in);
-  - not seen at the ports (r11): the bank's tag gate of one slot clocked
-    from the inverted beat-gate clock, which writes that slot's tag half
-    a cycle early, in the cycle after FILL_ALLOC, from the install key
-    register that is already stable, while no lookup reads a filling
-    slot;
+    expected verdicts (`make -j4 proofs` in 46 min at d95c275, r11). With
+    the victim's valid bit cleared a cycle after FILL_ALLOC (r12), the
+    seven bank proofs pass again, the fill-write valid proof in 6 min;
+  - not seen at the ports (r11, again in r12): the bank's tag gate of one
+    slot clocked from the inverted beat-gate clock, which writes that
+    slot's tag half a cycle early, in the cycle after FILL_ALLOC, from
+    the install key register that is already stable, while lookups in
+    that cycle are kept off the victim;
   - killed by a new test (r11): the inverted compare of an INV against
     the install key register, by the step that sweeps an INV of another
     key across an install in both dispatch slots;
