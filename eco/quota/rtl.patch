@@ -49,20 +49,13 @@
          end
      endgenerate
  
-@@ -190,14 +203,13 @@
-     // slot-1 INV clears after the slot-0 op.
-     wire [31:0] clear0 = inv0 ? match0 : 32'h0;
-     wire [31:0] clear1 = inv1 ? match1 : 32'h0;
--
--    // A slot-1 op compares exactly, so a slot that it matches holds its key,
--    // and the slot-0 INV clears that slot when the INV covers the key. That
--    // key check runs beside the tag compare rather than after it.
--    wire        inv0_covers_op = inv0 && ((in0_key ^ in1_key) & in0_mask) == 32'h0;
--    wire [31:0] op_match = tag_op_in1 ? (inv0_covers_op ? 32'h0 : match1) : match0;
+@@ -196,8 +209,12 @@
+     // key check runs beside the tag compare rather than after it.
+     wire        inv0_covers_op = inv0 && ((in0_key ^ in1_key) & in0_mask) == 32'h0;
+     wire [31:0] op_match = tag_op_in1 ? (inv0_covers_op ? 32'h0 : match1) : match0;
 -    wire [31:0] op_hit = op_match & slot_valid & ~victim_clear;
 -    wire        key_present = |op_hit;
-+    wire [31:0] seen_valid = slot_valid & ~clear0;
-+    wire [31:0] key_match = (tag_op_in1 ? match1 : match0) & seen_valid;
++    wire [31:0] key_match = op_match & slot_valid;
 +    wire        key_present = |key_match;
 +
 +    // The victim's valid bit clears only at the end of the cycle after its
@@ -71,7 +64,7 @@
  
      // INSTALL
      // The filling slot's tag is written a cycle after FILL_ALLOC, so an INV
-@@ -210,46 +222,123 @@
+@@ -210,7 +227,8 @@
      wire        commit_cancelled = install_cancelled || (install_open && inv0_covers_install);
      wire        commit_stale = op_index[0];
      wire        commit_take = commit && !commit_stale && !commit_cancelled && !install_dropped;
@@ -81,15 +74,7 @@
      wire        write_take = fill_write && !install_dropped;
  
      // VICTIM CHOICE
--    // A slot that an INV frees is free for a FILL_ALLOC from the next cycle
--    // on, so the choice reads registers only.
--    wire [31:0] free = ~slot_valid & ~slot_filling;
-+    // A slot that the slot-0 INV frees comes late from the compare, so its
-+    // priority term is kept apart from the slots already free in the flops.
-+    wire [31:0] free_early = ~slot_valid & ~slot_filling;
-+    wire [31:0] free_late = slot_valid & clear0;
-+    wire [31:0] free = free_early | free_late;
-     wire        any_free = |free;
+@@ -221,7 +239,10 @@
      wire [31:0] first_free;
      wire [31:0] lru_victim;
      wire [31:0] lru_touch;
@@ -101,10 +86,7 @@
  
      assign first_free[0] = free[0];
  
-     generate
-         for (s = 1; s < 32; s = s + 1) begin : g_first_free
--            assign first_free[s] = free[s] && !(|free[s - 1:0]);
-+            assign first_free[s] = free[s] && !(|free_early[s - 1:0]) && !(|free_late[s - 1:0]);
+@@ -231,25 +252,96 @@
          end
      endgenerate
  
@@ -214,7 +196,7 @@
      wire        install_clk;
  
      ptc_clock_gate u_install_gate (
-@@ -262,14 +351,22 @@
+@@ -262,10 +354,18 @@
      always @(posedge install_clk) begin
          install_key <= op_key;
          install_class <= op_class;
@@ -235,12 +217,7 @@
  
      // STATE UPDATE
      wire [31:0] valid_set = commit_take ? slot_filling : 32'h0;
--    wire [31:0] valid_after_op = (slot_valid & ~clear0 & ~victim_clear) | valid_set;
-+    wire [31:0] valid_after_op = (seen_valid & ~victim_clear) | valid_set;
- 
-     always @(posedge clk) begin
-         if (!reset_n) begin
-@@ -282,9 +379,13 @@
+@@ -282,9 +382,13 @@
              slot_valid <= valid_after_op & ~clear1;
              tag_load <= alloc_take;
  
@@ -255,7 +232,7 @@
                  slot_filling <= victim;
  
              if (commit)
-@@ -297,10 +398,47 @@
+@@ -297,10 +401,47 @@
              if (commit)
                  install_dropped <= 1'b0;
              else if (alloc)
@@ -304,7 +281,7 @@
      // SLOT REGISTER
      // One-hot to slot number
      function [4:0] slot_number;
-@@ -341,7 +479,7 @@
+@@ -341,7 +482,7 @@
              write_valid <= 1'b0;
          end else begin
              look_valid <= lookup;
@@ -313,7 +290,7 @@
              write_valid <= write_take;
          end
      end
-@@ -453,7 +591,7 @@
+@@ -453,7 +594,7 @@
      assign ret_data = return_data;
  
      // STATUS AND SCAN
@@ -322,7 +299,7 @@
      assign scan_out = 4'h0;
  
      // Assertions judge state only once the registered reset has been seen low: from a random start the
-@@ -467,8 +605,12 @@
+@@ -467,8 +608,12 @@
      // INVARIANTS
      always @(posedge clk) begin
          if (checks_armed && reset_n) begin
