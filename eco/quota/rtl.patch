@@ -20,7 +20,39 @@
  
      // INPUT REGISTER
      // RESET INPUT
-@@ -139,6 +144,9 @@
+@@ -94,6 +99,13 @@
+         end
+     end
+ 
++    // The mask register holds the compare mask, all ones for every op but
++    // INV and REG (opcodes 3 and 2), so the INV flag does not select the mask
++    // in front of all 32 comparators (r12: 440 ps from in1_inv to the mask
++    // gates).
++    wire mask_taken0 = dsp0_op[2:1] == 2'b01;
++    wire mask_taken1 = dsp1_op[2:1] == 2'b01;
++
+     // The payload loads every cycle and is read only beside its valid bit. A
+     // gate enabled from the port would miss its setup check, because the
+     // dispatch arrives late in the cycle and the gate is clocked early.
+@@ -103,7 +115,7 @@
+         in0_key <= {dsp0_vrf, dsp0_root};
+         in0_index <= dsp0_index;
+         in0_class <= dsp0_class;
+-        in0_mask <= dsp0_mask;
++        in0_mask <= mask_taken0 ? dsp0_mask : 32'hffff_ffff;
+     end
+ 
+     always @(posedge clk) begin
+@@ -112,7 +124,7 @@
+         in1_key <= {dsp1_vrf, dsp1_root};
+         in1_index <= dsp1_index;
+         in1_class <= dsp1_class;
+-        in1_mask <= dsp1_mask;
++        in1_mask <= mask_taken1 ? dsp1_mask : 32'hffff_ffff;
+     end
+ 
+     // OP DECODE
+@@ -139,6 +151,9 @@
      wire commit = commit0 || commit1;
      wire fill_write = write0 || write1;
  
@@ -30,7 +62,15 @@
      // Fields of the tag-using op
      wire [31:0] op_key = tag_op_in1 ? in1_key : in0_key;
      wire [7:0]  op_index = tag_op_in1 ? in1_index : in0_index;
-@@ -157,6 +165,9 @@
+@@ -151,12 +166,15 @@
+     reg         install_cancelled;
+     reg         install_dropped;
+ 
+-    wire [31:0] care0 = inv0 ? in0_mask : 32'hffff_ffff;
+-    wire [31:0] care1 = inv1 ? in1_mask : 32'hffff_ffff;
++    wire [31:0] care0 = in0_mask;
++    wire [31:0] care1 = in1_mask;
+     wire [31:0] match0;
      wire [31:0] match1;
      wire [31:0] tag_write;
      wire [31:0] victim_clear;       // victim of the FILL_ALLOC one cycle back
@@ -40,7 +80,7 @@
      reg  [31:0] install_key;
      reg  [3:0]  install_class;
  
-@@ -183,6 +194,8 @@
+@@ -183,6 +201,8 @@
  
              assign match0[s] = ((tag ^ in0_key) & care0) == 32'h0;
              assign match1[s] = ((tag ^ in1_key) & care1) == 32'h0;
@@ -49,7 +89,7 @@
          end
      endgenerate
  
-@@ -196,8 +209,12 @@
+@@ -196,8 +216,12 @@
      // key check runs beside the tag compare rather than after it.
      wire        inv0_covers_op = inv0 && ((in0_key ^ in1_key) & in0_mask) == 32'h0;
      wire [31:0] op_match = tag_op_in1 ? (inv0_covers_op ? 32'h0 : match1) : match0;
@@ -64,7 +104,7 @@
  
      // INSTALL
      // The filling slot's tag is written a cycle after FILL_ALLOC, so an INV
-@@ -210,7 +227,8 @@
+@@ -210,7 +234,8 @@
      wire        commit_cancelled = install_cancelled || (install_open && inv0_covers_install);
      wire        commit_stale = op_index[0];
      wire        commit_take = commit && !commit_stale && !commit_cancelled && !install_dropped;
@@ -74,7 +114,7 @@
      wire        write_take = fill_write && !install_dropped;
  
      // VICTIM CHOICE
-@@ -221,7 +239,10 @@
+@@ -221,7 +246,10 @@
      wire [31:0] first_free;
      wire [31:0] lru_victim;
      wire [31:0] lru_touch;
@@ -86,7 +126,7 @@
  
      assign first_free[0] = free[0];
  
-@@ -231,25 +252,96 @@
+@@ -231,25 +259,96 @@
          end
      endgenerate
  
@@ -167,7 +207,13 @@
 +            assign sum4[5 * s +: 5] = {1'b0, sum3[8 * s +: 4]} + {1'b0, sum3[8 * s + 4 +: 4]};
 +        end
 +    endgenerate
-+
+ 
+-    // INSTALL REGISTER
+-    // The victim is taken at FILL_ALLOC, and its tag is written and its valid
+-    // bit cleared in the next cycle from these registers. Neither the victim
+-    // choice nor the key compare then reaches the tag gate enables, which
+-    // sample early, or slot_valid. Lookups in that cycle are kept off the
+-    // victim, so at the ports it is taken at once.
 +    assign recount_value = {1'b0, sum4[4:0]} + {1'b0, sum4[9:5]};
 +
 +    always @(posedge clk) begin
@@ -176,13 +222,7 @@
 +        else if (!alloc)
 +            recount_turn <= recount_turn + 4'd1;
 +    end
- 
--    // INSTALL REGISTER
--    // The victim is taken at FILL_ALLOC, and its tag is written and its valid
--    // bit cleared in the next cycle from these registers. Neither the victim
--    // choice nor the key compare then reaches the tag gate enables, which
--    // sample early, or slot_valid. Lookups in that cycle are kept off the
--    // victim, so at the ports it is taken at once.
++
 +    // TAG WRITE
 +    // FILL_ALLOC registers its class's recount and quota, the class walk's
 +    // candidate and the key. The victim is picked, its valid bit cleared and
@@ -196,7 +236,7 @@
      wire        install_clk;
  
      ptc_clock_gate u_install_gate (
-@@ -262,10 +354,18 @@
+@@ -262,10 +361,18 @@
      always @(posedge install_clk) begin
          install_key <= op_key;
          install_class <= op_class;
@@ -217,7 +257,7 @@
  
      // STATE UPDATE
      wire [31:0] valid_set = commit_take ? slot_filling : 32'h0;
-@@ -282,9 +382,13 @@
+@@ -282,9 +389,13 @@
              slot_valid <= valid_after_op & ~clear1;
              tag_load <= alloc_take;
  
@@ -232,7 +272,7 @@
                  slot_filling <= victim;
  
              if (commit)
-@@ -297,10 +401,47 @@
+@@ -297,10 +408,47 @@
              if (commit)
                  install_dropped <= 1'b0;
              else if (alloc)
@@ -281,7 +321,7 @@
      // SLOT REGISTER
      // One-hot to slot number
      function [4:0] slot_number;
-@@ -341,7 +482,7 @@
+@@ -341,7 +489,7 @@
              write_valid <= 1'b0;
          end else begin
              look_valid <= lookup;
@@ -290,7 +330,7 @@
              write_valid <= write_take;
          end
      end
-@@ -453,7 +594,7 @@
+@@ -453,7 +601,7 @@
      assign ret_data = return_data;
  
      // STATUS AND SCAN
@@ -299,7 +339,7 @@
      assign scan_out = 4'h0;
  
      // Assertions judge state only once the registered reset has been seen low: from a random start the
-@@ -467,8 +608,12 @@
+@@ -467,8 +615,12 @@
      // INVARIANTS
      always @(posedge clk) begin
          if (checks_armed && reset_n) begin
