@@ -102,15 +102,22 @@ class Paths:
         self.root = os.path.realpath(args.root)
         self.work = os.path.realpath(args.work)
         self.flow_home = os.path.realpath(args.flow_home)
+        # The final drop's sources are patched copies under build/eco, and
+        # build may be a link out of the checkout.
+        self.eco = os.path.realpath(os.path.join(self.root, "build", "eco"))
 
     def normalize(self, text):
         return text.replace(self.root, "<repo>").replace(self.work, "<work>")
 
     def in_repo(self, path):
-        return os.path.realpath(path).startswith(self.root + os.sep)
+        real = os.path.realpath(path)
+        return real.startswith(self.root + os.sep) or real.startswith(self.eco + os.sep)
 
     def relative(self, path):
-        return os.path.relpath(os.path.realpath(path), self.root)
+        real = os.path.realpath(path)
+        if real.startswith(self.eco + os.sep):
+            return os.path.join("build", "eco", os.path.relpath(real, self.eco))
+        return os.path.relpath(real, self.root)
 
 
 # ORFS VALUES
