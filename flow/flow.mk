@@ -93,12 +93,23 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval $(call FLOW_STAGES,$(level))))
 # the variant <variant>_eco. The flow's own detailed route and finishing steps
 # then run there. A stamp of the final database, the script and the settings
 # skips the stage when none has changed.
+#
+# A net that the ECO edits is timed without its wires until it is routed
+# again. In the bank a leaf copy on the register tree's trunk net moved the
+# macro clocks 20 ps later once routed, and hold at the macros' write data
+# fell from +9.4 to -7.4 ps at FF (r12). So the bank's stage runs twice: the
+# first pass routes into <variant>_eco1, and the second repairs that routed
+# and extracted database into <variant>_eco.
+ECO_PASSES_ptc_bank := 2
+# Each pass routes every net again, and the second pass's 79 hold buffers
+# at the macros' write data came back from that route up to 8 ps short of
+# the 3 ps they were repaired to (r12), so the bank repairs hold to 10 ps.
 ECO_SETTINGS_ptc_bank := ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=224 \
-	ECO_SPLIT_CELL=BUFx12f_ASAP7_75t_SL ECO_HOLD_MARGIN=3 \
+	ECO_SPLIT_CELL=BUFx12f_ASAP7_75t_SL ECO_HOLD_MARGIN=10 \
 	ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_SETUP_ROOM=25 ECO_HOLD_ROUNDS=3
 # The miss partition's hold misses stand at TT as well as at FF, a few ps
 # worse there (r8), and the ECO repairs at the flow's slow and fast corners
-# only, so its hold margin is wider than the bank's. Its r9 trial was
+# only, so its hold margin is wider than the top's. Its r9 trial was
 # stopped in detailed route, so the partition hands off its own database.
 ECO_SETTINGS_ptc_miss := ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=224 \
 	ECO_SPLIT_CELL=BUFx12f_ASAP7_75t_SL ECO_HOLD_MARGIN=8 \
@@ -114,17 +125,24 @@ ECO_LEVELS_base := ptc_bank ptc_top
 ECO_LEVELS_quota :=
 eco_suffix = $(if $(filter $(2),$(ECO_LEVELS_$(1))),_eco)
 
+# $(1) level, $(2) variant read, $(3) variant written
+eco_pass = rm -rf $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(3) $(FLOW_WORK)/$(1)/logs/asap7/$(1)/$(3) && \
+	$(call flow_orfs,$(1)) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+		$(ECO_SETTINGS_$(1)) ECO_RESULTS=$(abspath $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(3)) && \
+	$(call flow_orfs,$(1)) FLOW_VARIANT=$(3) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 define FLOW_ECO
 .PHONY: eco-$(1)
 
 eco-$(1): finish-$(1)
-	stamp=$$$$(cat $(call flow_results,$(1))/6_final.odb flow/common/eco.tcl <(echo '$(ECO_SETTINGS_$(1))') | sha256sum | cut -d' ' -f1); \
+	stamp=$$$$(cat $(call flow_results,$(1))/6_final.odb flow/common/eco.tcl <(echo '$(ECO_SETTINGS_$(1))$(if $(ECO_PASSES_$(1)), passes $(ECO_PASSES_$(1)))') | sha256sum | cut -d' ' -f1); \
 	if [ -f $(call eco_results,$(1))/6_final.odb ] && [ "$$$$(cat $(call eco_results,$(1))/eco.stamp 2>/dev/null)" = "$$$$stamp" ]; then \
 		echo "eco-$(1): unchanged"; \
 	else \
-		rm -rf $(call eco_results,$(1)) $(FLOW_WORK)/$(1)/logs/asap7/$(1)/$(flow_variant)_eco && \
-		$(call flow_run,$(1),flow/common/eco.tcl,eco) $(ECO_SETTINGS_$(1)) ECO_RESULTS=$(abspath $(call eco_results,$(1))) && \
-		$(call flow_orfs,$(1)) FLOW_VARIANT=$(flow_variant)_eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+		$(if $(filter 2,$(ECO_PASSES_$(1))), \
+			$(call eco_pass,$(1),$(flow_variant),$(flow_variant)_eco1) && \
+			$(call eco_pass,$(1),$(flow_variant)_eco1,$(flow_variant)_eco), \
+			$(call eco_pass,$(1),$(flow_variant),$(flow_variant)_eco)) && \
 		echo "$$$$stamp" > $(call eco_results,$(1))/eco.stamp; \
 	fi
 endef
