@@ -12,11 +12,11 @@ are built to the same ports, outline and pin positions. Neither is signed
 off. The base's top was routed on the frozen 58 um banks and finished
 with its ECO stage in run r10, and the final drop's three levels have
 been routed on the base's pins (its top again in run r10). The base's
-bank changed in run r11 (its tag is written a cycle after FILL_ALLOC)
-and was routed again on the same pins (r11b). Its latest register
-stands 19 ps later than before, so the base top's figures below, which
-were measured with the earlier bank, will move when the top is built
-again on it.
+bank changed in runs r11 and r12 (the slot state's timing) and was
+routed again on the same pins. Its last database (r12c) passes its
+whole sign-off run but for the die area goal. The clock figures below
+are flat timing of the r10 top with that bank. The top itself was built
+on the earlier bank's abstract and is built again on the new one next.
 
 Hand-off views
 --------------
@@ -174,8 +174,8 @@ insertion to its port registers. The same holds for ``aclk`` and the
 registers on the AXI port. The Liberty views carry that insertion in their
 arcs.
 
-Both limits are met in flat timing on the base's run r10, skew with
-11.5 ps to spare. The final drop's top is not yet within the skew limit
+Both limits are met in flat timing of the base's r10 top with the r12c
+bank, skew with 14.0 ps to spare. The final drop's top is not yet within the skew limit
 (145.1 ps at SS in r10). The chip should take the insertion from the
 final Liberty views and not from the figures below.
 
@@ -186,18 +186,18 @@ final Liberty views and not from the figures below.
      - Value
      - Run
    * - ``core_clk`` insertion, flat timing, SS
-     - 540.9 ps (top registers 452.4 to 514.0 ps, banks 457.2 to 540.9 ps,
+     - 528.6 ps (top registers 452.4 to 514.0 ps, banks 461.5 to 526.8 ps,
        ``u_miss`` 468.9 to 528.6 ps)
-     - r10
+     - r12c
    * - ``core_clk`` insertion, flat timing, FF
-     - 359.3 ps
-     - r10
+     - 353.2 ps
+     - r12c
    * - ``core_clk`` skew, flat timing
-     - 88.5 ps at SS, 92.1 ps at FF
-     - r10
+     - 76.2 ps at SS, 86.0 ps at FF
+     - r12c
    * - ``axi_clk`` registers, flat timing, SS
      - 293.2 to 315.6 ps
-     - r10
+     - r12c
 
 Resets
 ------

@@ -3,18 +3,18 @@ ptc_bank,bench_hit_latency_cycles,8
 ptc_bank,bench_hit_lookups_per_kcycle,2000
 ptc_bank,bench_workload_from_ns,3619
 ptc_bank,bench_workload_to_ns,11619
-ptc_bank,cell_area_um2,1734.76
+ptc_bank,cell_area_um2,1743.58
 ptc_bank,core_area_um2,9648.46
 ptc_bank,die_area_um2,10150
 ptc_bank,excepted_endpoints,0
 ptc_bank,exceptions,2
-ptc_bank,hold_slack_ns,-0.027074
+ptc_bank,hold_slack_ns,0.009065
 ptc_bank,period_ns,1
-ptc_bank,power_mw,27.6331
-ptc_bank,setup_slack_ns,-0.071505
-ptc_bank,synth_cells,8886
-ptc_bank,timed_endpoints,7574
-ptc_bank,wire_length_um,145216
+ptc_bank,power_mw,27.3241
+ptc_bank,setup_slack_ns,0.005069
+ptc_bank,synth_cells,9008
+ptc_bank,timed_endpoints,7708
+ptc_bank,wire_length_um,146524
 ptc_miss,bench_hit_latency_cycles,8
 ptc_miss,bench_hit_lookups_per_kcycle,2000
 ptc_miss,bench_workload_from_ns,3614

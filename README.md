@@ -21,8 +21,12 @@ routed and run through sign-off's layout checks in r8, and its top was
 built again from synthesis in r10, where its layout, timing, DRC and IR
 checks pass. In r11 the bank's tag is written a cycle after FILL_ALLOC
 (`runs/r11_bank_tag_write.rst`), which took the tag gate enables off the
-bank's worst paths, and the bank is built again on its frozen pins; the
-top has not yet been rebuilt on it. Their misses stand in
+bank's worst paths, and the bank is built again on its frozen pins. In
+r12 (`runs/r12_bank_slot_state.rst`) the victim's valid bit is cleared
+with its tag write and the slot state is taken off the key compare, and
+the bank's ECO stage runs twice: its whole sign-off run passes every
+check but the die area goal (SIGNOFF OPEN). The top was not built again
+on that bank; flat timing with it passes hold and skew. Their misses stand in
 `signoff/pending` with their figures. The RTL is frozen (see "RTL freeze" in `doc/plan.rst`): a
 later change needs a reason from a report, a review or a failing test,
 named in its commit. The final drop (per-class quota) is specified in
@@ -46,32 +50,32 @@ meets the target where it was measured, not more.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+16.7 ps after its ECO stage, r10); bank -58.7 ps on the INV compare into the slot state (r11b, routed on the frozen pins, before its ECO stage; -79.6 ps after the ECO stage of the first r11 database, whose pins moved), -45.6 ps in r8 at the tag clock-gate enables, which the r11 RTL change took off the worst paths, miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -58.7 ps with the r11b bank, only the bank's own paths (-42.5 ps with the r8 bank, r10) | r11b: 656e65e; r11: b4158df; r10: e0ae008; r8: ae1301e; r5: 93a900b | open |
+| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+16.7 ps after its ECO stage, r10; met again with the r12c bank's views); bank met, +5.1 ps after its two ECO passes (r12c; -58.7 ps in r11b and -46.2 ps in r12 before the ECO stage, on the INV compare into the slot state), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -15.1 ps with the r12c bank, only the miss partition's own paths (-58.7 ps with the r11b bank) | r12c: 6bc4058; r11b: 656e65e; r10: e0ae008; r5: 93a900b | open (miss partition) |
 | Clock, core, final drop | 1.0 GHz | setup at SS: top met (+59.2 ps, r10), bank -32.6 ps (the quota's victim choice), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met (+11.5 ps), bank -2.4 ps on one scan hop, miss partition -17.9 ps at TT on its dispatch inputs; flat setup -32.6 ps and hold -2.4 ps at FF (the drop's bank's own paths) and flat skew 145.1 ps at SS (r10) | r10: e0ae008 (top, from synthesis); r8: routed at 078e40e, sign-off at 03e0579 (bank, miss) | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
-| Hold at SS and FF | no violation | sign-off: top met (+3.1 ps after its ECO stage, r10; -0.3 ps on one scan hop in r7), bank met with the input minimums derived from flat timing (+6.3 ps on the r4 database, and met on its ECO database, r8; +8.2 ps on r11b before its ECO stage; -27 ps with 0 ps minimums), miss partition -12.7 ps (staging inputs, where the budget's OCV leaves too little setup room for delay cells, r9); flat at FF met, +1.7 ps, and at SS +19.1 ps (r10) | r10: e0ae008; r9: d8d22a0; r8: 2e15a34; r5: 93a900b; r4: 0e8c1bc | open |
+| Hold at SS and FF | no violation | sign-off: top met (+3.1 ps after its ECO stage, r10; -0.3 ps on one scan hop in r7), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r12c; -7.4 ps after one pass, r12), miss partition -12.7 ps (staging inputs, where the budget's OCV leaves too little setup room for delay cells, r9); flat met, +3.1 ps at FF and +19.1 ps at SS with the r12c bank | r12c: 6bc4058; r10: e0ae008; r9: d8d22a0; r5: 93a900b | open (miss partition) |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 665850e | met |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload`, bank sign-off at 665850e | met |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9%; final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | CI trial at 8e49b0a; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r11, after the tag-write change and its new bench step), miss 96.7% / 95%, top 96.7% / 90%; final drop: bank 96.7% / 90% with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 93.3% / 95% | base: bank at d95c275 (r11), miss and top `signoff run --only coverage,mutants` at 515ab15; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8; the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
+| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r12c sign-off run, as in r11), miss 96.7% / 95%, top 96.7% / 90%; final drop: bank 96.7% / 90% with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 93.3% / 95% | base: bank in its r12c sign-off run at 6bc4058, miss and top `signoff run --only coverage,mutants` at 515ab15; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8; the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
 | Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.0% at 58 x 175 um (routed on the base's pins, own target script, r6), miss 48.9% at 89.2 x 175 um (global route, r6); base: bank 44.0% (r4), miss 48.4% (r5) | r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | open: the miss partition's frozen outline leaves it at 48.9% |
 | SLVT share | at most 28% | bank 10.1%, miss 8.2%, top 10.4%; final drop's bank 6.4% | r7: d6c35fe; r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | met |
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
-| Clock insertion | at most 595 ps | 540.9 ps at SS (flat, latest at `u_bank3`, r10 top after its ECO stage on the bank's ECO views); 559.8 ps with the r11b bank before its ECO stage (r11b); final drop 548.4 ps (r10) | r11b: 656e65e; r10: e0ae008 | met |
-| Clock skew | at most 100 ps | 88.5 ps at SS and 92.1 ps at FF (flat, r10 top after its ECO stage, which delays the top's clock cells with registers before 452 ps; 116.3 and 109.7 ps in r9). With the r11b bank, whose latest register stands 19 ps later, 107.4 ps at SS and 105.3 ps at FF, so the top's ECO stage must run again on it (r11b). Final drop: 145.1 ps at SS and 130.6 ps at FF (r10; its ECO trial reached 116.9 ps and broke hold) | r11b: 656e65e; r10: e0ae008 | open: base with the r11b bank, and final drop |
-| DRC, LVS | clean | top: LVS passes and no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r4) and miss partition (r5) clean in their own sign-off; the r11b bank passes LVS (routed, before its ECO stage; DRC not run on it). Final drop: bank DRC and LVS clean (r8), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r11b: 656e65e; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b; r4: 0e8c1bc | met where run |
+| Clock insertion | at most 595 ps | 528.6 ps at SS (flat, r10 top after its ECO stage with the r12c bank, latest in `u_miss`; the banks' latest at 526.8 ps); 559.8 ps with the r11b bank before its ECO stage; final drop 548.4 ps (r10) | r12c: 6bc4058; r10: e0ae008 | met |
+| Clock skew | at most 100 ps | 76.2 ps at SS and 86.0 ps at FF (flat, r10 top after its ECO stage, which delays the top's clock cells with registers before 452 ps, with the r12c bank; 88.5 and 92.1 ps with the r8 bank, 107.4 and 105.3 ps with the r11b bank before its ECO stage). Final drop: 145.1 ps at SS and 130.6 ps at FF (r10; its ECO trial reached 116.9 ps and broke hold) | r12c: 6bc4058; r10: e0ae008 | base met; final drop open |
+| DRC, LVS | clean | top: LVS passes and no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r12c, after its two ECO passes) and miss partition (r5) clean in their own sign-off; the top's LVS passes again with the r12c bank's GDS merged in. Final drop: bank DRC and LVS clean (r8), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r12c: 6bc4058; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b | met where run |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r10 top after its ECO stage and on the final drop's r10 top alike (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8, and r10 for the drop's rebuilt top); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
-| Scan shift | every chain | top 24 chains across the hierarchy, 3,562 shifts each (r10 top after its ECO stage, with the bank's ECO netlist and the r5 miss partition), bank 4 chains (ECO netlist, r8), miss partition 5 chains (r5): all pass | r10: e0ae008; r8: ae1301e; r5: 93a900b | met |
+| Scan shift | every chain | top 24 chains across the hierarchy, 3,562 shifts each (r10 top after its ECO stage, with the r12c bank's ECO netlist and the r5 miss partition), bank 4 chains (r12c ECO netlist), miss partition 5 chains (r5): all pass | r12c: 6bc4058; r10: e0ae008; r5: 93a900b | met |
 
 ## Layout
 
 | Level | Picture |
 |---|---|
 | `ptc_bank` | <img src="doc/images/ptc_bank_routed.png" width="120"> (routed and finished on the frozen pins, r11b at 656e65e, 58 x 175 um, before its ECO stage) |
-| `ptc_bank`, ECO stage | <img src="doc/images/ptc_bank_eco_routed.png" width="120"> (r4 database after `make eco-ptc_bank`, routed in r8 at 90cc614) |
+| `ptc_bank`, ECO stage | <img src="doc/images/ptc_bank_eco_routed.png" width="120"> (r12 database after the two passes of `make eco-ptc_bank`, r12c at 6bc4058: SIGNOFF OPEN, only the die area goal open) |
 | `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (routed and finished in r6 at f6fc1ae, on the base's pins) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished in r5 at 93a900b) |
 | `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (r9 database after `make eco-ptc_top`, routed and finished in r10 at e0ae008, on the bank's ECO views and the r5 miss partition) |
@@ -116,7 +120,7 @@ minutes at commit c78c4b2 beside a scan simulation. Other targets:
 | `make finish-LEVEL` | one partition to GDS; the top with `make BLOCK_VIEW_STAGE=6_final finish-ptc_top` |
 | `make BLOCK_VIEW_STAGE=6_final VIEW_STAGE_ptc_miss=5_1_grt route-ptc_top`, then `make top-final-views` | the top routed against a partition's global-route views while that partition is in detailed route, then finished and merged on the final views; for judging only: the top's database keeps the partition masters that its floorplan read, so the final drop's top routed this way had LVS shorts at the miss partition's pins (r8, and again in r9 when placed and routed anew from that floorplan) |
 | `make views` | every level's hand-off views of both revisions under `build/views`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode |
-| `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`); `make signoff` runs it on the bank and the top, whose sign-off, flat timing, scan and views then read the ECO database. The miss partition's ECO and the final drop's bank and top ECOs were tried in r9 and r10 and are not handed off |
+| `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`; the bank's runs twice, through `base_eco1`); `make signoff` runs it on the bank and the top, whose sign-off, flat timing, scan and views then read the ECO database. The miss partition's ECO and the final drop's bank and top ECOs were tried in r9 and r10 and are not handed off |
 | `make function-quota` | the final drop's function checks at every level, outside CI |
 | `make scan-LEVEL` | scan shift simulation of every chain of a level (`scripts/scan_shift`) |
 | `make targets-LEVEL` | own target checks on a final database: SLVT share, utilization, outline, pin sides, channels, routing layers |
@@ -168,27 +172,24 @@ and cause. What is open:
   drop's 55%, no macro arrangement tried made global route converge, so
   the bank is frozen at 58 x 175 um. The top's die grows from the goal's
   405.4 um to 418.2 um.
-- The bank's sign-off. Up to r8 (ECO stage on the r4 database) setup
-  stood at -45.6 ps on the tag clock-gate enables, whose gates sit on
-  the macros' branch about 90 ps ahead of the launching register. In
-  r11 the victim's tag is written a cycle after FILL_ALLOC from install
-  key registers, and the enables now have 452 ps of slack. The worst
-  paths now run from the dispatch input registers through the INV
-  compare into the slot state: -79.6 ps after the ECO stage of the first
-  r11 database, with hold, DRC, LVS and IR passing and clock slew at
-  98.9 ps on two pins (a leaf copy placed between two far registers,
-  fixed in `flow/common/eco.tcl` but not yet routed). That database is
-  not handed off, because the pin placer had moved 457 of the 468 pins
-  that the top and the final drop were built on. The base bank now
-  places its pins from the r4 placement (`flow/ptc_bank/frozen_pins.txt`),
-  and its rebuild (r11b) keeps them exactly. Routed, before its ECO
-  stage, r11b reads setup -58.7 ps on the same paths, hold +8.2 ps,
-  signal slew 334 ps on 7 pins and clock slew 94.2 ps on 8 far port
-  registers, with LVS and equivalence passing. Its ECO stage and the
-  top's rebuild on it are next, and the next fix of the slot-state paths is in the RTL (the
-  LRU victim's valid clear a cycle later, as the final drop does). The
-  hold fix comes from input minimums derived from flat timing (`make
-  budget-fast`, `make budget-slow`, `doc/constraints.rst`).
+- The bank's sign-off. Up to r8 setup stood on the tag clock-gate
+  enables. In r11 the victim's tag is written a cycle after FILL_ALLOC,
+  and the worst paths moved to the INV compare into the slot state
+  (-58.7 ps on the r11b rebuild, which keeps the r4 pins exactly from
+  `flow/ptc_bank/frozen_pins.txt`). In r12 the victim's valid bit is
+  cleared with its tag write, the victim choice reads registers only,
+  and a slot-1 op checks the slot-0 INV against its key beside the tag
+  compare. The routed database then read -46.2 ps on `slot_filling`,
+  through the INV flag's select of the compare mask, and the ECO stage's
+  repair closed it. One ECO pass left hold at the macros' write data at
+  -7.4 ps, because a leaf copy on the register tree's trunk net moved
+  the macro clocks 20 ps later once routed, which the pass cannot see.
+  The bank's ECO stage now runs twice with a 10 ps hold margin, and the
+  whole sign-off run on it (r12c) passes every check but the die area
+  goal: setup +5.1 ps, hold +9.1 ps, clock and signal slew, DRC, LVS,
+  IR, gatesim, bench, coverage and mutants. Its minimum input delays
+  come from flat timing (`make budget-fast`, `make budget-slow`,
+  `doc/constraints.rst`).
 - The miss partition (r5): setup -15.1 ps into the waiter register
   file's read address (an estimate), -25.0 ps on the `fil_data`
   outputs, and hold -12.7 ps at FF on the staging inputs. The input
@@ -206,7 +207,15 @@ and cause. What is open:
   delays the top's core-clock gates and buffers whose registers stand
   before 452 ps at SS, where their paths keep room. Open are `levels`
   (the partitions fail), the die area goal, and the flat setup of the
-  banks' own paths (-42.5 ps with the r8 bank, -58.7 ps with the r11b bank). With the r11b bank flat skew reads 107.4 ps at SS, so the top's ECO stage must run again on it.
+  miss partition's own paths (-15.1 ps with the r12c bank). With the
+  r12c bank flat hold (+3.1 ps at FF) and skew (76.2 ps at SS, 86.0 ps
+  at FF) pass. The top's database was not built again on that bank:
+  sign-off with the r12c views finds the bank's LEF changed since the
+  top's floorplan read it (the obstructions end at 57.875 um instead of
+  57.971 um, pins equal) and three top nets of the fill bus into the
+  banks at up to 440 ps of slew, since the bank's input model now loads
+  them more (`fil_data[179]` 12.0 fF at SS, 1.1 fF before); slack, clocks
+  and LVS pass.
 - The final drop (r8 to r10, `runs/r8_budgets_quota.rst`, `runs/r9_eco_top.rst`, `runs/r10_skew_quota_top.rst`): all three levels
   are routed and finished on the base's pins, and sign-off's layout
   checks ran at each. The bank misses setup by 32.6 ps, hold by 2.4 ps
