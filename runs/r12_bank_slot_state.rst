@@ -154,3 +154,118 @@ repaired hold on 268 endpoints to +10.1 ps, and resized 10 cells.
 The first two ECO passes ran by hand (``eco.tcl`` with the bank's
 settings, the second on the first's database) before make took the two
 passes in.
+
+The whole sign-off run on r12c (``signoff run signoff/ptc_bank.toml``)
+ends SIGNOFF OPEN: 27 checks pass, bench, coverage, mutants (28 of 30,
+18 of 20 in control), gatesim, DRC, LVS and IR among them, and only the
+die area goal stays open. ``make scan-ptc_bank`` passes on its four
+chains. The pending rows for the bank's setup, clock slew and signal
+slew were removed.
+
+Flat timing and the top
+-----------------------
+
+Flat timing of the r10 top (after its ECO stage) with the r12c bank and
+the r5 miss partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r11b bank, routed
+     - r12c bank
+   * - setup at SS
+     - -58.7 ps (the bank's own)
+     - -15.1 ps (the miss partition's own, as in its sign-off)
+   * - hold at FF
+     - +3.1 ps
+     - +3.1 ps
+   * - skew at SS / FF
+     - 107.4 / 105.3 ps
+     - 76.2 / 86.0 ps
+   * - insertion at SS
+     - 559.8 ps
+     - 528.6 ps
+
+The banks' latest register now stands at 526.8 ps at SS, so the top's
+ECO floor of 452 ps holds. ``make scan-ptc_top`` passes on all 24
+chains with the r12c bank netlist.
+
+The top's views of the bank were written again from r12c, and the top's
+GDS was merged again with the new bank GDS (``do-gds`` on the top's ECO
+database). Sign-off of the top on them (slack, clocks, electrical,
+macros, LVS, levels and the constraint checks) passes slack, clocks
+and LVS, and fails two checks:
+
+- ``macros``: the bank's LEF differs from the one the top's floorplan
+  read (r8's). Only the obstructions differ: they end at 57.875 um
+  instead of 57.971 um. Every pin is equal.
+- ``electrical``: three top nets of the fill bus into the four banks
+  reach 440 ps of slew (``place5068`` drives ``fil_data[179]``), since
+  the bank's input model on that bit rose from 1.1 to 12.0 fF.
+
+An ECO pass of the top on the new views was started by hand and
+stopped at once, because its variant had no bank view folder. The top
+is to be built again on the r12c views, which also gives it the new
+abstract.
+
+Final drop's bank
+-----------------
+
+With the two timing changes of 84fdf6f, the drop's bank routed on four
+threads without an ECO stage (r12) read setup -25.2 ps on 8 endpoints
+(``in1_inv`` to ``install_dropped``), through the INV flag's select of
+the compare mask. The drop's mask register now holds the compare mask
+itself (the port's mask for INV and REG, all ones otherwise, 9118904),
+so the flag no longer reaches the comparators. Its bench, coverage and
+mutants pass as before.
+
+The stage stamps did not see that patch: they hashed only files inside
+the checkout, and ``build`` links out of it, so the drop's patched
+sources under ``build/eco`` were never hashed and the next run found
+synthesis up to date. ``flow/common/stage_stamp.py`` now hashes them,
+and the base's stamps are unchanged. The drop's bank then ran again from
+synthesis (r12d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r8 (r6 database)
+     - r12
+     - r12d
+   * - setup at SS
+     - -32.6 ps (40)
+     - -25.2 ps (8)
+     - -34.6 ps (79)
+   * - hold at FF
+     - -2.4 ps
+     - +5.9 ps
+     - +5.7 ps
+   * - clock slew at TT
+     - 105.0 ps on 42 pins
+     - 80.7 ps on 5 pins
+     - 82.9 ps on 11 pins
+   * - port skew
+     - 51.3 ps
+     - pass
+     - pass
+
+The worst paths of r12d run from ``own_quota`` through the class-at-quota
+compare into the tag gate enables, which sample early. Registering the
+compare's result at FILL_ALLOC would put it behind the class recount,
+whose ``own_count`` register already reads -7.8 ps, so that is not the
+fix. Flat timing of the drop's r10 top with r12d reads setup -34.6 ps
+(the bank's own), hold +3.1 ps at FF and skew 154.6 ps at SS.
+
+What was not run
+----------------
+
+- The top was not built again, and its ECO stage did not run on the new
+  bank views.
+- The miss partition did not change and was not run. Its stamps are out
+  of date since d78aba9 (``common.mk``), so ``make`` would rebuild it.
+- The final drop's bank ECO stage, DRC, IR and gatesim on r12d, and the
+  drop's miss partition and top.
+- ``make proofs`` ran only the seven bank proofs (twice); the four
+  miss-partition proofs did not change.

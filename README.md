@@ -51,7 +51,7 @@ meets the target where it was measured, not more.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+16.7 ps after its ECO stage, r10; met again with the r12c bank's views); bank met, +5.1 ps after its two ECO passes (r12c; -58.7 ps in r11b and -46.2 ps in r12 before the ECO stage, on the INV compare into the slot state), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -15.1 ps with the r12c bank, only the miss partition's own paths (-58.7 ps with the r11b bank) | r12c: 6bc4058; r11b: 656e65e; r10: e0ae008; r5: 93a900b | open (miss partition) |
-| Clock, core, final drop | 1.0 GHz | setup at SS: top met (+59.2 ps, r10), bank -32.6 ps (the quota's victim choice), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met (+11.5 ps), bank -2.4 ps on one scan hop, miss partition -17.9 ps at TT on its dispatch inputs; flat setup -32.6 ps and hold -2.4 ps at FF (the drop's bank's own paths) and flat skew 145.1 ps at SS (r10) | r10: e0ae008 (top, from synthesis); r8: routed at 078e40e, sign-off at 03e0579 (bank, miss) | open |
+| Clock, core, final drop | 1.0 GHz | setup at SS: top met (+59.2 ps, r10), bank -34.6 ps at the tag gate enables behind the class-at-quota compare (r12d; -32.6 ps in r8 on the victim choice), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met (+11.5 ps), bank met (+5.7 ps, r12d), miss partition -17.9 ps at TT on its dispatch inputs; flat with the r12d bank: setup -34.6 ps (the bank's own), hold +3.1 ps at FF, skew 154.6 ps at SS | r12d: 9118904 (bank); r10: e0ae008 (top, from synthesis); r8: routed at 078e40e, sign-off at 03e0579 (miss) | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
 | Hold at SS and FF | no violation | sign-off: top met (+3.1 ps after its ECO stage, r10; -0.3 ps on one scan hop in r7), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r12c; -7.4 ps after one pass, r12), miss partition -12.7 ps (staging inputs, where the budget's OCV leaves too little setup room for delay cells, r9); flat met, +3.1 ps at FF and +19.1 ps at SS with the r12c bank | r12c: 6bc4058; r10: e0ae008; r9: d8d22a0; r5: 93a900b | open (miss partition) |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 665850e | met |
@@ -74,9 +74,9 @@ meets the target where it was measured, not more.
 
 | Level | Picture |
 |---|---|
-| `ptc_bank` | <img src="doc/images/ptc_bank_routed.png" width="120"> (routed and finished on the frozen pins, r11b at 656e65e, 58 x 175 um, before its ECO stage) |
+| `ptc_bank` | <img src="doc/images/ptc_bank_routed.png" width="120"> (routed and finished on the frozen pins, r12 at 83858a4, 58 x 175 um, before its ECO stage) |
 | `ptc_bank`, ECO stage | <img src="doc/images/ptc_bank_eco_routed.png" width="120"> (r12 database after the two passes of `make eco-ptc_bank`, r12c at 6bc4058: SIGNOFF OPEN, only the die area goal open) |
-| `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (routed and finished in r6 at f6fc1ae, on the base's pins) |
+| `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (routed and finished again in r12d at 9118904, on the base's pins) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished in r5 at 93a900b) |
 | `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (r9 database after `make eco-ptc_top`, routed and finished in r10 at e0ae008, on the bank's ECO views and the r5 miss partition) |
 | `ptc_miss`, final drop | <img src="doc/images/ptc_miss_quota_routed.png" width="150"> (routed and finished in r8 at 078e40e) |
@@ -218,9 +218,12 @@ and cause. What is open:
   and LVS pass.
 - The final drop (r8 to r10, `runs/r8_budgets_quota.rst`, `runs/r9_eco_top.rst`, `runs/r10_skew_quota_top.rst`): all three levels
   are routed and finished on the base's pins, and sign-off's layout
-  checks ran at each. The bank misses setup by 32.6 ps, hold by 2.4 ps
-  on one scan hop, clock slew (105 ps on 42 pins) and port skew (51.3
-  ps); its DRC, LVS, IR and gatesim pass. The miss partition's pin boxes
+  checks ran at each. The bank, routed again in r12d with the base's two
+  slot-state changes and a registered compare mask, misses setup by
+  34.6 ps at the tag gate enables behind its class-at-quota compare and
+  clock slew (82.9 ps on 11 pins); hold, port skew, electrical, frozen
+  and LVS pass (DRC, IR and gatesim passed on r8 and were not run on
+  r12d). The miss partition's pin boxes
   are 1 nm wider than the base's (the flow now copies them exactly, but
   the partition was not placed again), and it misses setup, hold and
   slew as listed in `signoff/pending`. The top, built again from its
