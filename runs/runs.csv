@@ -81,3 +81,5 @@ r12c,6bc4058,ptc_bank,ECO (GDS),5.1,,9.1,0,0,1743.6,,,make eco-ptc_bank with two
 r12c,6bc4058,ptc_top,flat,-15.1,-68.3,3.1,,,,,,flat timing of the r10 top after its ECO stage with the r12c bank: setup only the miss partition's own; hold +3.1 ps at FF and +19.1 ps at SS; skew 76.2 ps at SS and 86.0 ps at FF; insertion 528.6 ps
 r12c,6bc4058,ptc_top,GDS,,,,,,,,,sign-off of the r10 top on the r12c bank views (slack clocks lvs levels electrical macros): slack clocks LVS pass; 3 fill-bus nets at up to 440 ps of slew and the bank's LEF obstructions differ from the abstract the top was built on
 r12,84fdf6f,ptc_bank_quota,GDS,-25.2,,5.9,0,0,2075.9,,,final drop's bank with the two timing changes, routed on four threads without an ECO stage: setup -25.2 ps (8 endpoints, in1_inv to install_dropped through the compare mask select), hold +5.9 ps, clock slew 80.7 ps on 5 pins, port skew, electrical, frozen and LVS pass
+r12d,9118904,ptc_bank_quota,GDS,-34.6,-474.4,5.7,0,0,2141.8,,,final drop's bank with the registered compare mask, from synthesis on four threads without an ECO stage: setup -34.6 ps (79 endpoints, own_quota to the tag gate enables), hold +5.7 ps, clock slew 82.9 ps on 11 pins; port skew, electrical, frozen, LVS pass
+r12d,9118904,ptc_top_quota,flat,-34.6,-727.3,3.1,,,,,,flat timing of the drop's r10 top with the r12d bank and the r8 miss partition: setup the bank's own; hold +3.1 ps at FF; skew 154.6 ps at SS and 130.1 ps at FF (bank latest 557.8 ps, top earliest 403.3 ps)
