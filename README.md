@@ -12,7 +12,8 @@ three levels: `ptc_top`, four placed copies of `ptc_bank`, and
 
 **Status: not signed off.** Every level of both revisions has been
 routed, with GDS. `signoff run` has run whole at each base level: the
-bank at its 58 x 175 um outline in run r4 (and its ECO stage in r8), the
+bank at its 58 x 175 um outline in run r4, and on its last database in
+r12c (SIGNOFF OPEN, only the die area goal open), the
 miss partition in run r5, and the top rebuilt on those two in run r7.
 The top was built again on the bank's ECO views in r9, and its ECO
 stage in r10 closed its own layout and timing checks and the flat skew
@@ -249,7 +250,9 @@ and cause. What is open:
     free pair of slots. All eleven runs of `make proofs` end with their
     expected verdicts (`make -j4 proofs` in 46 min at d95c275, r11). With
     the victim's valid bit cleared a cycle after FILL_ALLOC (r12), the
-    seven bank proofs pass again, the fill-write valid proof in 6 min;
+    seven bank proofs pass again, the fill-write valid proof in 6 min,
+    and `make -j4 proofs` ends all eleven with their expected verdicts
+    in 9 min at 10aa611;
   - not seen at the ports (r11, again in r12): the bank's tag gate of one
     slot clocked from the inverted beat-gate clock, which writes that
     slot's tag half a cycle early, in the cycle after FILL_ALLOC, from
