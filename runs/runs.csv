@@ -83,3 +83,4 @@ r12c,6bc4058,ptc_top,GDS,,,,,,,,,sign-off of the r10 top on the r12c bank views 
 r12,84fdf6f,ptc_bank_quota,GDS,-25.2,,5.9,0,0,2075.9,,,final drop's bank with the two timing changes, routed on four threads without an ECO stage: setup -25.2 ps (8 endpoints, in1_inv to install_dropped through the compare mask select), hold +5.9 ps, clock slew 80.7 ps on 5 pins, port skew, electrical, frozen and LVS pass
 r12d,9118904,ptc_bank_quota,GDS,-34.6,-474.4,5.7,0,0,2141.8,,,final drop's bank with the registered compare mask, from synthesis on four threads without an ECO stage: setup -34.6 ps (79 endpoints, own_quota to the tag gate enables), hold +5.7 ps, clock slew 82.9 ps on 11 pins; port skew, electrical, frozen, LVS pass
 r12d,9118904,ptc_top_quota,flat,-34.6,-727.3,3.1,,,,,,flat timing of the drop's r10 top with the r12d bank and the r8 miss partition: setup the bank's own; hold +3.1 ps at FF; skew 154.6 ps at SS and 130.1 ps at FF (bank latest 557.8 ps, top earliest 403.3 ps)
+r12t,6bc4058,ptc_top,ECO,,,,,,,,,ECO pass of the r9 top on the r12c bank views started by hand in a variant of its own: stopped at once on a missing bank view folder for that variant and not run again
