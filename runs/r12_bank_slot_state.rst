@@ -48,7 +48,7 @@ Bank run
 ``make eco-ptc_bank`` from synthesis on ten threads: global route read
 -1.4 ps after the flow's repair, on a fill-data port path. The slot
 state had room there: ``slot_valid`` +144 ps, ``look_hit`` +37 ps,
-``slot_filling`` +17 ps. Detailed route ended at 0 markers in 33 min.
+``slot_filling`` +17 ps. Detailed route ended at 0 markers in 37 min.
 
 The routed database read -46.2 ps on 40 endpoints, all but one of them
 ``slot_filling``. The path runs from ``in1_inv`` through the select of

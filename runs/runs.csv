@@ -73,7 +73,7 @@ r11b,656e65e,ptc_top,flat,-58.7,-4702.5,3.1,,,,,,flat timing of the r10 top afte
 r11b,656e65e,ptc_bank,ECO (detailed route),,,,,,,,,make eco-ptc_bank on r11b: ECO session with one leaf copy for each cluster of far registers (three for clkbuf_leaf_18) and ten split nets; stopped in detailed route at the end of the session
 r11,b4158df,ptc_top,views,,,,,,,,,make views-quota: every view of the final drop (bank r6, miss r8, top r10) in 5 min
 r12,83858a4,ptc_bank,global route,-1.4,,,0,,,,,victim's valid bit cleared with its tag write a cycle after FILL_ALLOC; victim choice from registers; slot-1 key check against the slot-0 INV beside the compare: slot_valid +144 ps and slot_filling +17 ps at global route; worst a fill-data port path
-r12,83858a4,ptc_bank,GDS,-46.2,-691.4,7.1,0,0,,,,detailed route 0 markers in 33 min on ten threads; worst slot_filling[14] from in1_inv through the select of the slot-1 compare mask (flow's own timing of the routed database)
+r12,83858a4,ptc_bank,GDS,-46.2,-691.4,7.1,0,0,,,,detailed route 0 markers in 37 min on ten threads; worst slot_filling[14] from in1_inv through the select of the slot-1 compare mask (flow's own timing of the routed database)
 r12,83858a4,ptc_bank,ECO (GDS),-6.0,,-7.4,0,0,1716.8,,,make eco-ptc_bank with one pass: sign-off setup -6.0 ps on one port path and hold -7.4 ps at FF on 37 macro write data inputs (a leaf copy on the register tree's trunk moved the macro clocks 20 ps later once routed); clock and signal slew pass
 r12,83858a4,ptc_top,flat,-15.1,-68.3,-6.8,,,,,,flat timing of the r10 top after its ECO stage with the one-pass r12 bank: setup only the miss partition's own; hold -6.8 ps at FF on the bank's write data; skew 80.1 ps at SS and 89.3 ps at FF
 r12b,83858a4,ptc_bank,ECO (GDS),2.0,,-5.1,0,0,1725.3,,,second ECO pass by hand on the first pass's database (79 hold buffers at a 3 ps margin): hold -5.1 ps at FF on one write data input after the route
