@@ -118,7 +118,18 @@ partitions and detours around the power straps.
 
 A partition therefore sees 820 ps outside its input registers (launch
 150, skew 100, channel 570) and 820 ps after its output registers
-(channel 570, skew 100, capture 150). The minimum is 0 on both sides,
+(channel 570, skew 100, capture 150).
+
+The miss partition's inputs from the top zone are the exception. Their
+launch registers stand in the 30 um top zone, across the 12 um gap from
+the partition's west edge, so their channel is one repeater stage and
+the dispatch bus's branch towards the banks rather than the 360 um run.
+We give them 400 ps (launch 150, skew 100, channel 150). Flat timing at
+SS of the r10 top with the r12c bank and the r5 miss partition put the
+latest arrival 203 ps after the partition's register mean (``frq_grant``;
+dispatch 193 ps, requests 169 ps). Under 820 ps the partition's short
+input paths had only 10 to 35 ps of setup room and missed hold at every
+corner, so the 420 ps freed goes to delay on those paths. The minimum is 0 on both sides,
 except on the banks' inputs (see below), so every partition is
 hold-clean on its own and the top repairs hold on its channel wires
 against the partitions' timing views.
@@ -134,10 +145,14 @@ against the partitions' timing views.
      - ``core_clk``
      - 820 ps
      - channel split above
-   * - ``dsp*``, ``mrq*``, ``mrs_*``, ``frq_*``, ``fil_data``, ``mst_*``, ``qst_full`` (miss)
+   * - ``mrs_*``, ``frq_*`` outputs, ``fil_data``, ``mst_*``, ``qst_full`` (miss)
      - ``core_clk``
      - 820 ps
      - channel split above
+   * - ``dsp*``, ``mrq*``, ``mrs_ready``, ``frq_grant`` (miss)
+     - ``core_clk``
+     - 400 ps
+     - launch registers in the adjacent top zone
    * - ``rst_n`` (bank and miss), ``arst_n`` (miss)
      - ``core_clk``, ``axi_clk``
      - 600 ps

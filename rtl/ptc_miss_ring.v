@@ -96,9 +96,10 @@ module ptc_miss_ring #(
     wire start_read = fetch_up & (queue_count != 0) & !reading & !ar_valid & ring_space;
     wire pop        = start_read;
 
-    assign key_entry        = queue_entry[queue_read];
     assign key_read         = start_read;
     assign key_read_address = key_head;
+
+    wire [ENTRY_WIDTH-1:0] queue_read_next = (queue_read == MSHR_DEPTH - 1) ? {ENTRY_WIDTH{1'b0}} : queue_read + 1'b1;
 
     always @(posedge clk) begin
         if (!rst_n | !fetch_up) begin
@@ -109,10 +110,26 @@ module ptc_miss_ring #(
             if (allocate_valid)
                 queue_write <= (queue_write == MSHR_DEPTH - 1) ? {ENTRY_WIDTH{1'b0}} : queue_write + 1'b1;
             if (pop)
-                queue_read <= (queue_read == MSHR_DEPTH - 1) ? {ENTRY_WIDTH{1'b0}} : queue_read + 1'b1;
+                queue_read <= queue_read_next;
             queue_count <= queue_count + {{ENTRY_WIDTH{1'b0}}, allocate_valid} - {{ENTRY_WIDTH{1'b0}}, pop};
         end
     end
+
+    // QUEUE HEAD
+    // The entry at the read pointer has a register of its own, so that the
+    // waiter file's read address starts from a register and not from a
+    // select over the whole queue. It is only read while the queue holds an
+    // entry, so it needs no reset.
+    reg [ENTRY_WIDTH-1:0] head_entry;
+
+    always @(posedge clk) begin
+        if (pop)
+            head_entry <= (allocate_valid && queue_write == queue_read_next) ? allocate_entry : queue_entry[queue_read_next];
+        else if (allocate_valid && queue_write == queue_read)
+            head_entry <= allocate_entry;
+    end
+
+    assign key_entry = head_entry;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -228,6 +245,7 @@ module ptc_miss_ring #(
             assert (!free_now || complete_now[oldest]);
             assert (!(assign_valid && !ring_space));
             assert (queue_count <= MSHR_DEPTH);
+            assert (queue_count == 0 || head_entry == queue_entry[queue_read]);
         end
     end
 

@@ -30,6 +30,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PLACE_DENSITY = 0.60
 export IO_PLACER_H = M6
 export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk axi_clk
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/ptc_miss/place_resized.tcl
+export FILL_REGISTER_REACH = 15
 
 # FLOORPLAN CHECK
 export CHECK_UTILIZATION_MAX = 49
