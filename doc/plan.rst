@@ -427,6 +427,14 @@ drop were built on them, so the bank now places every pin from that
 placement (``flow/ptc_bank/frozen_pins.txt``), and a later RTL change
 cannot move them.
 
+In ``u_miss`` the four fill buffer macros stand in the east column above
+the south edge, where the AXI and fill pins are. Global placement left
+the fill bus's 256 output registers beside the macros, up to 60 um from
+their pins, and the outputs missed their 820 ps budget by 25 ps (r5).
+Their inputs from the macros have over 600 ps to spare, so after
+resizing each register and the buffers behind it are pulled to within
+15 um of its pin (``flow/ptc_miss/place_resized.tcl``).
+
 Utilization is standard-cell area, with buffers and taps, over core
 area less macro area. On the final drop it is 55% in a bank and 53% in
 ``u_miss``, so the base starts near 51% and 49%. This is not signoff's

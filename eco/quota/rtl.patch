@@ -20,39 +20,44 @@
  
      // INPUT REGISTER
      // RESET INPUT
-@@ -94,6 +99,13 @@
-         end
-     end
+@@ -68,6 +73,7 @@
+     reg  [7:0]  in0_index;
+     reg  [3:0]  in0_class;
+     reg  [31:0] in0_mask;
++    reg         in0_masked;         // selects the compare mask
  
-+    // The mask register holds the compare mask, all ones for every op but
-+    // INV and REG (opcodes 3 and 2), so the INV flag does not select the mask
-+    // in front of all 32 comparators (r12: 440 ps from in1_inv to the mask
-+    // gates).
-+    wire mask_taken0 = dsp0_op[2:1] == 2'b01;
-+    wire mask_taken1 = dsp1_op[2:1] == 2'b01;
-+
-     // The payload loads every cycle and is read only beside its valid bit. A
-     // gate enabled from the port would miss its setup check, because the
-     // dispatch arrives late in the cycle and the gate is clocked early.
-@@ -103,7 +115,7 @@
-         in0_key <= {dsp0_vrf, dsp0_root};
+     reg         in1_valid;
+     reg         in1_inv;
+@@ -77,9 +83,10 @@
+     reg  [7:0]  in1_index;
+     reg  [3:0]  in1_class;
+     reg  [31:0] in1_mask;
++    reg         in1_masked;
+ 
+-    // INV is decoded ahead of the register because it selects the compare
+-    // mask at the head of the tag stage.
++    // INV is decoded ahead of the register because the tag stage's control
++    // reads it at once.
+     always @(posedge clk) begin
+         if (!reset_n) begin
+             in0_valid <= 1'b0;
+@@ -104,6 +111,7 @@
          in0_index <= dsp0_index;
          in0_class <= dsp0_class;
--        in0_mask <= dsp0_mask;
-+        in0_mask <= mask_taken0 ? dsp0_mask : 32'hffff_ffff;
+         in0_mask <= dsp0_mask;
++        in0_masked <= dsp0_op == OP_INV;
      end
  
      always @(posedge clk) begin
-@@ -112,7 +124,7 @@
-         in1_key <= {dsp1_vrf, dsp1_root};
+@@ -113,6 +121,7 @@
          in1_index <= dsp1_index;
          in1_class <= dsp1_class;
--        in1_mask <= dsp1_mask;
-+        in1_mask <= mask_taken1 ? dsp1_mask : 32'hffff_ffff;
+         in1_mask <= dsp1_mask;
++        in1_masked <= dsp1_op == OP_INV;
      end
  
      // OP DECODE
-@@ -139,6 +151,9 @@
+@@ -139,6 +148,9 @@
      wire commit = commit0 || commit1;
      wire fill_write = write0 || write1;
  
@@ -62,14 +67,17 @@
      // Fields of the tag-using op
      wire [31:0] op_key = tag_op_in1 ? in1_key : in0_key;
      wire [7:0]  op_index = tag_op_in1 ? in1_index : in0_index;
-@@ -151,12 +166,15 @@
+@@ -151,12 +163,18 @@
      reg         install_cancelled;
      reg         install_dropped;
  
 -    wire [31:0] care0 = inv0 ? in0_mask : 32'hffff_ffff;
 -    wire [31:0] care1 = inv1 ? in1_mask : 32'hffff_ffff;
-+    wire [31:0] care0 = in0_mask;
-+    wire [31:0] care1 = in1_mask;
++    // The compare mask has a select register of its own, apart from the INV
++    // flag that the control reads, so that the 32 mask gates load neither the
++    // INV flag nor the port decode.
++    wire [31:0] care0 = in0_masked ? in0_mask : 32'hffff_ffff;
++    wire [31:0] care1 = in1_masked ? in1_mask : 32'hffff_ffff;
      wire [31:0] match0;
      wire [31:0] match1;
      wire [31:0] tag_write;
@@ -126,12 +134,16 @@
  
      assign first_free[0] = free[0];
  
-@@ -231,25 +259,96 @@
+@@ -231,25 +259,104 @@
          end
      endgenerate
  
 -    assign lru_touch = (lookup ? op_hit : 32'h0) | (commit ? slot_filling : 32'h0);
-+    assign lru_touch = (lookup ? op_hit : 32'h0) | ((commit && !install_dropped) ? slot_filling : 32'h0);
++    // A lookup in the cycle after FILL_ALLOC touches the victim on its old
++    // key, which keeps the class-at-quota compare off the tree's update. The
++    // install's commit touches the victim again before the next FILL_ALLOC
++    // reads the tree, so the extra touch is never seen.
++    assign lru_touch = (lookup ? key_match : 32'h0) | ((commit && !install_dropped) ? slot_filling : 32'h0);
  
      ptc_bank_lru u_lru (
 -        .clk     (clk),
@@ -207,13 +219,7 @@
 +            assign sum4[5 * s +: 5] = {1'b0, sum3[8 * s +: 4]} + {1'b0, sum3[8 * s + 4 +: 4]};
 +        end
 +    endgenerate
- 
--    // INSTALL REGISTER
--    // The victim is taken at FILL_ALLOC, and its tag is written and its valid
--    // bit cleared in the next cycle from these registers. Neither the victim
--    // choice nor the key compare then reaches the tag gate enables, which
--    // sample early, or slot_valid. Lookups in that cycle are kept off the
--    // victim, so at the ports it is taken at once.
++
 +    assign recount_value = {1'b0, sum4[4:0]} + {1'b0, sum4[9:5]};
 +
 +    always @(posedge clk) begin
@@ -222,21 +228,31 @@
 +        else if (!alloc)
 +            recount_turn <= recount_turn + 4'd1;
 +    end
-+
+ 
+-    // INSTALL REGISTER
+-    // The victim is taken at FILL_ALLOC, and its tag is written and its valid
+-    // bit cleared in the next cycle from these registers. Neither the victim
+-    // choice nor the key compare then reaches the tag gate enables, which
+-    // sample early, or slot_valid. Lookups in that cycle are kept off the
+-    // victim, so at the ports it is taken at once.
 +    // TAG WRITE
 +    // FILL_ALLOC registers its class's recount and quota, the class walk's
-+    // candidate and the key. The victim is picked, its valid bit cleared and
-+    // its tag written in the next cycle, so that neither the walk nor the
-+    // recount reaches the tag gate enables. Lookups in that cycle are kept off
-+    // the victim, so at the ports the FILL_ALLOC still takes its victim at once.
++    // candidate and the key. The victim is picked and its valid bit cleared in
++    // the next cycle, so that neither the walk nor the recount reaches the
++    // victim choice. Lookups in that cycle are kept off the victim, so at the
++    // ports the FILL_ALLOC still takes its victim at once. The tag is written
++    // one cycle later again, from slot_filling, to keep the class-at-quota
++    // compare off the tag gate enables, which sample early. The victim is
++    // invalid by then, so no compare reads its old tag.
      reg         tag_load;
++    reg         tag_store;
 +    reg  [5:0]  own_count;
 +    reg  [5:0]  own_quota;
 +    reg  [31:0] own_candidate;
      wire        install_clk;
  
      ptc_clock_gate u_install_gate (
-@@ -262,10 +361,18 @@
+@@ -262,10 +369,18 @@
      always @(posedge install_clk) begin
          install_key <= op_key;
          install_class <= op_class;
@@ -253,13 +269,19 @@
 +    wire [31:0] victim = own_only ? own_candidate : slot_filling;
 +
 +    assign victim_clear = tag_load ? victim : 32'h0;
-+    assign tag_write = victim_clear;
++    assign tag_write = tag_store ? slot_filling : 32'h0;
  
      // STATE UPDATE
      wire [31:0] valid_set = commit_take ? slot_filling : 32'h0;
-@@ -282,9 +389,13 @@
+@@ -278,13 +393,19 @@
+             install_cancelled <= 1'b0;
+             install_dropped <= 1'b0;
+             tag_load <= 1'b0;
++            tag_store <= 1'b0;
+         end else begin
              slot_valid <= valid_after_op & ~clear1;
              tag_load <= alloc_take;
++            tag_store <= tag_load;
  
 +            // A dropped or declined install also holds its slot until the
 +            // commit, which keeps the key compare off this register.
@@ -272,7 +294,7 @@
                  slot_filling <= victim;
  
              if (commit)
-@@ -297,10 +408,47 @@
+@@ -297,10 +418,47 @@
              if (commit)
                  install_dropped <= 1'b0;
              else if (alloc)
@@ -321,7 +343,7 @@
      // SLOT REGISTER
      // One-hot to slot number
      function [4:0] slot_number;
-@@ -341,7 +489,7 @@
+@@ -341,7 +499,7 @@
              write_valid <= 1'b0;
          end else begin
              look_valid <= lookup;
@@ -330,7 +352,7 @@
              write_valid <= write_take;
          end
      end
-@@ -453,7 +601,7 @@
+@@ -453,7 +611,7 @@
      assign ret_data = return_data;
  
      // STATUS AND SCAN
@@ -339,7 +361,7 @@
      assign scan_out = 4'h0;
  
      // Assertions judge state only once the registered reset has been seen low: from a random start the
-@@ -467,8 +615,12 @@
+@@ -467,8 +625,14 @@
      // INVARIANTS
      always @(posedge clk) begin
          if (checks_armed && reset_n) begin
@@ -350,6 +372,8 @@
 +            assert (!(tag_load && own_only && own_candidate == 32'h0));
 +            assert (!(tag_load && (slot_filling & (slot_filling - 32'h1)) != 32'h0));
 +            assert (!(tag_load && (alloc || fill_write || commit)));
++            assert (!(tag_store && (alloc || commit)));
++            assert (!(tag_store && (slot_filling == 32'h0 || (|(slot_valid & slot_filling)))));
 +            assert (!((fill_write || commit) && !(|slot_filling)));
          end
      end
@@ -545,7 +569,7 @@
  
      output wire                   busy
  );
-@@ -152,6 +154,7 @@
+@@ -169,6 +171,7 @@
      // SLOT KEYS FOR INSTALLS
      wire [31:0] slot_key   [0:3];
      wire [3:0]  slot_class [0:3];
@@ -553,7 +577,7 @@
      wire [3:0]  complete_now;
  
      genvar s;
-@@ -160,6 +163,7 @@
+@@ -177,6 +180,7 @@
              wire       slot_clk;
              reg [31:0] key;
              reg [3:0]  tenant;
@@ -561,7 +585,7 @@
  
              wire [1:0] offset = s - free_pointer[1:0];
  
-@@ -175,14 +179,21 @@
+@@ -192,14 +196,21 @@
                  tenant <= read_class;
              end
  
