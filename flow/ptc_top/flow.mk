@@ -76,13 +76,18 @@ ECO_SETTINGS_ptc_top := ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=224
 	ECO_CLOCK_NAME=core_clk ECO_CLOCK_FLOOR=452 ECO_CLOCK_SETUP_ROOM=40 \
 	ECO_CLOCK_HOLD_ROOM=5 ECO_SLEW_MARGIN=0 ECO_CLOCK_DELAY_CELL=BUFx4_ASAP7_75t_L
 
+# As in the bank, hold repaired to the margin in the ECO session came back
+# short once routed: 23 scan hops into the completion buffer's staging at
+# -3.6 ps at FF after one pass (r13), so the top's stage runs twice too.
+ECO_PASSES_ptc_top := 2
+
 $(eval $(call FLOW_ECO,ptc_top))
 
-# The ECO's own variant reads the same partition views.
+# The ECO's own variants read the same partition views.
 .PHONY: eco-views-ptc_top
 eco-ptc_top: eco-views-ptc_top
 eco-views-ptc_top: finish-ptc_top
-	$(foreach block,$(TOP_BLOCKS),ln -sfn $(flow_variant) $(FLOW_WORK)/ptc_top/results/asap7/ptc_top_$(block)/$(flow_variant)_eco;)
+	$(foreach block,$(TOP_BLOCKS),$(foreach suffix,_eco1 _eco,ln -sfn $(flow_variant) $(FLOW_WORK)/ptc_top/results/asap7/ptc_top_$(block)/$(flow_variant)$(suffix);))
 
 picture-ptc_top: finish-ptc_top
 	$(call flow_run,ptc_top,flow/common/final_picture.tcl,final_picture)
