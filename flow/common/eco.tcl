@@ -98,6 +98,16 @@ proc clock_buffer { master name net_name input loads x y } {
   $buffer setPlacementStatus PLACED
 }
 
+# A second pass names its cells after those of the first, since a clock
+# buffer made under a name in use is never created.
+proc first_free { prefix } {
+  set index 0
+  while { [[ord::get_db_block] findInst ${prefix}_$index] != "NULL" } {
+    incr index
+  }
+  return $index
+}
+
 # CLOCK SINKS FAR FROM THEIR LEAF
 # A few port registers hang on a leaf buffer 70 um away, and their clock slew
 # broke the limit at TT. Registers further than ECO_CLOCK_REACH um from their
@@ -106,7 +116,7 @@ proc clock_buffer { master name net_name input loads x y } {
 # between them, 60 um from each (r11), so each copy takes only registers
 # within half the reach of the first one it took.
 set reach [expr { $::env(ECO_CLOCK_REACH) * $dbu }]
-set copies 0
+set copies [first_free eco_leaf]
 foreach leaf $leaves {
   lassign $leaf inst net
   lassign [$inst getLocation] x y
@@ -195,7 +205,7 @@ if { [info exists ::env(ECO_CLOCK_FLOOR)] } {
   foreach cell [all_registers -cells -clock [get_clocks $::env(ECO_CLOCK_NAME)]] {
     dict set clocked [get_full_name $cell] 1
   }
-  set delays 0
+  set delays [first_free eco_delay]
   for { set round 0 } { $round < 3 } { incr round } {
     set early {}
     set tight 0
@@ -313,7 +323,7 @@ if { [info exists ::env(ECO_CLOCK_FLOOR)] } {
 # in the ECO session, so a partition pin counts with the slew of its top
 # driver, and not at all between two partitions.
 set split_cell [lindex [get_lib_cells */$::env(ECO_SPLIT_CELL)] 0]
-set splits 0
+set splits [first_free eco_split]
 
 # Centre of a pin's shapes, in um
 proc pin_centre { pin } {
@@ -432,7 +442,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 # Each endpoint still inside the hold margin gets a delay buffer ahead of its
 # pin, where its setup slack has room for one.
 set hold_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0]
-set hold_buffers 0
+set hold_buffers [first_free eco_hold]
 for { set round 0 } { $round < $::env(ECO_HOLD_ROUNDS) } { incr round } {
   # A slack query updates timing and frees the path ends, so the endpoints
   # are collected before any slack is read.
