@@ -26,6 +26,16 @@ export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/ptc_miss/pins.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
+# FROZEN PINS
+# The top and the final drop were built on the pins of the r5 placement. The
+# pin placer moved 927 of the 1,052 pins when the partition was placed again
+# after an RTL and constraint change (r13), so the base places each pin from
+# that placement's boxes.
+ifneq ($(FLOW_VARIANT),quota)
+export BASE_PIN_FILE = $(PROJECT_ROOT)/flow/ptc_miss/frozen_pins.txt
+export PRE_IO_PLACEMENT_TCL = $(FLOW_COMMON)/base_pins.tcl
+endif
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export IO_PLACER_H = M6
