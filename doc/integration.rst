@@ -174,8 +174,8 @@ insertion to its port registers. The same holds for ``aclk`` and the
 registers on the AXI port. The Liberty views carry that insertion in their
 arcs.
 
-Both limits are met in flat timing of the base's r10 top with the r12c
-bank, skew with 14.0 ps to spare. The final drop's top is not yet within the skew limit
+Both limits are met in flat timing of the base's r13 top with the r12c
+bank and the r5 miss partition, skew with 20.3 ps to spare. The final drop's top is not yet within the skew limit
 (145.1 ps at SS in r10). The chip should take the insertion from the
 final Liberty views and not from the figures below.
 
@@ -186,18 +186,18 @@ final Liberty views and not from the figures below.
      - Value
      - Run
    * - ``core_clk`` insertion, flat timing, SS
-     - 528.6 ps (top registers 452.4 to 514.0 ps, banks 461.5 to 526.8 ps,
-       ``u_miss`` 468.9 to 528.6 ps)
-     - r12c
+     - 524.7 ps (top registers 446.8 to 508.7 ps, banks 458.5 to 519.7 ps,
+       ``u_miss`` 465.0 to 524.7 ps)
+     - r13
    * - ``core_clk`` insertion, flat timing, FF
-     - 353.2 ps
-     - r12c
+     - 347.5 ps
+     - r13
    * - ``core_clk`` skew, flat timing
-     - 76.2 ps at SS, 86.0 ps at FF
-     - r12c
+     - 78.0 ps at SS, 79.7 ps at FF
+     - r13
    * - ``axi_clk`` registers, flat timing, SS
-     - 293.2 to 315.6 ps
-     - r12c
+     - 290.4 to 312.8 ps
+     - r13
 
 Resets
 ------

@@ -84,3 +84,10 @@ r12,84fdf6f,ptc_bank_quota,GDS,-25.2,,5.9,0,0,2075.9,,,final drop's bank with th
 r12d,9118904,ptc_bank_quota,GDS,-34.6,-474.4,5.7,0,0,2141.8,,,final drop's bank with the registered compare mask, from synthesis on four threads without an ECO stage: setup -34.6 ps (79 endpoints, own_quota to the tag gate enables), hold +5.7 ps, clock slew 82.9 ps on 11 pins; port skew, electrical, frozen, LVS pass
 r12d,9118904,ptc_top_quota,flat,-34.6,-727.3,3.1,,,,,,flat timing of the drop's r10 top with the r12d bank and the r8 miss partition: setup the bank's own; hold +3.1 ps at FF; skew 154.6 ps at SS and 130.1 ps at FF (bank latest 557.8 ps, top earliest 403.3 ps)
 r12t,6bc4058,ptc_top,ECO,,,,,,,,,ECO pass of the r9 top on the r12c bank views started by hand in a variant of its own: stopped at once on a missing bank view folder for that variant and not run again
+r13,85a1516,ptc_miss,global route,0.3,,10.0,0,,,,,AR queue head in a register; inputs from the top zone at 400 ps; fill registers and their buffers pulled to within 15 um of their pins (125 of 256 moved): setup +0.3 ps and hold +10.0 ps after the repair (-32.0 and -17.4 ps in r5)
+r13,85a1516,ptc_miss,detailed route,,,,,18,,,,stopped at 18 markers after the eighth iteration (3 h 55 min on eight threads beside two other routes) when its pins were found moved from r5's (927 of 1052); pins frozen to r5's at 6b887af
+r13,790272b,ptc_top,GDS,,,,0,0,,,,built again from synthesis on the r12c bank's views and the r5 miss partition's in 74 min on twelve threads; detailed route 0 markers
+r13,b22a5ad,ptc_top,ECO (GDS),26.1,,-3.6,0,0,,,,one ECO pass (108 clock delay buffers): sign-off hold -3.6 ps at FF on 23 scan hops into the completion buffer's staging; setup, clocks, electrical and LVS pass; flat setup -120.4 ps (scan_in[17] into u_bank3)
+r13,0e85db8,ptc_top,ECO (GDS),22.7,,3.0,0,0,,,,second ECO pass (75 hold buffers): sign-off passes setup, hold, clocks, electrical, macros, LVS, IR, gatesim, bench and coverage; flat hold +3.0 ps at FF, skew 78.0 and 79.7 ps, setup -123.0 ps on scan_in[17] into u_bank3 through an unbuffered top wire; scan 24 chains pass
+r13,3daa89c,ptc_bank_quota,GDS,-47.2,-153.6,7.4,0,0,,,,tag written a cycle later again, LRU touched on the match, mask select in a register of its own; routed on four threads without an ECO stage: setup -47.2 ps at the mask select net that detailed route stretched (+5.0 ps at global route); clock slew, electrical, frozen, DRC, LVS, IR, gatesim pass
+r13,3daa89c,ptc_bank_quota,ECO (GDS),-63.4,-595.0,,0,0,,,,one pass of the bank's ECO stage by hand on six threads: setup -63.4 ps (in0_masked to install_dropped) and 419 ps of slew on the select net; the second pass was stopped in detailed route at the session's end

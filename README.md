@@ -8,7 +8,7 @@ in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and our own Tcl hooks, in
 three levels: `ptc_top`, four placed copies of `ptc_bank`, and
 `ptc_miss`, with 29 SRAM macros.
 
-<img src="doc/images/ptc_top_routed.png" width="450" alt="ptc_top routed (run r10)">
+<img src="doc/images/ptc_top_routed.png" width="450" alt="ptc_top routed (run r13)">
 
 **Status: not signed off.** Every level of both revisions has been
 routed, with GDS. `signoff run` has run whole at each base level: the
@@ -26,8 +26,18 @@ bank's worst paths, and the bank is built again on its frozen pins. In
 r12 (`runs/r12_bank_slot_state.rst`) the victim's valid bit is cleared
 with its tag write and the slot state is taken off the key compare, and
 the bank's ECO stage runs twice: its whole sign-off run passes every
-check but the die area goal (SIGNOFF OPEN). The top was not built again
-on that bank; flat timing with it passes hold and skew. Their misses stand in
+check but the die area goal (SIGNOFF OPEN). In r13
+(`runs/r13_miss_budgets_top.rst`) the top was built again from synthesis
+on that bank's views, and its ECO stage now runs twice as well: its
+whole sign-off run passes every check but its levels check, which waits
+on the miss partition, and the die area goal. Flat timing of it passes
+hold and skew but reads -123.0 ps of setup on one chain input of
+`u_bank3`, whose 300 um wire the top leaves unbuffered. The miss
+partition was built again in r13 with an input budget derived from the
+adjacent top zone, a register for its AR queue's head and its fill bus
+registers pulled to their pins. Its global route closed setup (+0.3 ps) and hold (+10.0 ps), against -32.0 and -17.4 ps in r5, but its pin placer had moved 927 of its 1,052 pins from those that the top and the final drop were built on, so the run was stopped in detailed route and its pins are now frozen to r5's. The final drop's bank now
+writes its tag a cycle later again, which took the class-at-quota
+compare off its worst paths. Its sign-off now passes clock slew and every layout check, but setup reads -47.2 ps at the compare mask's select, a net that detailed route stretched, as in the base before its ECO stage; one ECO pass made it -63.4 ps. Their misses stand in
 `signoff/pending` with their figures. The RTL is frozen (see "RTL freeze" in `doc/plan.rst`): a
 later change needs a reason from a report, a review or a failing test,
 named in its commit. The final drop (per-class quota) is specified in
@@ -51,25 +61,25 @@ meets the target where it was measured, not more.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+16.7 ps after its ECO stage, r10; met again with the r12c bank's views); bank met, +5.1 ps after its two ECO passes (r12c; -58.7 ps in r11b and -46.2 ps in r12 before the ECO stage, on the INV compare into the slot state), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -15.1 ps with the r12c bank, only the miss partition's own paths (-58.7 ps with the r11b bank) | r12c: 6bc4058; r11b: 656e65e; r10: e0ae008; r5: 93a900b | open (miss partition) |
-| Clock, core, final drop | 1.0 GHz | setup at SS: top met (+59.2 ps, r10), bank -34.6 ps at the tag gate enables behind the class-at-quota compare (r12d; -32.6 ps in r8 on the victim choice), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met (+11.5 ps), bank met (+5.7 ps, r12d), miss partition -17.9 ps at TT on its dispatch inputs; flat with the r12d bank: setup -34.6 ps (the bank's own), hold +3.1 ps at FF, skew 154.6 ps at SS | r12d: 9118904 (bank); r10: e0ae008 (top, from synthesis); r8: routed at 078e40e, sign-off at 03e0579 (miss) | open |
+| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+22.7 ps after its two ECO passes, r13, built again on the r12c bank's views; +16.7 ps in r10); bank met, +5.1 ps after its two ECO passes (r12c; -58.7 ps in r11b and -46.2 ps in r12 before the ECO stage, on the INV compare into the slot state), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -123.0 ps with the r13 top, on `scan_in[17]` into a chain of `u_bank3` in functional mode through an unbuffered top wire, and -15.1 ps on the r5 miss partition's own paths (-15.1 ps with the r10 top and the r12c bank, -58.7 ps with the r11b bank) | r13: 0e85db8; r12c: 6bc4058; r11b: 656e65e; r10: e0ae008; r5: 93a900b | open (miss partition) |
+| Clock, core, final drop | 1.0 GHz | setup at SS: top met (+59.2 ps, r10), bank -47.2 ps at the compare mask's select after detailed route (r13, with the tag written a cycle later again; -63.4 ps after one ECO pass; -34.6 ps in r12d at the tag gate enables behind the class-at-quota compare), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met (+11.5 ps), bank met (+7.4 ps, r13), miss partition -17.9 ps at TT on its dispatch inputs; flat with the r12d bank: setup -34.6 ps (the bank's own), hold +3.1 ps at FF, skew 154.6 ps at SS | r13: 3daa89c (bank); r10: e0ae008 (top, from synthesis); r8: routed at 078e40e, sign-off at 03e0579 (miss) | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
-| Hold at SS and FF | no violation | sign-off: top met (+3.1 ps after its ECO stage, r10; -0.3 ps on one scan hop in r7), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r12c; -7.4 ps after one pass, r12), miss partition -12.7 ps (staging inputs, where the budget's OCV leaves too little setup room for delay cells, r9); flat met, +3.1 ps at FF and +19.1 ps at SS with the r12c bank | r12c: 6bc4058; r10: e0ae008; r9: d8d22a0; r5: 93a900b | open (miss partition) |
+| Hold at SS and FF | no violation | sign-off: top met (+3.0 ps at FF after its two ECO passes, r13; -3.6 ps on 23 scan hops after one pass; +3.1 ps in r10), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r12c; -7.4 ps after one pass, r12), miss partition -12.7 ps (staging inputs, where the budget's OCV leaves too little setup room for delay cells, r9); flat met, +3.0 ps at FF and +11.5 ps at SS with the r13 top and the r12c bank | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r9: d8d22a0; r5: 93a900b | open (miss partition) |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 6bc4058 (r12c; first at 665850e) | met |
 | Hit latency | at most 12 cycles | 8 cycles | bench `test=workload`, bank sign-off at 6bc4058 (r12c; first at 665850e) | met |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9%; final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | bank: sign-off at 6bc4058 (r12c); miss and top: CI trial at 8e49b0a; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r12c sign-off run, as in r11), miss 96.7% / 95%, top 96.7% / 90%; final drop: bank 96.7% / 90% with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 93.3% / 95% | base: bank in its r12c sign-off run at 6bc4058, miss and top `signoff run --only coverage,mutants` at 515ab15; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8; the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
+| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r12c sign-off run, as in r11), miss 96.7% / 95%, top 96.7% / 90%; final drop: bank 93.3% / 90% at 3daa89c (r13; 96.7% / 90% before, the tag gate's inverted clock now survives) with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 93.3% / 95% | base: bank in its r12c sign-off run at 6bc4058, miss and top `signoff run --only coverage,mutants` at 515ab15; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8; the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
 | Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.0% at 58 x 175 um (routed on the base's pins, own target script, r6), miss 48.9% at 89.2 x 175 um (global route, r6); base: bank 44.0% (r4), miss 48.4% (r5) | r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | open: the miss partition's frozen outline leaves it at 48.9% |
 | SLVT share | at most 28% | bank 10.1%, miss 8.2%, top 10.4%; final drop's bank 6.4% | r7: d6c35fe; r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | met |
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
-| Clock insertion | at most 595 ps | 528.6 ps at SS (flat, r10 top after its ECO stage with the r12c bank, latest in `u_miss`; the banks' latest at 526.8 ps); 559.8 ps with the r11b bank before its ECO stage; final drop 548.4 ps (r10) | r12c: 6bc4058; r10: e0ae008 | met |
-| Clock skew | at most 100 ps | 76.2 ps at SS and 86.0 ps at FF (flat, r10 top after its ECO stage, which delays the top's clock cells with registers before 452 ps, with the r12c bank; 88.5 and 92.1 ps with the r8 bank, 107.4 and 105.3 ps with the r11b bank before its ECO stage). Final drop: 145.1 ps at SS and 130.6 ps at FF (r10; its ECO trial reached 116.9 ps and broke hold) | r12c: 6bc4058; r10: e0ae008 | base met; final drop open |
-| DRC, LVS | clean | top: LVS passes and no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r12c, after its two ECO passes) and miss partition (r5) clean in their own sign-off; the top's LVS passes again with the r12c bank's GDS merged in. Final drop: bank DRC and LVS clean (r8), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r12c: 6bc4058; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b | met where run |
-| Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r10 top after its ECO stage and on the final drop's r10 top alike (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
+| Clock insertion | at most 595 ps | 524.7 ps at SS (flat, r13 top after its two ECO passes with the r12c bank and the r5 miss partition, latest in `u_miss`; 528.6 ps with the r10 top); 559.8 ps with the r11b bank before its ECO stage; final drop 548.4 ps (r10) | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008 | met |
+| Clock skew | at most 100 ps | 78.0 ps at SS and 79.7 ps at FF (flat, r13 top after its two ECO passes, which delay the top's clock cells with registers before 452 ps, with the r12c bank and the r5 miss partition; 76.2 and 86.0 ps with the r10 top; 88.5 and 92.1 ps with the r8 bank, 107.4 and 105.3 ps with the r11b bank before its ECO stage). Final drop: 145.1 ps at SS and 130.6 ps at FF (r10; its ECO trial reached 116.9 ps and broke hold) | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008 | base met; final drop open |
+| DRC, LVS | clean | top: LVS passes (r13, after its two ECO passes, with the r12c bank's and the r5 miss partition's GDS); no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r12c, after its two ECO passes) and miss partition (r5) clean in their own sign-off; the top's LVS passes again with the r12c bank's GDS merged in. Final drop: bank DRC and LVS clean (r8), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r12c: 6bc4058; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b | met where run |
+| Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r13 top after its two ECO passes, as on the r10 top and the final drop's r10 top (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8, and r10 for the drop's rebuilt top); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
-| Scan shift | every chain | top 24 chains across the hierarchy, 3,562 shifts each (r10 top after its ECO stage, with the r12c bank's ECO netlist and the r5 miss partition), bank 4 chains (r12c ECO netlist), miss partition 5 chains (r5): all pass | r12c: 6bc4058; r10: e0ae008; r5: 93a900b | met |
+| Scan shift | every chain | top 24 chains across the hierarchy, 3,562 shifts each (r13 top after its two ECO passes, with the r12c bank's ECO netlist and the r5 miss partition), bank 4 chains (r12c ECO netlist), miss partition 5 chains (r5): all pass | r12c: 6bc4058; r10: e0ae008; r5: 93a900b | met |
 
 ## Layout
 
@@ -77,9 +87,9 @@ meets the target where it was measured, not more.
 |---|---|
 | `ptc_bank` | <img src="doc/images/ptc_bank_routed.png" width="120"> (routed and finished on the frozen pins, r12 at 83858a4, 58 x 175 um, before its ECO stage) |
 | `ptc_bank`, ECO stage | <img src="doc/images/ptc_bank_eco_routed.png" width="120"> (r12 database after the two passes of `make eco-ptc_bank`, r12c at 6bc4058: SIGNOFF OPEN, only the die area goal open) |
-| `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (routed and finished again in r12d at 9118904, on the base's pins) |
+| `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (routed and finished again in r13 at 3daa89c, on the base's pins, before an ECO stage) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished in r5 at 93a900b) |
-| `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (r9 database after `make eco-ptc_top`, routed and finished in r10 at e0ae008, on the bank's ECO views and the r5 miss partition) |
+| `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (built again from synthesis on the r12c bank's views and the r5 miss partition's, after the two passes of its ECO stage, r13 at 0e85db8) |
 | `ptc_miss`, final drop | <img src="doc/images/ptc_miss_quota_routed.png" width="150"> (routed and finished in r8 at 078e40e) |
 | `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (built again from its synthesis database on the drop's final views, routed and finished in r10 at e0ae008) |
 
@@ -121,7 +131,7 @@ minutes at commit c78c4b2 beside a scan simulation. Other targets:
 | `make finish-LEVEL` | one partition to GDS; the top with `make BLOCK_VIEW_STAGE=6_final finish-ptc_top` |
 | `make BLOCK_VIEW_STAGE=6_final VIEW_STAGE_ptc_miss=5_1_grt route-ptc_top`, then `make top-final-views` | the top routed against a partition's global-route views while that partition is in detailed route, then finished and merged on the final views; for judging only: the top's database keeps the partition masters that its floorplan read, so the final drop's top routed this way had LVS shorts at the miss partition's pins (r8, and again in r9 when placed and routed anew from that floorplan) |
 | `make views` | every level's hand-off views of both revisions under `build/views`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode |
-| `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`; the bank's runs twice, through `base_eco1`); `make signoff` runs it on the bank and the top, whose sign-off, flat timing, scan and views then read the ECO database. The miss partition's ECO and the final drop's bank and top ECOs were tried in r9 and r10 and are not handed off |
+| `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`; the bank's and the top's run twice, through `base_eco1`); `make signoff` runs it on the bank and the top, whose sign-off, flat timing, scan and views then read the ECO database. The miss partition's ECO and the final drop's bank and top ECOs were tried in r9, r10 and r13 and are not handed off |
 | `make function-quota` | the final drop's function checks at every level, outside CI |
 | `make scan-LEVEL` | scan shift simulation of every chain of a level (`scripts/scan_shift`) |
 | `make targets-LEVEL` | own target checks on a final database: SLVT share, utilization, outline, pin sides, channels, routing layers |
@@ -201,30 +211,39 @@ and cause. What is open:
   and the ECO's delay buffers cannot fit (r9); wire between the input
   buffer and the register, or less insertion delay, is the next attempt.
   The ECO trial on this database was stopped in detailed route (r9).
-- The top (r10, its ECO stage on the r9 database, which was built on
-  the bank's ECO views and the r5 miss partition): every layout and
-  timing check of sign-off that ran passes (setup +16.7 ps, hold +3.1
-  ps), and flat skew is 88.5 ps at SS and 92.1 ps at FF. The ECO stage
+  In r13 the partition was built again with a register for its AR
+  queue's head, 400 ps instead of 820 ps on the inputs from the adjacent
+  top zone (derived in `doc/constraints.rst` from the 203 ps that flat
+  timing measured), and its fill bus registers pulled to their pins.
+  Global route then read setup +0.3 ps and hold +10.0 ps after the
+  repair, but the pin placer had moved 927 of the 1,052 pins from those
+  that the top and the final drop were built on, so the run was stopped
+  in detailed route (18 markers). The base now places every pin of the
+  partition from r5's boxes (`flow/ptc_miss/frozen_pins.txt`), and the
+  partition must be built again.
+- The top (r13, built again from synthesis on the r12c bank's views and
+  the r5 miss partition's, then two ECO passes): its whole sign-off run
+  passes setup (+22.7 ps), hold (+3.0 ps at FF), clocks, electrical,
+  macros, LVS, IR (1.86%), gatesim, bench and coverage. The ECO stage
   delays the top's core-clock gates and buffers whose registers stand
-  before 452 ps at SS, where their paths keep room. Open are `levels`
-  (the partitions fail), the die area goal, and the flat setup of the
-  miss partition's own paths (-15.1 ps with the r12c bank). With the
-  r12c bank flat hold (+3.1 ps at FF) and skew (76.2 ps at SS, 86.0 ps
-  at FF) pass. The top's database was not built again on that bank:
-  sign-off with the r12c views finds the bank's LEF changed since the
-  top's floorplan read it (the obstructions end at 57.875 um instead of
-  57.971 um, pins equal) and three top nets of the fill bus into the
-  banks at up to 440 ps of slew, since the bank's input model now loads
-  them more (`fil_data[179]` 12.0 fF at SS, 1.1 fF before); slack, clocks
-  and LVS pass.
+  before 452 ps at SS, where their paths keep room, and its second pass
+  repairs the hold that the first pass's route took back (-3.6 ps at FF
+  on 23 scan hops). Flat hold (+3.0 ps at FF) and skew (78.0 ps at SS,
+  79.7 ps at FF) pass. Open are `levels` (the partitions fail or are
+  open), the die area goal, and flat setup: -123.0 ps on `scan_in[17]`
+  into a chain of `u_bank3` in functional mode, which the top drives
+  through 300 um of unbuffered wire, since the partitions' views carry
+  no slew limit and give the pin a fixed setup time, and -15.1 ps on the
+  r5 miss partition's own paths.
 - The final drop (r8 to r10, `runs/r8_budgets_quota.rst`, `runs/r9_eco_top.rst`, `runs/r10_skew_quota_top.rst`): all three levels
   are routed and finished on the base's pins, and sign-off's layout
-  checks ran at each. The bank, routed again in r12d with the base's two
-  slot-state changes and a registered compare mask, misses setup by
-  34.6 ps at the tag gate enables behind its class-at-quota compare and
-  clock slew (82.9 ps on 11 pins); hold, port skew, electrical, frozen
-  and LVS pass (DRC, IR and gatesim passed on r8 and were not run on
-  r12d). The miss partition's pin boxes
+  checks ran at each. The bank, routed again in r13 with its tag written
+  a cycle later again and its compare mask selected by a register of
+  its own, misses setup by 47.2 ps at that select, a net that detailed
+  route stretched as in the base before its ECO stage. Hold, clock
+  slew, port skew, electrical, frozen pins and outline, DRC, LVS, IR and
+  gatesim pass. One pass of the bank's ECO stage made setup -63.4 ps, so
+  the drop still hands off its own database. The miss partition's pin boxes
   are 1 nm wider than the base's (the flow now copies them exactly, but
   the partition was not placed again), and it misses setup, hold and
   slew as listed in `signoff/pending`. The top, built again from its
