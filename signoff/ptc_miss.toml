@@ -13,11 +13,19 @@ sdc = ["constraints/ptc_miss.shift.sdc"]
 # Outside the partition a path has 820 ps of the 1 ns period: 150 ps launch in the other level,
 # 100 ps of skew between levels and 570 ps of channel.
 [[timing.port]]
-name = ["dsp0_*", "dsp1_*", "mrq0_*", "mrq1_*", "mrs_*", "frq_*", "fil_data*", "mst_*", "qst_full*"]
+name = ["mrs_valid", "mrs_lane", "mrs_seq*", "mrs_nexthop*", "mrs_flags*", "frq_valid", "frq_op*", "frq_bank*",
+        "frq_vrf*", "frq_root*", "frq_class*", "frq_beat*", "frq_stale", "fil_data*", "mst_*", "qst_full*"]
 input_ns = [0.0, 0.82]
 output_ns = [0.0, 0.82]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# The inputs from the top zone come from registers across the 12 um gap, so their channel gets
+# 150 ps and the path outside 400 ps (doc/constraints.rst).
+[[timing.port]]
+name = ["dsp0_*", "dsp1_*", "mrq0_*", "mrq1_*", "mrs_ready", "frq_grant"]
+input_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
 
 # Neither synchronised reset has a register at the pin, and each fans out to every reset flop
 # of its domain, so its channel gets 350 ps and u_miss 370 ps.
