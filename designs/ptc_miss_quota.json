@@ -67,7 +67,7 @@
       "+test=reset_min +seed=9 +verilator+rand+reset+2",
       "+test=random +seed=10 +quota=victim",
       "+test=random +seed=11 +quota=meet",
-      "+test=workload +seed=12 +quota=traffic"
+      "+test=workload +seed=12 +quota=traffic +then=hit_latency"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_miss"

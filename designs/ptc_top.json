@@ -54,7 +54,7 @@
       "+test=reset_min +seed=9 +verilator+rand+reset+2",
       "+test=random +seed=10",
       "+test=random +seed=11",
-      "+test=workload +seed=12"
+      "+test=workload +seed=12 +then=hit_latency"
     ],
     "timescale": "1ns/1ps"
   },

@@ -718,12 +718,21 @@ package ptc_model_pkg;
       end
       if (beat.must_hit)
         return "miss where the block is cached";
-      if (beat.miss_means_error && axi_resets[$].release_time < 0.0)
-        return "fetched result during an AXI reset for a lookup accepted in it";
+      if (beat.miss_means_error && accepted_reset_open(beat))
+        return "fetched result during the AXI reset in which the lookup was accepted";
       if (!fetch_permitted(beat))
         return "fetched result with no successful fetch of the block";
       record_miss(beat.name, beat.len);
       return "";
+    endfunction
+
+    // A lookup accepted in an AXI reset may get its entry from a fetch issued
+    // after that reset's acknowledge, so only a result inside it is wrong.
+    function automatic bit accepted_reset_open(ptc_beat beat);
+      foreach (axi_resets[i])
+        if (axi_resets[i].assert_time <= beat.accept_time && axi_resets[i].release_time < 0.0)
+          return 1;
+      return 0;
     endfunction
 
     function string result(int lane, bit [15:0] nexthop, bit [3:0] flags, longint cycle, realtime now);

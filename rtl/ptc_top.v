@@ -177,6 +177,8 @@ module ptc_top (
     wire         lane1_valid;
     wire [104:0] lane1_entry;
     wire         lane1_pop;
+    wire         lane0_push_barrier;
+    wire         lane1_push_barrier;
 
     ptc_top_lane u_lane0 (
         .clk          (clk),
@@ -193,6 +195,7 @@ module ptc_top (
         .lk_tclass    (lk0_tclass),
         .lk_len       (lk0_len),
         .push         (lane0_push),
+        .push_barrier (lane0_push_barrier),
         .head_valid   (lane0_valid),
         .head_entry   (lane0_entry),
         .head_pop     (lane0_pop)
@@ -213,6 +216,7 @@ module ptc_top (
         .lk_tclass    (lk1_tclass),
         .lk_len       (lk1_len),
         .push         (lane1_push),
+        .push_barrier (lane1_push_barrier),
         .head_valid   (lane1_valid),
         .head_entry   (lane1_entry),
         .head_pop     (lane1_pop)
@@ -235,6 +239,54 @@ module ptc_top (
     wire         slot1_lane;
     wire [7:0]   slot1_seq;
     wire [13:0]  slot1_len;
+    wire         slot0_held;
+    wire         slot1_held;
+
+    // RETRY QUEUES
+    wire         retry0_valid;
+    wire [67:0]  retry0_record;
+    wire         retry0_full;
+    wire         retry0_pop;
+    wire         lane0_held_pop;
+    wire         lane0_held_hit;
+    wire         lane0_retry_push;
+    wire [67:0]  lane0_retry_record;
+    wire         retry1_valid;
+    wire [67:0]  retry1_record;
+    wire         retry1_full;
+    wire         retry1_pop;
+    wire         lane1_held_pop;
+    wire         lane1_held_hit;
+    wire         lane1_retry_push;
+    wire [67:0]  lane1_retry_record;
+
+    ptc_top_retry u_retry0 (
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
+        .held_pop    (lane0_held_pop),
+        .pop         (retry0_pop),
+        .head_valid  (retry0_valid),
+        .head_record (retry0_record),
+        .full        (retry0_full),
+        .held_hit    (lane0_held_hit),
+        .push        (lane0_retry_push),
+        .push_record (lane0_retry_record)
+    );
+
+    ptc_top_retry u_retry1 (
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
+        .held_pop    (lane1_held_pop),
+        .pop         (retry1_pop),
+        .head_valid  (retry1_valid),
+        .head_record (retry1_record),
+        .full        (retry1_full),
+        .held_hit    (lane1_held_hit),
+        .push        (lane1_retry_push),
+        .push_record (lane1_retry_record)
+    );
 
     ptc_top_arbiter u_arbiter (
         .clk                (clk),
@@ -249,6 +301,18 @@ module ptc_top (
         .lane1_valid        (lane1_valid),
         .lane1_entry        (lane1_entry),
         .lane1_pop          (lane1_pop),
+        .lane0_push_barrier (lane0_push_barrier),
+        .lane1_push_barrier (lane1_push_barrier),
+        .retry0_valid       (retry0_valid),
+        .retry0_record      (retry0_record),
+        .retry0_full        (retry0_full),
+        .retry0_pop         (retry0_pop),
+        .lane0_held_pop     (lane0_held_pop),
+        .retry1_valid       (retry1_valid),
+        .retry1_record      (retry1_record),
+        .retry1_full        (retry1_full),
+        .retry1_pop         (retry1_pop),
+        .lane1_held_pop     (lane1_held_pop),
         .frq_valid          (frq_valid),
         .frq_op             (frq_op),
         .frq_bank           (frq_bank),
@@ -274,6 +338,7 @@ module ptc_top (
         .slot0_lane         (slot0_lane),
         .slot0_seq          (slot0_seq),
         .slot0_len          (slot0_len),
+        .slot0_held         (slot0_held),
         .dsp1_valid         (dsp1_valid),
         .dsp1_op            (dsp1_op),
         .dsp1_bank          (dsp1_bank),
@@ -289,7 +354,8 @@ module ptc_top (
         .slot1_prefix_error (slot1_prefix_error),
         .slot1_lane         (slot1_lane),
         .slot1_seq          (slot1_seq),
-        .slot1_len          (slot1_len)
+        .slot1_len          (slot1_len),
+        .slot1_held         (slot1_held)
     );
 
     // BANKS
@@ -521,6 +587,7 @@ module ptc_top (
         .slot0_lane          (slot0_lane),
         .slot0_seq           (slot0_seq),
         .slot0_len           (slot0_len),
+        .slot0_held          (slot0_held),
         .slot0_bank          (dsp0_bank),
         .slot0_vrf           (dsp0_vrf),
         .slot0_root          (dsp0_root),
@@ -534,6 +601,7 @@ module ptc_top (
         .slot1_lane          (slot1_lane),
         .slot1_seq           (slot1_seq),
         .slot1_len           (slot1_len),
+        .slot1_held          (slot1_held),
         .slot1_bank          (dsp1_bank),
         .slot1_vrf           (dsp1_vrf),
         .slot1_root          (dsp1_root),
@@ -569,7 +637,13 @@ module ptc_top (
         .mrq1_lane           (mrq1_lane),
         .mrq1_seq            (mrq1_seq),
         .mrq1_class          (mrq1_class),
-        .mrq1_len            (mrq1_len)
+        .mrq1_len            (mrq1_len),
+        .lane0_held_hit      (lane0_held_hit),
+        .lane0_retry_push    (lane0_retry_push),
+        .lane0_retry_record  (lane0_retry_record),
+        .lane1_held_hit      (lane1_held_hit),
+        .lane1_retry_push    (lane1_retry_push),
+        .lane1_retry_record  (lane1_retry_record)
     );
 
     // MISS ANSWERS

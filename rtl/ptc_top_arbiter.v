@@ -14,6 +14,20 @@ module ptc_top_arbiter (
     input  wire         lane1_valid,
     input  wire [104:0] lane1_entry,
     output wire         lane1_pop,
+    input  wire         lane0_push_barrier,     // pushed beat is an INV or REG_WRITE
+    input  wire         lane1_push_barrier,
+
+    // RETRY QUEUES
+    input  wire         retry0_valid,
+    input  wire [67:0]  retry0_record,
+    input  wire         retry0_full,
+    output wire         retry0_pop,
+    output wire         lane0_held_pop,         // lookup of the lane queue dispatched under hold
+    input  wire         retry1_valid,
+    input  wire [67:0]  retry1_record,
+    input  wire         retry1_full,
+    output wire         retry1_pop,
+    output wire         lane1_held_pop,
 
     // FILL-OP REQUESTS
     input  wire         frq_valid,
@@ -43,6 +57,7 @@ module ptc_top_arbiter (
     output wire         slot0_lane,
     output wire [7:0]   slot0_seq,
     output wire [13:0]  slot0_len,
+    output wire         slot0_held,
 
     // DISPATCH, SLOT 1 (YOUNGER)
     output wire         dsp1_valid,
@@ -60,7 +75,8 @@ module ptc_top_arbiter (
     output wire         slot1_prefix_error,
     output wire         slot1_lane,
     output wire [7:0]   slot1_seq,
-    output wire [13:0]  slot1_len
+    output wire [13:0]  slot1_len,
+    output wire         slot1_held
 );
 
     localparam OP_LOCAL       = 2'd0;
@@ -70,32 +86,98 @@ module ptc_top_arbiter (
     localparam OP_FILL_COMMIT = 3'd6;
 
     // ACCEPTANCE ORDER
-    reg  [7:0] order_lane;                   // lane of each queued entry, oldest in bit 0
+    reg  [7:0] order_lane;                   // lane of each queued beat, oldest in bit 0
+    reg  [7:0] order_barrier;                // queued beat is an INV or REG_WRITE
     reg  [3:0] order_count;
 
-    wire oldest_lane = order_lane[0];
-    wire oldest_valid = (order_count != 4'd0);
-    wire second_valid = (order_count >= 4'd2) & (order_lane[1] != order_lane[0]);
+    // Every beat ahead of a lane's queue head belongs to the other lane, whose
+    // queue holds at most four.
+    reg     [2:0] head0_position;
+    reg     [2:0] head1_position;
+    integer       position;
+
+    always @(*) begin
+        head0_position = 3'd4;
+        head1_position = 3'd4;
+        for (position = 3; position >= 0; position = position - 1) begin
+            if (!order_lane[position])
+                head0_position = position[2:0];
+            if (order_lane[position])
+                head1_position = position[2:0];
+        end
+    end
+
+    wire [7:0] ahead0 = (8'd1 << head0_position) - 8'd1;
+    wire [7:0] ahead1 = (8'd1 << head1_position) - 8'd1;
+    wire       barrier_ahead0 = |(order_barrier & ahead0 & 8'hfe);
+    wire       barrier_ahead1 = |(order_barrier & ahead1 & 8'hfe);
 
     // LANE CANDIDATES
-    wire [104:0] oldest_entry = oldest_lane ? lane1_entry : lane0_entry;
-    wire [104:0] second_entry = oldest_lane ? lane0_entry : lane1_entry;
+    // A lane offers its oldest retry while the hold is low, and its queue head
+    // otherwise. Retries were accepted before every queued beat.
+    reg hold;
 
-    wire        oldest_prefix;
-    wire        oldest_prefix_error;
-    wire        oldest_main;
-    wire [1:0]  oldest_op;
-    wire [7:0]  oldest_seq;
-    wire [1:0]  oldest_bank;
-    wire [15:0] oldest_vrf;
-    wire [15:0] oldest_root;
-    wire [7:0]  oldest_index;
-    wire [3:0]  oldest_class;
-    wire [13:0] oldest_len;
-    wire [31:0] oldest_mask;
+    wire retry0_go = retry0_valid & !hold;
+    wire retry1_go = retry1_valid & !hold;
 
-    assign {oldest_prefix, oldest_prefix_error, oldest_main, oldest_op, oldest_seq, oldest_bank,
-            oldest_vrf, oldest_root, oldest_index, oldest_class, oldest_len, oldest_mask} = oldest_entry;
+    wire [7:0]  retry0_seq;
+    wire [13:0] retry0_len;
+    wire [1:0]  retry0_bank;
+    wire [15:0] retry0_vrf;
+    wire [15:0] retry0_root;
+    wire [7:0]  retry0_index;
+    wire [3:0]  retry0_class;
+    wire [7:0]  retry1_seq;
+    wire [13:0] retry1_len;
+    wire [1:0]  retry1_bank;
+    wire [15:0] retry1_vrf;
+    wire [15:0] retry1_root;
+    wire [7:0]  retry1_index;
+    wire [3:0]  retry1_class;
+
+    assign {retry0_seq, retry0_len, retry0_bank, retry0_vrf, retry0_root, retry0_index, retry0_class} = retry0_record;
+    assign {retry1_seq, retry1_len, retry1_bank, retry1_vrf, retry1_root, retry1_index, retry1_class} = retry1_record;
+
+    wire [104:0] retry0_entry = {3'b001, OP_LOOKUP, retry0_seq, retry0_bank, retry0_vrf, retry0_root,
+                                 retry0_index, retry0_class, retry0_len, 32'd0};
+    wire [104:0] retry1_entry = {3'b001, OP_LOOKUP, retry1_seq, retry1_bank, retry1_vrf, retry1_root,
+                                 retry1_index, retry1_class, retry1_len, 32'd0};
+
+    wire candidate0_valid = retry0_go | lane0_valid;
+    wire candidate1_valid = retry1_go | lane1_valid;
+    wire both_valid = candidate0_valid & candidate1_valid;
+
+    // The first candidate is a retry where there is one, else the older queue head.
+    wire first_lane = both_valid ? (retry0_go ? 1'b0 : retry1_go ? 1'b1 : order_lane[0]) : !candidate0_valid;
+    wire first_valid = candidate0_valid | candidate1_valid;
+    wire second_valid = both_valid;
+
+    wire         first_retry = first_lane ? retry1_go : retry0_go;
+    wire         second_retry = first_lane ? retry0_go : retry1_go;
+    wire         first_full = first_lane ? retry1_full : retry0_full;
+    wire         second_full = first_lane ? retry0_full : retry1_full;
+    wire [2:0]   second_position = first_lane ? head0_position : head1_position;
+    wire         second_barrier_ahead = first_lane ? barrier_ahead0 : barrier_ahead1;
+    wire [104:0] first_entry = first_lane ? (retry1_go ? retry1_entry : lane1_entry)
+                                          : (retry0_go ? retry0_entry : lane0_entry);
+    wire [104:0] second_entry = first_lane ? (retry0_go ? retry0_entry : lane0_entry)
+                                           : (retry1_go ? retry1_entry : lane1_entry);
+
+    wire        first_prefix;
+    wire        first_prefix_error;
+    wire        first_main;
+    wire [1:0]  first_op;
+    wire [7:0]  first_seq;
+    wire [1:0]  first_bank;
+    wire [15:0] first_vrf;
+    wire [15:0] first_root;
+    wire [7:0]  first_index;
+    wire [3:0]  first_class;
+    wire [13:0] first_len;
+    wire [31:0] first_mask;
+
+    assign {first_prefix, first_prefix_error, first_main, first_op, first_seq, first_bank,
+            first_vrf, first_root, first_index, first_class, first_len, first_mask} = first_entry;
 
     wire        second_prefix;
     wire        second_prefix_error;
@@ -113,9 +195,10 @@ module ptc_top_arbiter (
     assign {second_prefix, second_prefix_error, second_main, second_op, second_seq, second_bank,
             second_vrf, second_root, second_index, second_class, second_len, second_mask} = second_entry;
 
-    wire       oldest_lookup = oldest_main & (oldest_op == OP_LOOKUP);
+    wire       first_lookup = first_main & (first_op == OP_LOOKUP);
     wire       second_lookup = second_main & (second_op == OP_LOOKUP);
-    wire [3:0] oldest_macro = 4'b0001 << oldest_index[4:3];
+    wire [3:0] first_macro = 4'b0001 << first_index[4:3];
+    wire [3:0] second_macro = 4'b0001 << second_index[4:3];
 
     // FILL REQUEST
     reg         fill_valid;
@@ -148,7 +231,8 @@ module ptc_top_arbiter (
 
     wire       fill_tag = (fill_op == OP_FILL_ALLOC) | (fill_op == OP_FILL_COMMIT);
     wire [3:0] fill_macro = (fill_op != OP_FILL_WRITE) ? 4'b0000 : fill_beat[0] ? 4'b1100 : 4'b0011;
-    wire       fill_urgent = fill_valid & (fill_wait == 3'd4);
+    // Under hold the lanes can fill both slots in every cycle, so a fill op wins at once.
+    wire       fill_urgent = fill_valid & ((fill_wait == 3'd4) | hold);
 
     reg [7:0] fill_index;
 
@@ -161,19 +245,39 @@ module ptc_top_arbiter (
     end
 
     // ARBITRATION
-    // The younger lane head goes only beside the oldest one, so no beat passes an older beat of the other lane.
-    reg hold;
+    // A beat may pass older beats of the other lane that wait, but never an
+    // older INV or REG_WRITE. Under hold a lane dispatches a lookup only while
+    // it has fewer than eight held lookups in flight or waiting for retry.
+    wire first_fill_conflict = first_lookup & fill_valid & (first_bank == fill_bank)
+                             & (fill_tag | (|(fill_macro & first_macro)));
+    wire second_fill_conflict = second_lookup & fill_valid & (second_bank == fill_bank)
+                              & (fill_tag | (|(fill_macro & second_macro)));
+    wire first_second_conflict = first_lookup & second_lookup & (first_bank == second_bank);
 
-    wire oldest_second_conflict = oldest_lookup & second_lookup & (oldest_bank == second_bank);
-    wire oldest_fill_conflict = oldest_lookup & fill_valid & (oldest_bank == fill_bank)
-                              & (fill_tag | (|(fill_macro & oldest_macro)));
+    // A queue head that goes first is the oldest queued beat.
+    wire first_allowed = !(first_lookup & hold & first_full);
 
-    wire oldest_go = oldest_valid & !(oldest_lookup & hold) & !(fill_urgent & oldest_fill_conflict);
-    wire second_go = oldest_go & second_valid & !(second_lookup & hold) & !oldest_second_conflict & !fill_urgent;
-    wire fill_go = fill_valid & (fill_urgent | (!second_go & !(oldest_go & oldest_fill_conflict)));
+    // A barrier in position 0 goes as the first candidate unless that is a retry.
+    wire second_clear = !second_barrier_ahead & !(order_barrier[0] & (second_position != 3'd0) & first_retry);
+    wire second_allowed = second_retry | (second_clear & !(second_lookup & hold & second_full));
 
-    assign lane0_pop = (oldest_go & !oldest_lane) | (second_go & oldest_lane);
-    assign lane1_pop = (oldest_go & oldest_lane) | (second_go & !oldest_lane);
+    wire first_go = first_valid & first_allowed & !(fill_urgent & first_fill_conflict);
+    wire second_go = second_valid & second_allowed & !(fill_urgent & second_fill_conflict)
+                   & !(first_go & (first_second_conflict | fill_urgent));
+    wire fill_go = fill_valid & !(first_go & second_go) & !(first_go & first_fill_conflict)
+                 & !(second_go & second_fill_conflict);
+
+    wire candidate0_go = first_lane ? second_go : first_go;
+    wire candidate1_go = first_lane ? first_go : second_go;
+    wire candidate0_lookup = first_lane ? second_lookup : first_lookup;
+    wire candidate1_lookup = first_lane ? first_lookup : second_lookup;
+
+    assign retry0_pop = candidate0_go & retry0_go;
+    assign retry1_pop = candidate1_go & retry1_go;
+    assign lane0_pop = candidate0_go & !retry0_go;
+    assign lane1_pop = candidate1_go & !retry1_go;
+    assign lane0_held_pop = lane0_pop & candidate0_lookup & hold;
+    assign lane1_held_pop = lane1_pop & candidate1_lookup & hold;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -190,45 +294,97 @@ module ptc_top_arbiter (
         if (!rst_n)
             checks_armed <= 1'b1;
 
+    wire [8:0] occupied = (9'd1 << order_count) - 9'd1;
+
     always @(posedge clk) begin
-        if (checks_armed && rst_n)
-            assert (!oldest_valid || (oldest_lane ? lane1_valid : lane0_valid));
+        if (checks_armed && rst_n) begin
+            assert (lane0_valid == |(~order_lane & occupied[7:0]));
+            assert (lane1_valid == |(order_lane & occupied[7:0]));
+        end
     end
 
     // ORDER UPDATE
-    // The next order is built for zero, one and two pops ahead of the grant decision, which then only selects.
-    function [11:0] order_after;
-        input [7:0] lanes;
-        input [3:0] count;
-        input [1:0] pops;
-        input       push0;
-        input       push1;
-        reg   [7:0] shifted;
-        reg   [3:0] kept;
-        reg   [3:0] lane1_position;
+    // The next order is built for each set of pops ahead of the grant decision,
+    // which then only selects. A pop removes its lane's first beat.
+    function [7:0] order_remove;
+        input [7:0] bits;
+        input [2:0] cut;
+        integer     i;
         begin
-            shifted = lanes >> pops;
-            kept = count - {2'd0, pops};
-            lane1_position = kept + {3'd0, push0};
-            if (push0)
-                shifted[kept[2:0]] = 1'b0;
-            if (push1)
-                shifted[lane1_position[2:0]] = 1'b1;
-            order_after = {lane1_position + {3'd0, push1}, shifted};
+            order_remove = bits;
+            for (i = 0; i < 7; i = i + 1)
+                if (i >= cut)
+                    order_remove[i] = bits[i + 1];
+            order_remove[7] = 1'b0;
         end
     endfunction
 
-    wire [11:0] order_keep = order_after(order_lane, order_count, 2'd0, lane0_push, lane1_push);
-    wire [11:0] order_pop_one = order_after(order_lane, order_count, 2'd1, lane0_push, lane1_push);
-    wire [11:0] order_pop_two = order_after(order_lane, order_count, 2'd2, lane0_push, lane1_push);
-    wire [11:0] order_next = second_go ? order_pop_two : oldest_go ? order_pop_one : order_keep;
+    function [19:0] order_after;
+        input [7:0] lanes_now;
+        input [7:0] barriers_now;
+        input [3:0] count;
+        input [2:0] position0;
+        input [2:0] position1;
+        input       pop0;
+        input       pop1;
+        input       push0;
+        input       push1;
+        input       push0_barrier;
+        input       push1_barrier;
+        reg   [7:0] lanes;
+        reg   [7:0] barriers;
+        reg   [3:0] kept;
+        reg   [3:0] lane1_place;
+        begin
+            lanes = lanes_now;
+            barriers = barriers_now;
+            // The later of two cuts goes first, so the earlier one keeps its place.
+            if (pop0 && pop1 && position0 > position1) begin
+                lanes = order_remove(order_remove(lanes, position0), position1);
+                barriers = order_remove(order_remove(barriers, position0), position1);
+            end else if (pop0 && pop1) begin
+                lanes = order_remove(order_remove(lanes, position1), position0);
+                barriers = order_remove(order_remove(barriers, position1), position0);
+            end else if (pop0) begin
+                lanes = order_remove(lanes, position0);
+                barriers = order_remove(barriers, position0);
+            end else if (pop1) begin
+                lanes = order_remove(lanes, position1);
+                barriers = order_remove(barriers, position1);
+            end
+            kept = count - {3'd0, pop0} - {3'd0, pop1};
+            lane1_place = kept + {3'd0, push0};
+            if (push0) begin
+                lanes[kept[2:0]] = 1'b0;
+                barriers[kept[2:0]] = push0_barrier;
+            end
+            if (push1) begin
+                lanes[lane1_place[2:0]] = 1'b1;
+                barriers[lane1_place[2:0]] = push1_barrier;
+            end
+            order_after = {lane1_place + {3'd0, push1}, barriers, lanes};
+        end
+    endfunction
+
+    wire [19:0] order_keep = order_after(order_lane, order_barrier, order_count, head0_position, head1_position,
+                                         1'b0, 1'b0, lane0_push, lane1_push, lane0_push_barrier, lane1_push_barrier);
+    wire [19:0] order_pop0 = order_after(order_lane, order_barrier, order_count, head0_position, head1_position,
+                                         1'b1, 1'b0, lane0_push, lane1_push, lane0_push_barrier, lane1_push_barrier);
+    wire [19:0] order_pop1 = order_after(order_lane, order_barrier, order_count, head0_position, head1_position,
+                                         1'b0, 1'b1, lane0_push, lane1_push, lane0_push_barrier, lane1_push_barrier);
+    wire [19:0] order_pop_both = order_after(order_lane, order_barrier, order_count, head0_position, head1_position,
+                                             1'b1, 1'b1, lane0_push, lane1_push, lane0_push_barrier,
+                                             lane1_push_barrier);
+    wire [19:0] order_next = lane0_pop ? (lane1_pop ? order_pop_both : order_pop0) : (lane1_pop ? order_pop1 : order_keep);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             order_lane <= 8'd0;
+            order_barrier <= 8'd0;
             order_count <= 4'd0;
         end else begin
-            order_count <= order_next[11:8];
+            order_count <= order_next[19:16];
+            order_barrier <= order_next[15:8];
             order_lane <= order_next[7:0];
         end
     end
@@ -263,31 +419,37 @@ module ptc_top_arbiter (
 
     // SLOT RECORDS
     // Control is {valid, op, lookup, result, prefix}. Data is {bank, vrf, root, index, class, mask, lane, seq, len,
-    // error, prefix error}.
-    wire [6:0] oldest_control = {oldest_main & (oldest_op != OP_LOCAL), 1'b0, oldest_main ? oldest_op : OP_LOCAL,
-                                 oldest_lookup, oldest_main & (oldest_op != OP_LOOKUP), oldest_prefix};
+    // error, prefix error, held}.
+    wire [6:0] first_control = {first_main & (first_op != OP_LOCAL), 1'b0, first_main ? first_op : OP_LOCAL,
+                                first_lookup, first_main & (first_op != OP_LOOKUP), first_prefix};
     wire [6:0] second_control = {second_main & (second_op != OP_LOCAL), 1'b0, second_main ? second_op : OP_LOCAL,
                                  second_lookup, second_main & (second_op != OP_LOOKUP), second_prefix};
     wire [6:0] fill_control = {1'b1, fill_op, 3'b000};
 
-    wire [102:0] oldest_data = {oldest_bank, oldest_vrf, oldest_root, oldest_index, oldest_class, oldest_mask,
-                                oldest_lane, oldest_seq, oldest_len, oldest_op == OP_LOCAL, oldest_prefix_error};
-    wire [102:0] second_data = {second_bank, second_vrf, second_root, second_index, second_class, second_mask,
-                                !oldest_lane, second_seq, second_len, second_op == OP_LOCAL, second_prefix_error};
-    wire [102:0] fill_data = {fill_bank, fill_vrf, fill_root, fill_index, fill_class, 32'd0,
-                              1'b0, 8'd0, 14'd0, 1'b0, 1'b0};
+    wire [103:0] first_data = {first_bank, first_vrf, first_root, first_index, first_class, first_mask,
+                               first_lane, first_seq, first_len, first_op == OP_LOCAL, first_prefix_error,
+                               first_lookup & hold};
+    wire [103:0] second_data = {second_bank, second_vrf, second_root, second_index, second_class, second_mask,
+                                !first_lane, second_seq, second_len, second_op == OP_LOCAL, second_prefix_error,
+                                second_lookup & hold};
+    wire [103:0] fill_data = {fill_bank, fill_vrf, fill_root, fill_index, fill_class, 32'd0,
+                              1'b0, 8'd0, 14'd0, 1'b0, 1'b0, 1'b0};
 
-    wire slot0_from_fill = !oldest_go & fill_go;
-    wire slot1_from_fill = oldest_go & fill_go;
+    // A second candidate that goes without the first takes slot 0.
+    wire lane_go = first_go | second_go;
+    wire slot0_from_fill = !lane_go & fill_go;
+    wire slot1_from_fill = lane_go & fill_go;
+    wire slot1_from_second = first_go & second_go;
 
-    wire [6:0] slot0_control_next = oldest_go ? oldest_control : slot0_from_fill ? fill_control : 7'd0;
-    wire [6:0] slot1_control_next = second_go ? second_control : slot1_from_fill ? fill_control : 7'd0;
+    wire [6:0] slot0_control_next = first_go ? first_control : second_go ? second_control
+                                  : slot0_from_fill ? fill_control : 7'd0;
+    wire [6:0] slot1_control_next = slot1_from_second ? second_control : slot1_from_fill ? fill_control : 7'd0;
 
     // DISPATCH REGISTER
     reg  [6:0]   slot0_control;
     reg  [6:0]   slot1_control;
-    reg  [102:0] slot0_data;
-    reg  [102:0] slot1_data;
+    reg  [103:0] slot0_data;
+    reg  [103:0] slot1_data;
     wire         slot0_clk;
     wire         slot1_clk;
 
@@ -303,32 +465,32 @@ module ptc_top_arbiter (
 
     ptc_clock_gate u_slot0_gate (
         .clk         (clk),
-        .enable      (oldest_go | fill_go),
+        .enable      (lane_go | fill_go),
         .test_enable (scan_en),
         .gated_clk   (slot0_clk)
     );
 
     ptc_clock_gate u_slot1_gate (
         .clk         (clk),
-        .enable      (second_go | slot1_from_fill),
+        .enable      (slot1_from_second | slot1_from_fill),
         .test_enable (scan_en),
         .gated_clk   (slot1_clk)
     );
 
     always @(posedge slot0_clk) begin
-        slot0_data <= oldest_go ? oldest_data : fill_data;
+        slot0_data <= first_go ? first_data : second_go ? second_data : fill_data;
     end
 
     always @(posedge slot1_clk) begin
-        slot1_data <= second_go ? second_data : fill_data;
+        slot1_data <= slot1_from_second ? second_data : fill_data;
     end
 
     assign {dsp0_valid, dsp0_op, slot0_lookup, slot0_result, slot0_prefix} = slot0_control;
     assign {dsp0_bank, dsp0_vrf, dsp0_root, dsp0_index, dsp0_class, dsp0_mask,
-            slot0_lane, slot0_seq, slot0_len, slot0_error, slot0_prefix_error} = slot0_data;
+            slot0_lane, slot0_seq, slot0_len, slot0_error, slot0_prefix_error, slot0_held} = slot0_data;
 
     assign {dsp1_valid, dsp1_op, slot1_lookup, slot1_result, slot1_prefix} = slot1_control;
     assign {dsp1_bank, dsp1_vrf, dsp1_root, dsp1_index, dsp1_class, dsp1_mask,
-            slot1_lane, slot1_seq, slot1_len, slot1_error, slot1_prefix_error} = slot1_data;
+            slot1_lane, slot1_seq, slot1_len, slot1_error, slot1_prefix_error, slot1_held} = slot1_data;
 
 endmodule

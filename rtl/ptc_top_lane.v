@@ -18,6 +18,7 @@ module ptc_top_lane (
 
     // QUEUE
     output wire         push,
+    output wire         push_barrier,       // the beat pushed is an INV or REG_WRITE
     output wire         head_valid,
     output wire [104:0] head_entry,
     input  wire         head_pop
@@ -103,6 +104,7 @@ module ptc_top_lane (
                           in_vrf, in_addr[31:16], entry_index, in_tclass, in_len, entry_mask};
 
     assign push = in_valid & (entry_main | mask_pending);
+    assign push_barrier = entry_main & ((entry_op == OP_REG) | (entry_op == OP_INV));
 
     always @(posedge clk) begin
         if (!rst_n) begin

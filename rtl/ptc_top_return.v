@@ -14,6 +14,7 @@ module ptc_top_return (
     input  wire         slot0_lane,
     input  wire [7:0]   slot0_seq,
     input  wire [13:0]  slot0_len,
+    input  wire         slot0_held,
     input  wire [1:0]   slot0_bank,
     input  wire [15:0]  slot0_vrf,
     input  wire [15:0]  slot0_root,
@@ -29,6 +30,7 @@ module ptc_top_return (
     input  wire         slot1_lane,
     input  wire [7:0]   slot1_seq,
     input  wire [13:0]  slot1_len,
+    input  wire         slot1_held,
     input  wire [1:0]   slot1_bank,
     input  wire [15:0]  slot1_vrf,
     input  wire [15:0]  slot1_root,
@@ -74,7 +76,15 @@ module ptc_top_return (
     output wire         mrq1_lane,
     output wire [7:0]   mrq1_seq,
     output wire [3:0]   mrq1_class,
-    output wire [13:0]  mrq1_len
+    output wire [13:0]  mrq1_len,
+
+    // OUTCOMES OF HELD LOOKUPS
+    output wire         lane0_held_hit,
+    output wire         lane0_retry_push,
+    output wire [67:0]  lane0_retry_record,
+    output wire         lane1_held_hit,
+    output wire         lane1_retry_push,
+    output wire [67:0]  lane1_retry_record
 );
 
     // DELAY LINE
@@ -82,31 +92,31 @@ module ptc_top_return (
     // the top return register of its bank.
     wire [5:0]   dispatch_control = {slot1_lookup, slot1_result, slot1_prefix,
                                      slot0_lookup, slot0_result, slot0_prefix};
-    wire [141:0] dispatch_data = {slot1_error, slot1_prefix_error, slot1_lane, slot1_seq, slot1_len,
+    wire [143:0] dispatch_data = {slot1_error, slot1_prefix_error, slot1_held, slot1_lane, slot1_seq, slot1_len,
                                   slot1_bank, slot1_vrf, slot1_root, slot1_index, slot1_class,
-                                  slot0_error, slot0_prefix_error, slot0_lane, slot0_seq, slot0_len,
+                                  slot0_error, slot0_prefix_error, slot0_held, slot0_lane, slot0_seq, slot0_len,
                                   slot0_bank, slot0_vrf, slot0_root, slot0_index, slot0_class};
     wire [5:0]   stage4_control;
-    wire [141:0] stage4_data;
+    wire [143:0] stage4_data;
     wire [1:0]   last_lookup;
-    wire [137:0] last_data;
+    wire [139:0] last_data;
 
     genvar k;
     genvar s;
     generate
         for (k = 0; k < 2; k = k + 1) begin : g_slot
             wire [14:0]  control_chain;
-            wire [354:0] data_chain;
+            wire [359:0] data_chain;
             reg          miss_lookup;
-            reg  [68:0]  miss_record;
+            reg  [69:0]  miss_record;
             wire         miss_clk;
 
             assign control_chain[2:0] = dispatch_control[3*k +: 3];
-            assign data_chain[70:0] = dispatch_data[71*k +: 71];
+            assign data_chain[71:0] = dispatch_data[72*k +: 72];
 
             for (s = 1; s < 5; s = s + 1) begin : g_stage
                 reg  [2:0]  control;
-                reg  [70:0] data;
+                reg  [71:0] data;
                 wire        stage_clk;
 
                 always @(posedge clk) begin
@@ -124,11 +134,11 @@ module ptc_top_return (
                 );
 
                 always @(posedge stage_clk) begin
-                    data <= data_chain[71*(s-1) +: 71];
+                    data <= data_chain[72*(s-1) +: 72];
                 end
 
                 assign control_chain[3*s +: 3] = control;
-                assign data_chain[71*s +: 71] = data;
+                assign data_chain[72*s +: 72] = data;
             end
 
             always @(posedge clk) begin
@@ -146,13 +156,13 @@ module ptc_top_return (
             );
 
             always @(posedge miss_clk) begin
-                miss_record <= data_chain[284 +: 69];
+                miss_record <= data_chain[288 +: 70];
             end
 
             assign stage4_control[3*k +: 3] = control_chain[12 +: 3];
-            assign stage4_data[71*k +: 71] = data_chain[284 +: 71];
+            assign stage4_data[72*k +: 72] = data_chain[288 +: 72];
             assign last_lookup[k] = miss_lookup;
-            assign last_data[69*k +: 69] = miss_record;
+            assign last_data[70*k +: 70] = miss_record;
         end
     endgenerate
 
@@ -213,11 +223,13 @@ module ptc_top_return (
     wire [1:0]  near1_bank;
 
     assign {near0_lookup, near0_result, near0_prefix} = stage4_control[2:0];
-    assign {near0_error, near0_prefix_error, near0_lane, near0_seq} = stage4_data[70:60];
+    assign {near0_error, near0_prefix_error} = stage4_data[71:70];
+    assign {near0_lane, near0_seq} = stage4_data[68:60];
     assign near0_bank = stage4_data[45:44];
     assign {near1_lookup, near1_result, near1_prefix} = stage4_control[5:3];
-    assign {near1_error, near1_prefix_error, near1_lane, near1_seq} = stage4_data[141:131];
-    assign near1_bank = stage4_data[116:115];
+    assign {near1_error, near1_prefix_error} = stage4_data[143:142];
+    assign {near1_lane, near1_seq} = stage4_data[140:132];
+    assign near1_bank = stage4_data[117:116];
 
     wire near0_active = near0_lookup | near0_result | near0_prefix;
     wire near1_active = near1_lookup | near1_result | near1_prefix;
@@ -279,6 +291,7 @@ module ptc_top_return (
 
     // SLOT MISSES
     wire        last0_lookup = last_lookup[0];
+    wire        last0_held;
     wire        last0_lane;
     wire [7:0]  last0_seq;
     wire [13:0] last0_len;
@@ -288,6 +301,7 @@ module ptc_top_return (
     wire [7:0]  last0_index;
     wire [3:0]  last0_class;
     wire        last1_lookup = last_lookup[1];
+    wire        last1_held;
     wire        last1_lane;
     wire [7:0]  last1_seq;
     wire [13:0] last1_len;
@@ -297,8 +311,10 @@ module ptc_top_return (
     wire [7:0]  last1_index;
     wire [3:0]  last1_class;
 
-    assign {last0_lane, last0_seq, last0_len, last0_bank, last0_vrf, last0_root, last0_index, last0_class} = last_data[68:0];
-    assign {last1_lane, last1_seq, last1_len, last1_bank, last1_vrf, last1_root, last1_index, last1_class} = last_data[137:69];
+    assign {last0_held, last0_lane, last0_seq, last0_len, last0_bank, last0_vrf, last0_root, last0_index,
+            last0_class} = last_data[69:0];
+    assign {last1_held, last1_lane, last1_seq, last1_len, last1_bank, last1_vrf, last1_root, last1_index,
+            last1_class} = last_data[139:70];
 
     wire last0_hit = ret_hit_q[last0_bank];
     wire last1_hit = ret_hit_q[last1_bank];
@@ -333,13 +349,19 @@ module ptc_top_return (
     end
 
     // MISS FORWARDING
+    // A lookup dispatched under hold that misses is not sent to the miss
+    // partition. It goes to its lane's retry queue and is dispatched again.
     wire last0_miss = last0_lookup & !last0_hit;
     wire last1_miss = last1_lookup & !last1_hit;
 
     reg         miss0_valid;
     reg         miss1_valid;
-    reg  [66:0] miss0_data;
-    reg  [66:0] miss1_data;
+    reg         miss0_held;
+    reg         miss1_held;
+    reg         held0_hit;
+    reg         held1_hit;
+    reg  [68:0] miss0_data;
+    reg  [68:0] miss1_data;
     wire        miss0_clk;
     wire        miss1_clk;
 
@@ -347,9 +369,17 @@ module ptc_top_return (
         if (!rst_n) begin
             miss0_valid <= 1'b0;
             miss1_valid <= 1'b0;
+            miss0_held <= 1'b0;
+            miss1_held <= 1'b0;
+            held0_hit <= 1'b0;
+            held1_hit <= 1'b0;
         end else begin
-            miss0_valid <= last0_miss;
-            miss1_valid <= last1_miss;
+            miss0_valid <= last0_miss & !last0_held;
+            miss1_valid <= last1_miss & !last1_held;
+            miss0_held <= last0_miss & last0_held;
+            miss1_held <= last1_miss & last1_held;
+            held0_hit <= last0_lookup & last0_hit & last0_held;
+            held1_hit <= last1_lookup & last1_hit & last1_held;
         end
     end
 
@@ -368,17 +398,49 @@ module ptc_top_return (
     );
 
     always @(posedge miss0_clk) begin
-        miss0_data <= {last0_vrf, last0_root, last0_index, last0_lane, last0_seq, last0_class, last0_len};
+        miss0_data <= {last0_vrf, last0_root, last0_index, last0_lane, last0_seq, last0_class, last0_len, last0_bank};
     end
 
     always @(posedge miss1_clk) begin
-        miss1_data <= {last1_vrf, last1_root, last1_index, last1_lane, last1_seq, last1_class, last1_len};
+        miss1_data <= {last1_vrf, last1_root, last1_index, last1_lane, last1_seq, last1_class, last1_len, last1_bank};
     end
 
+    wire [1:0] miss0_bank;
+    wire [1:0] miss1_bank;
+
     assign mrq0_valid = miss0_valid;
-    assign {mrq0_vrf, mrq0_root, mrq0_index, mrq0_lane, mrq0_seq, mrq0_class, mrq0_len} = miss0_data;
+    assign {mrq0_vrf, mrq0_root, mrq0_index, mrq0_lane, mrq0_seq, mrq0_class, mrq0_len, miss0_bank} = miss0_data;
 
     assign mrq1_valid = miss1_valid;
-    assign {mrq1_vrf, mrq1_root, mrq1_index, mrq1_lane, mrq1_seq, mrq1_class, mrq1_len} = miss1_data;
+    assign {mrq1_vrf, mrq1_root, mrq1_index, mrq1_lane, mrq1_seq, mrq1_class, mrq1_len, miss1_bank} = miss1_data;
+
+    // HELD OUTCOMES BY LANE
+    // A lane has at most one slot in a dispatch cycle, so at most one outcome.
+    reg hit0_lane;
+    reg hit1_lane;
+
+    always @(posedge clk) begin
+        hit0_lane <= last0_lane;
+        hit1_lane <= last1_lane;
+    end
+
+    wire [67:0] miss0_record = {mrq0_seq, mrq0_len, miss0_bank, mrq0_vrf, mrq0_root, mrq0_index, mrq0_class};
+    wire [67:0] miss1_record = {mrq1_seq, mrq1_len, miss1_bank, mrq1_vrf, mrq1_root, mrq1_index, mrq1_class};
+    wire        retry0_from1 = miss1_held & !mrq1_lane;
+    wire        retry1_from1 = miss1_held & mrq1_lane;
+
+    assign lane0_held_hit = (held0_hit & !hit0_lane) | (held1_hit & !hit1_lane);
+    assign lane1_held_hit = (held0_hit & hit0_lane) | (held1_hit & hit1_lane);
+    assign lane0_retry_push = (miss0_held & !mrq0_lane) | retry0_from1;
+    assign lane1_retry_push = (miss0_held & mrq0_lane) | retry1_from1;
+    assign lane0_retry_record = retry0_from1 ? miss1_record : miss0_record;
+    assign lane1_retry_record = retry1_from1 ? miss1_record : miss0_record;
+
+    always @(posedge clk) begin
+        if (checks_armed_0 && rst_n) begin
+            assert (!(miss0_held && miss1_held && mrq0_lane == mrq1_lane));
+            assert (!(held0_hit && held1_hit && hit0_lane == hit1_lane));
+        end
+    end
 
 endmodule

@@ -2372,11 +2372,208 @@ module ptc_tb;
     wait_quiet();
   endtask
 
+  // HIT LATENCY BESIDE HELD MISSES
+  // Lane 1 looks up a block never looked up before in every cycle, each in a
+  // bank other than the one that lane 0 hits, so its misses, their fetches
+  // and their installs back up while none of them takes that bank. Lane 0
+  // sends lone hits of one cached block, each with no older result pending
+  // on its lane, which must leave at edge e + 8.
+  localparam int HIT_LATENCY = 8;
+  localparam int HIT_LIMIT = 12;
+  localparam int LATENCY_HITS = 40;
+  // The waits are bounded so that a hit or a miss that never leaves fails
+  // the test. Lane 1 holds at most 256 results, and a fetch takes at most
+  // 76 aclk cycles (60 of latency and 16 beats), about 101 cycles of clk,
+  // so it drains within 30,000 cycles even with one fetch at a time.
+  localparam int HIT_WAIT_LIMIT = 30000;
+  localparam int MISS_DRAIN_LIMIT = 30000;
+
+  bit      fresh_misses_on = 0;
+  bit [1:0] fresh_misses_kept_out = 2'd0;  // the bank that lane 1 stays out of
+  bit      looked_up [name_t];
+  int      fresh_miss_tags [$];
+
+  always @(negedge clk)
+    if (fresh_misses_on)
+      while (drive_queue[1].size() < 2)
+        send(1, fresh_miss_item());
+
+  function automatic drive_item_t fresh_miss_item();
+    drive_item_t item;
+    name_t name;
+    do
+      name = random32();
+    while (looked_up.exists(name) || bank_of(name) == fresh_misses_kept_out);
+    looked_up[name] = 1;
+    item = lookup_item(name, -1, 64);
+    item.tclass = 4'd0;
+    item.must_miss = 1;
+    fresh_miss_tags.push_back(tag_item(item));
+    return item;
+  endfunction
+
+  task automatic test_hit_latency();
+    name_t home;
+    bit [1:0] home_bank;
+    drive_item_t item;
+    ptc_beat beat;
+    int tag;
+    int tries;
+    int fetches_before [block_t];
+    name_t unused;
+    int inv_tag;
+    int stalled;
+    longint inv_peak;
+    int waited;
+    int returned;
+    int late;
+    int early;
+    int in_bank;
+    longint start_cycle;
+    longint latency;
+    longint peak;
+
+    latency_min = 8;
+    latency_max = 60;
+    arready_percent = 100;
+    rvalid_percent = 100;
+
+    // ADMIT_THRESHOLD is 0 at reset, so every fetched block is admitted and
+    // the first miss of H installs it.
+    step("block H looked up on lane 0 until it hits");
+    home = random32();
+    home_bank = bank_of(home);
+    looked_up[home] = 1;
+    tries = 0;
+    do begin
+      item = lookup_item(home, -1, 64);
+      tag = tag_item(item);
+      send(0, item);
+      wait_quiet(4000);
+      wait_cycles(100);
+      tries++;
+    end while (!was_hit(tag) && tries < 4);
+    if (!was_hit(tag))
+      bench_fail($sformatf("block H of bank %0d did not hit after %0d lookups", home_bank, tries), $realtime);
+    fetches_before = ar_count;
+
+    step($sformatf("lane 1 misses in every cycle outside bank %0d, lane 0 sends lone hits of H", home_bank));
+    fresh_misses_kept_out = home_bank;
+    fresh_miss_tags.delete();
+    start_cycle = cycle;
+    fresh_misses_on = 1;
+    wait_cycles(random_range(100, 400));
+    returned = 0;
+    late = 0;
+    early = 0;
+    peak = 0;
+    for (int i = 0; i < LATENCY_HITS; i++) begin
+      item = lookup_item(home, -1, -1, (i == 0) ? 0 : random_range(1, 30));
+      item.must_hit = 1;
+      tag = tag_item(item);
+      send(0, item);
+      waited = 0;
+      while (!model.by_tag.exists(tag) && waited < HIT_WAIT_LIMIT) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!model.by_tag.exists(tag)) begin
+        bench_fail($sformatf("hit %0d of H not accepted and answered within %0d cycles", i, HIT_WAIT_LIMIT),
+                   $realtime);
+        break;
+      end
+      beat = model.by_tag[tag];
+      returned++;
+      latency = latency_of(beat);
+      $display("bench: hit %0d of H accepted at cycle %0d of the measurement, result after %0d cycles, flags %b, lane 1 with %0d results outstanding",
+               i, beat.accept_cycle - start_cycle, latency, beat.seen_flags, model.outstanding(1));
+      if (!beat.seen_flags[FLAG_HIT])
+        bench_fail($sformatf("hit %0d of H, accepted at cycle %0d, returned without the hit flag", i,
+                             beat.accept_cycle), $realtime);
+      if (latency > peak)
+        peak = latency;
+      if (latency > HIT_LATENCY)
+        late++;
+      if (latency < HIT_LATENCY)
+        early++;
+    end
+
+    // An invalidate must pass lane 1's waiting lookups, so its result is as
+    // prompt as a hit's.
+    step("lane 0 invalidates blocks never looked up while lane 1 still misses");
+    stalled = 0;
+    inv_peak = 0;
+    for (int i = 0; i < 4; i++) begin
+      do
+        unused = random32();
+      while (looked_up.exists(unused));
+      looked_up[unused] = 1;
+      wait_cycles(random_range(1, 30));
+      send(0, mask_item(32'hffff_ffff));
+      item = inv_item(unused);
+      inv_tag = tag_item(item);
+      send(0, item);
+      waited = 0;
+      while (!model.by_tag.exists(inv_tag) && waited < HIT_WAIT_LIMIT) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!model.by_tag.exists(inv_tag)) begin
+        bench_fail($sformatf("invalidate %0d not accepted and answered within %0d cycles", i, HIT_WAIT_LIMIT),
+                   $realtime);
+        break;
+      end
+      latency = latency_of(model.by_tag[inv_tag]);
+      $display("bench: invalidate %0d result after %0d cycles, lane 1 with %0d results outstanding", i, latency,
+               model.outstanding(1));
+      if (latency > inv_peak)
+        inv_peak = latency;
+      if (latency > HIT_LIMIT)
+        stalled++;
+    end
+    if (stalled != 0)
+      bench_fail($sformatf("%0d of 4 invalidates on lane 0 left later than %0d cycles after acceptance, the latest after %0d",
+                           stalled, HIT_LIMIT, inv_peak), $realtime);
+
+    fresh_misses_on = 0;
+    $display("FIGURE hit_latency_under_misses_cycles %0d", peak);
+    if (late != 0)
+      bench_fail($sformatf("%0d of %0d hits of H left later than edge e + %0d, the latest %0d cycles after acceptance",
+                           late, returned, HIT_LATENCY, peak), $realtime);
+    if (early != 0)
+      bench_fail($sformatf("%0d of %0d hits of H left before edge e + %0d", early, returned, HIT_LATENCY),
+                 $realtime);
+
+    step("lane 1 drains");
+    wait_quiet(MISS_DRAIN_LIMIT);
+    in_bank = 0;
+    foreach (fresh_miss_tags[i])
+      if (model.by_tag.exists(fresh_miss_tags[i])) begin
+        beat = model.by_tag[fresh_miss_tags[i]];
+        if (bank_of(name_of(beat.vrf, beat.addr)) == home_bank)
+          in_bank++;
+      end
+    if (in_bank != 0)
+      bench_fail($sformatf("%0d lookups of lane 1 were in bank %0d", in_bank, home_bank), $realtime);
+    foreach (ar_count[block])
+      if (bank_of(name_t'(block)) == home_bank &&
+          ar_count[block] != (fetches_before.exists(block) ? fetches_before[block] : 0))
+        bench_fail($sformatf("block %h of bank %0d fetched during the measurement", block, home_bank),
+                   $realtime);
+    $display("bench: lane 1 sent %0d lookups of fresh blocks, peak %0d results outstanding",
+             fresh_miss_tags.size(), peak_outstanding[1]);
+    latency_min = 4;
+    latency_max = 40;
+    arready_percent = 80;
+    rvalid_percent = 85;
+  endtask
+
   // MAIN
   realtime watchdog_ns = 400000.0;
 
   initial begin
     string test_name;
+    string next_test;
     int seed;
     real period;
     bit random_start;
@@ -2435,8 +2632,18 @@ module ptc_tb;
       "reset_min":   test_reset_min();
       "random":      test_random();
       "workload":    test_workload();
+      "hit_latency": test_hit_latency();
       default:       bench_fail($sformatf("unknown test %s", test_name), $realtime);
     endcase
+
+    // A second test can follow in the same run, so the bench keeps its number of runs.
+    if ($value$plusargs("then=%s", next_test)) begin
+      wait_quiet();
+      case (next_test)
+        "hit_latency": test_hit_latency();
+        default:       bench_fail($sformatf("unknown test %s", next_test), $realtime);
+      endcase
+    end
 
     wait_quiet();
     $display("bench: %0d results, %0d beats lost to core resets, %0d bursts, peak %0d open", results_seen,
