@@ -7,7 +7,9 @@ could show. Each row gives the failing case, its severity, the fix now
 in the plan or the reason for none, and the test or run that covers it.
 Rows R1 to R15 come from the first review and S1 to S5 from a second
 reading of the plan. Rows Q and F come from a review of the final
-drop's quota and of the bank's floorplan at 54.8 um.
+drop's quota and of the bank's floorplan at 54.8 um. Rows H come from
+two reviews of dispatch under the miss partition's hold: one of the rule
+against the requirements and the plan, and one of its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +165,58 @@ drop's quota and of the bank's floorplan at 54.8 um.
      - minor
      - Give both figures: macro boxes 5,618 and 2,341 um2, free area 3,480 um2 in a 54.8 um bank, 4,725 um2 at 62 um and 12,703 um2 in ``u_miss`` at 89.2 um.
      - floorplan check in CI (it measures utilization directly)
+   * - H1
+     - While lane 1 misses on a new block in every cycle, ``mst_hold`` is high in about 99% of cycles. No lookup is dispatched under the hold and no beat passes an older beat of the other lane, so a lone hit on lane 0, with no older result on its lane and its bank untouched by lane 1, leaves 525 to 1,148 cycles after acceptance against 12.
+     - serious
+     - Lookups are dispatched under the hold and marked held. A held lookup that misses goes to its lane's retry queue and is dispatched again once the hold is low. A lane dispatches under the hold only while it has fewer than eight held lookups, and a beat may pass waiting beats of the other lane but never an older INV or REG_WRITE.
+     - bench ``test=workload`` followed by ``hit_latency``: 40 lone hits beside lane 1's misses leave at *e* + 8 (525 to 1,148 cycles on the previous revision)
+   * - H2
+     - A lookup of block X dispatched under the hold misses while X's fetch is under way. It is dispatched again after X's entry has retired, so it starts a second fetch, or hits once X is installed. The interface promised one fetch for a second miss during a fetch and for the same block on both lanes in one cycle.
+     - serious
+     - The interface specification says that a lookup that misses under the hold looks for a fetch when it is dispatched again, and both rows of "Where requests meet" allow a second fetch or a hit.
+     - reference model of the bench, which accepts a fetched result only after a successful fetch of the block
+   * - H3
+     - Lane 1 has eight held lookups and four more queued. Lane 0 sends an INV, which cannot pass lane 1's older lookups, so ``lk0_ready`` stays low for 500 to 1,100 cycles, against an invalidate "without a stall".
+     - serious
+     - An INV or REG_WRITE may pass waiting beats of the other lane. A lookup passed this way sees either version of a block or either register value, as any lookup accepted before them.
+     - bench ``test=workload`` followed by ``hit_latency``: four INVs on lane 0 beside lane 1's held misses leave 9 cycles after acceptance (466 to 893 cycles while an INV could not pass)
+   * - H4
+     - A lane streaming hits under the hold has seven held lookups counted. One repeater stage in the channels would make it nine, so the lane would drop ``ready`` against a limit of eight.
+     - minor
+     - None now, because the channels have no repeater stage. The plan says that the budget and the retry queue grow with any such stage.
+     - none
+   * - H5
+     - After a hold, lane 1's eight retries and four queued lookups to lane 0's bank delay a lane-0 hit by 12 cycles, and a fill op that has waited four cycles takes slot 1 beside a lane-1 beat while the hit's bank is idle. The hit-latency table gave at most 4 cycles and a fill op in the same bank only.
+     - minor
+     - The table gives both causes and their bounds.
+     - interface specification, "Hit latency"
+   * - H6
+     - A held miss of block X is retried after a younger miss of block Y, so with every miss-status entry busy Y's fetch goes first, against "waits, in order of acceptance".
+     - minor
+     - Misses wait in the order in which they reach the miss partition.
+     - interface specification, "Installs and admission"
+   * - H7
+     - A lookup of block Q passes an older waiting lookup of block P in the same bank, so the pseudo-LRU is touched in another order and a later install of the quota's class evicts Q instead of P.
+     - minor
+     - The tree is updated in the order in which hits reach the bank.
+     - interface specification, "Installs and admission"
+   * - H8
+     - With both lanes dispatching under the hold, every fill op waits four cycles for a slot, so an install takes about twice as long and the hold lasts longer.
+     - minor
+     - A fill op takes its slot at once while the hold is high.
+     - bench ``test=workload`` followed by ``hit_latency`` (installs of lane 1's blocks under the hold)
+   * - H9
+     - The arbiter's order update was a function that read the order registers directly, so an event-driven simulator evaluated it only at time 0. Icarus left the order vector unknown after reset and fired the arbiter's assertions 793 times, while Verilator and synthesis built the intended logic.
+     - serious
+     - The function takes every register that it reads as an input.
+     - ``make xcheck``, with no assertion firing
+   * - H10
+     - The grant now passes the retry queues' state, the choice of the first candidate and two 105-bit entry selects before the conflicts, about 33 gate levels against 18 before.
+     - minor
+     - The retry queue's non-empty flag is a register of its own. The rest is judged on the top's next placement.
+     - the top's next build (not yet run)
+   * - H11
+     - An INV or REG_WRITE of lane 1 queued behind lane 1's own lookups, which wait because the lane has eight held lookups, holds back every later beat of lane 0 until the hold falls. A hit on lane 0 accepted after it can wait as long as the hold lasts.
+     - minor
+     - None. The lane queue is in order, so the configuration beat waits behind its own lane's lookups, and a later lookup of lane 0 must see it. Letting it pass would need a second write port into the retry queue. The interface specification lists this cause under "Hit latency".
+     - none

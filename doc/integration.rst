@@ -288,8 +288,8 @@ the block and not on a port.
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on M9, 1.6 um wide stripes at a 21.6 um
-pitch over an M8 mesh. M7 straps cross the whole die and take the
+``VDD`` and ``VSS`` are pins on M9, 1.6 um wide stripes with each net
+at a 10.8 um pitch, over an M8 mesh of the same width and pitch. M7 straps cross the whole die and take the
 partitions' M6 straps and the top's own grid to the mesh.
 
 The specification gives the block 3% of static drop on each rail and

@@ -99,9 +99,15 @@ A beat is accepted at a rising edge of ``clk`` where ``valid`` and
      - register index in bits 7 to 0
 
 ``ready`` may fall and rise in any cycle. It is low while the core is in
-reset and until initialisation has finished (see Resets), and while the
-lane has 256 beats whose results have not left. ``ready`` does not
-depend on ``valid`` in the same cycle.
+reset and until initialisation has finished (see Resets), while the
+lane has 256 beats whose results have not left, and while four of the
+lane's beats wait for dispatch. A lane's beats wait only for the causes
+given under Hit latency, or while the miss partition holds and the
+lane has eight lookups that were dispatched under the hold, missed or
+are still in flight, and have not been dispatched again. A lookup that
+misses under the hold is dispatched again once the hold falls, and its
+result keeps its place in the lane's order. ``ready`` does not depend on
+``valid`` in the same cycle.
 
 Result lanes
 ------------
@@ -170,11 +176,43 @@ as it stood before that invalidate (see Invalidates).
 Hit latency
 ~~~~~~~~~~~
 
-A lookup accepted at edge *e* that hits, whose bank was not taken by an
-older operation in the same cycle, and whose lane has no older result
-pending, has ``rsN_valid`` high at edge *e* + 8. The specification's
-limit is 12. A lookup that must wait for older results on its lane
-leaves in the cycle after the last of them.
+A lookup accepted at edge *e* that hits, and whose lane has no older
+result pending, has ``rsN_valid`` high at edge *e* + 8 unless one of the
+causes below delays its dispatch. The specification's limit is 12
+cycles without bank conflict. A lookup that must wait for older results
+on its lane leaves in the cycle after the last of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Delay
+   * - lookups of the other lane to the same bank that are dispatched
+       first: those accepted earlier (or in the same cycle on lane 0),
+       and its lookups to be dispatched again after a hold (see Lookup
+       lanes)
+     - one cycle each, at most 12 (eight to be dispatched again and
+       four queued)
+   * - a fill op that takes the same bank, or the other dispatch slot
+       while a beat of the other lane takes the first; a fill op takes
+       its slot once it has waited four cycles, and at once while the
+       miss partition holds
+     - one cycle for each fill op; fill ops come at most one in four
+       cycles
+   * - an INV or REG_WRITE accepted earlier on the other lane and not yet
+       dispatched
+     - until it is dispatched, which is after every older beat of its
+       own lane
+
+The first cause is a bank conflict. The other two are not. The third is
+not bounded by a number of cycles: while the miss partition holds, a
+lane that has eight lookups dispatched under the hold and not yet
+answered stops dispatching lookups until the hold falls (see Lookup
+lanes), and a configuration beat queued behind them on that lane waits
+with them. The miss partition's hold itself never delays a hit, because
+lookups are dispatched while it holds. While both lanes stream lookups
+to one bank, a beat delayed by one cycle delays every later beat of its
+lane by the same cycle.
 
 Throughput
 ~~~~~~~~~~
@@ -265,7 +303,10 @@ Registers are write-only. The data of a REG_WRITE is the 48-bit value
 
 Registers keep their values through an AXI reset alone and return to
 their reset values on a core reset. A register write takes effect for
-every lookup accepted after it.
+every lookup accepted after it. A lookup accepted before it may see the
+old or the new value. For TABLE_BASE this means that such a lookup may
+be fetched from the old or the new base, and blocks cached before the
+write stay until they are invalidated or replaced.
 
 Invalidates
 -----------
@@ -293,9 +334,13 @@ Installs and admission
 
 A miss fetches its block (16 beats of 256 bits, one AR burst). Every
 miss to a block whose fetch is under way and not marked stale by an
-invalidate shares that fetch. A miss that finds every miss-status entry
-busy waits, in order of acceptance, and looks for a fetch of its block
-only when it leaves the wait. Two misses to one block that both waited
+invalidate shares that fetch. A lookup that misses while the miss
+partition holds reaches it only when the lookup is dispatched again
+(see Lookup lanes), so it looks for a fetch then, and it hits if its
+block has been installed meanwhile. A miss that finds every miss-status
+entry busy waits, in the order in which misses reach the miss
+partition, and looks for a fetch of its block only when it leaves the
+wait. Two misses to one block that both waited
 may therefore share one fetch, or the second may start a fetch of its
 own once the first has ended. A block is never fetched more often than
 it is looked up. When the block has arrived, the block is
@@ -332,8 +377,14 @@ single instant by one halving, either way.
 
 Each bank holds 32 blocks. A block maps to bank
 ``b = fold(vrf ^ root)``, the XOR of the eight 2-bit fields of the 16-bit
-value. Replacement takes an invalid slot first, then the slot that a
-tree pseudo-LRU names. Whether a slot that an INV frees in the cycle of a
+value. Replacement takes the lowest-numbered invalid slot first, then
+the slot that a tree pseudo-LRU names. The tree's root splits slots 0
+to 15 from slots 16 to 31, and each node below splits its half in two,
+down to pairs of slots. After a core reset every node points to the
+lower half. A hit, and the FILL_COMMIT of an install that took a slot
+(whether or not its block becomes valid), point every node on that
+slot's path away from it, in the order in which they reach the bank. Where the tree names the slot that an install
+is filling, the other slot of its pair is taken. Whether a slot that an INV frees in the cycle of a
 FILL_ALLOC counts as invalid for it is free. An install of a block that
 is already cached in its bank is dropped, so a bank never holds two
 copies of one block.
@@ -383,8 +434,14 @@ Core reset alone
 Every cached block, every fetch under way, every lookup in flight and
 every register is cleared, and lookups in flight return no result. The
 AXI side stops issuing AR, keeps ``axi_rready`` high and discards every
-beat until each burst that it had issued has ended. ``lkN_ready`` rises
-once the core is out of reset, the sketch has been cleared (128 cycles)
+beat until each burst that it had issued has ended. It sees the reset
+through the reset pipeline, the input register of ``u_miss`` and a
+two-flop synchroniser, so an AR that was queued before the reset (at
+most four) can still be put on ``axi_arvalid`` up to 4 ``clk`` cycles
+and 3 ``aclk`` cycles after ``rst_n`` falls (8 ns at the rated clocks).
+Such an AR stays valid until ``axi_arready``, and its beats are
+discarded like the others. ``lkN_ready`` rises once the core is out of
+reset, the sketch has been cleared (128 cycles after ``rst_n`` rises)
 and the AXI side has acknowledged. The acknowledge waits for the last
 beat of every burst already issued (at most four, 64 beats), so the
 time depends on the memory's latency. With no burst outstanding it is
@@ -394,12 +451,15 @@ AXI reset alone
 ~~~~~~~~~~~~~~~
 
 The AXI side is cleared. Cached blocks and registers are kept. Every
-lookup that waits for a fetch, and every lookup that misses until the
-AXI side is out of reset and has acknowledged, gets the error flag. An
+lookup that waits for a fetch gets the error flag. A lookup pending at
+the fall, or accepted before the acknowledge, that misses gets the
+error flag or its entry from a fetch issued after the acknowledge, and
+which one is free. An
 install whose commit was not yet requested is ended with the stale bit,
 so its block is not cached. One whose commit was already requested
 completes. Lookups that
-hit are served throughout, and the lanes keep their ``ready``.
+hit are served throughout, and the reset itself does not lower
+``ready``.
 
 The acknowledge comes no later than the latest of the three times below.
 A lookup accepted after that time is served from memory, and gets the
@@ -445,7 +505,9 @@ Both resets
 ~~~~~~~~~~~
 
 Both sides are cleared, as for a core reset. Lanes rise as for a core
-reset once both resets have ended.
+reset once both resets have ended. An AXI reset that starts after
+``rst_n`` has risen but before the lanes have risen is handled as an AXI
+reset alone, and the lanes may rise while it lasts.
 
 Where requests meet
 -------------------
@@ -456,7 +518,8 @@ Where requests meet
    * - Case
      - Outcome
    * - same block from both lanes, same cycle, block not cached
-     - one fetch; both get the block's entries
+     - one fetch, or two where the miss partition holds between them;
+       both get the block's entries
    * - lookup beside an install of its own block
      - either a hit or a fetched result, with the same entry
    * - lookup after an INV, same cycle (lane 1) or any later cycle
@@ -467,13 +530,20 @@ Where requests meet
      - no effect at the ports; results leave in lane order
    * - two misses to one block, the second accepted while the first one's
        fetch is under way
-     - one fetch, both answered from it
+     - one fetch, both answered from it, unless the second is dispatched
+       while the miss partition holds; it then looks for a fetch, or
+       hits, when it is dispatched again
    * - two misses to one block, both waiting for a free miss-status entry
      - one fetch or two; the block is cached once
    * - two invalidates on both lanes, interleaved beats
      - each pair is formed on its own lane and applied once
    * - REG_WRITE and lookup, same cycle
-     - the lookup on the later lane or cycle sees the new value
+     - the lookup on the later lane or cycle sees the new value, and one
+       accepted earlier sees either value
+   * - INV or REG_WRITE on one lane, older lookups of the other lane
+       waiting for dispatch
+     - the INV or REG_WRITE is dispatched ahead of them, and they see
+       either version of a block or either value
    * - two installs to one bank
      - one at a time; never two writing one slot
 

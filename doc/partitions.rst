@@ -129,9 +129,11 @@ The top forwards each LOOKUP return with ``ret_hit`` = 0 as a miss in
 the cycle after its top return register, one slot per dispatch slot,
 with the key, entry index, lane, sequence number, class and length from
 its delay line. There is no ready. ``u_miss`` raises ``mst_hold`` while
-its staging and replay queue are within the round trip of full, and the
-top then dispatches no LOOKUP. Misses already in flight are still
-accepted.
+its staging and replay queue are within the round trip of full. The top
+forwards only the misses of lookups that it dispatched while its
+registered copy of ``mst_hold`` was low, and keeps the others in its
+lane's retry queue until the hold is low. Misses already in flight when
+the hold rises are still accepted.
 
 Answers (``mrs_``)
 ------------------

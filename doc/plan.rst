@@ -173,12 +173,15 @@ runs beside the tag compare. The INV compare then reaches the slot state
 through one gate after the compare, which the r11b routed database missed
 by 58.7 ps through the longer chain.
 
-Order is the order of acceptance, lane 0 first within a cycle. The
-dispatch never sends a beat ahead of an older one, and slot 0 carries
-the older of two. When an INV and a tag-using op reach a bank in the
-same cycle, the younger compares against the tags with the INV's
-matches removed. An invalidate therefore applies to every later lookup
-without a stall.
+Order is the order of acceptance, lane 0 first within a cycle. No beat
+is dispatched ahead of an older INV or REG_WRITE. A beat may go ahead of
+older beats of the other lane that wait, so a lane is never held back by
+the other lane's waiting lookups. A lookup passed by an INV or
+REG_WRITE may see either version, which the interface specification
+allows for every lookup accepted before them. Slot 0 carries the older of two beats. When an INV and a
+tag-using op reach a bank in the same cycle, the younger compares
+against the tags with the INV's matches removed. An invalidate
+therefore applies to every later lookup without a stall.
 
 A bank takes at most one tag-using op (LOOKUP, FILL_ALLOC, FILL_COMMIT)
 and one op on each macro per cycle. INV and REG use neither and go
@@ -307,9 +310,29 @@ takes at least 72 cycles, and the 16-cycle rule between FILL_ALLOC and
 FILL_COMMIT never binds. Installs are therefore limited to about one
 block in 72 cycles, well under what the AXI port could deliver.
 
-``u_miss`` raises ``mst_hold`` while its staging and replay queue are
-within the round trip of full, and the top then dispatches no lookups.
-Fill, register and invalidate ops still flow, so the queues drain.
+``u_miss`` raises ``mst_hold`` while its staging, waiter records or
+replay queue are within the round trip of full, while the replay head
+could move, and while its AXI side is not up with waiters in the replay
+queue. Only lookups dispatched while the hold was low are forwarded to
+``u_miss``, so its margins cover the misses still in flight when the
+hold rises. The top keeps dispatching lookups under the hold and marks
+each one held. A held lookup that hits returns as usual. A held lookup
+that misses is written into its lane's retry queue (eight entries) and
+is dispatched again, ahead of the lane's queue, once the hold is low.
+Each lane counts its held lookups in flight or waiting for retry, and
+under the hold it dispatches a lookup only while the count is below
+eight. A held lookup is resolved seven cycles after its dispatch
+decision, so a lane that streams hits under the hold never reaches
+eight. A repeater stage in the channels would add to that count, so
+the budget and the retry queue must grow with any such stage. Under the
+hold a fill op takes its dispatch slot at once, because the lanes can
+fill both slots in every cycle and an install would otherwise take about
+fill op in five cycles. While the hold is high no new miss reaches ``u_miss``, so it
+drains and the hold falls. A retry carries its lane and sequence
+number, so the lane's results stay in order, and it was accepted before
+every queued beat. It may be dispatched again after an INV or REG_WRITE
+accepted after it, and then sees it, which the interface specification
+allows for a lookup accepted before either.
 
 Tenant quota (final drop)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -260,7 +260,8 @@ What the models leave out
   pipeline model.
 - Quota, REG writes, the sketch and aging. Admission is a free choice in
   the message model.
-- ``mst_hold`` (the replay queue always holds the whole window),
+- ``mst_hold`` (the replay queue always holds the whole window) and the
+  top's retry of lookups that miss while it is high,
   ``mrs_ready`` and the completion-buffer parity rule (case R6), and hit
   latency.
 - A fill buffer of more than one block, so in-order release of rows over
