@@ -32,6 +32,13 @@ set_load 10 $axi_outputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk aclk rst_n aresetn scan_en scan_mode scan_in*}]
 set_load 10 [get_ports scan_out*]
 
+# TRANSITION LIMIT
+# The partitions' timing views carry no transition limit on their pins. The
+# kit's 320 ps, set on the design, leaves every cell's own limit as it is and
+# adds one at the partition and macro pins, so that repair and sign-off see
+# the long top wires into them.
+set_max_transition 320 [current_design]
+
 # SHIFT MODE
 # Every scan flop takes scan_in through its scan mux, and clock gates pass the clock.
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
