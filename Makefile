@@ -49,17 +49,25 @@ early-ptc_top: synth-ptc_top
 	signoff run signoff/ptc_top.toml --early $(call flow_results,ptc_top)/1_2_yosys.v --out build/ci/ptc_top/early
 
 # SIGN-OFF
-# Every level is rebuilt to GDS, the top against its partitions' final views.
-# Then the command runs whole on each level, the partitions first, and the
-# project's own checks follow. Each verdict is kept under build/verdicts, so
-# one miss does not hide the rest, and the last step fails unless all passed.
+# Every level of both revisions is rebuilt to GDS, through its ECO stage where
+# it has one, each top against its partitions' final views. Then the command
+# runs whole on each level, the partitions first, and the project's own checks
+# follow, the final drop's under the same names with _quota. Each verdict is
+# kept under build/verdicts, so one miss does not hide the rest, and the last
+# step fails unless all passed.
 include scripts/targets.mk
 
-SIGNOFF_CHECKS := $(LEVELS:%=signoff-%) $(LEVELS:%=scan-%) $(LEVELS:%=targets-%) flat-slow flat-fast
+BASE_CHECKS := $(LEVELS:%=signoff-%) $(LEVELS:%=scan-%) $(LEVELS:%=targets-%) flat-slow flat-fast
+SIGNOFF_CHECKS := $(BASE_CHECKS) $(BASE_CHECKS:%=%_quota)
 
+# The final drop's partitions copy their pins from the base's placed
+# databases, so the base is built first.
 signoff:
 	$(MAKE) BLOCK_VIEW_STAGE=6_final finish-ptc_bank finish-ptc_miss $(addprefix eco-,$(filter-out ptc_top,$(ECO_LEVELS_base)))
 	$(MAKE) BLOCK_VIEW_STAGE=6_final finish-ptc_top $(addprefix eco-,$(filter ptc_top,$(ECO_LEVELS_base)))
+	$(MAKE) eco-quota
+	$(MAKE) FLOW_VARIANT=quota BLOCK_VIEW_STAGE=6_final finish-ptc_bank finish-ptc_miss $(addprefix eco-,$(filter-out ptc_top,$(ECO_LEVELS_quota)))
+	$(MAKE) FLOW_VARIANT=quota BLOCK_VIEW_STAGE=6_final finish-ptc_top $(addprefix eco-,$(filter ptc_top,$(ECO_LEVELS_quota)))
 	$(MAKE) signoff-checks
 
 # The shell stops at the first failing command, so each check's exit status
@@ -147,8 +155,16 @@ endef
 
 $(foreach revision,$(VIEWS_REVISIONS),$(foreach level,$(LEVELS),$(eval $(call VIEWS_LEVEL,$(revision),$(level)))))
 
+# The final drop's checks are named with _quota. Make takes the rule with
+# the shorter stem, so scan-ptc_bank_quota runs the first of each pair.
+scan-%_quota:
+	scripts/scan_shift $* --revision quota
+
 scan-%:
 	scripts/scan_shift $*
+
+flat-%_quota:
+	scripts/flat_timing $* -revision quota
 
 flat-%:
 	scripts/flat_timing $*

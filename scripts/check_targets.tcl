@@ -13,8 +13,26 @@ if { $level ni {ptc_bank ptc_miss ptc_top} } {
   puts stderr "targets: TARGETS_LEVEL must be ptc_bank, ptc_miss or ptc_top"
   exit 2
 }
-set database [setting TARGETS_DATABASE build/flow/$level/results/asap7/$level/base/6_final.odb]
-set report_file [setting TARGETS_REPORT build/targets/$level.txt]
+set revision [setting TARGETS_REVISION base]
+if { $revision ni {base quota} } {
+  puts stderr "targets: TARGETS_REVISION must be base or quota"
+  exit 2
+}
+set configuration [expr { $revision eq "base" ? $level : "${level}_$revision" }]
+
+# The default database is the one in the [files] table of the level's
+# sign-off configuration, after the ECO stage where the level has one.
+set database [setting TARGETS_DATABASE]
+if { $database eq "" } {
+  set stream [open signoff/$configuration.toml]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {\[files\][^\[]*\nodb\s*=\s*"([^"]+)"} $text -> database] } {
+    puts stderr "targets: no odb in the \[files\] table of signoff/$configuration.toml"
+    exit 2
+  }
+}
+set report_file [setting TARGETS_REPORT build/targets/$configuration.txt]
 set skipped [setting TARGETS_SKIP]
 foreach id $skipped {
   if { $id ni {slvt utilization outline pins channels layers} } {

@@ -1,27 +1,22 @@
 set started [clock seconds]
 
 # OPTIONS
-set usage "usage: scripts/flat_timing slow|fast \[-no_parasitics\] \[-top_netlist FILE\] \[-bank_netlist FILE\]\
-\[-miss_netlist FILE\] \[-top_spef FILE\] \[-bank_spef FILE\] \[-miss_spef FILE\] \[-insertion_limit PS\]\
-\[-skew_limit PS\] \[-out DIR\]"
+set usage "usage: scripts/flat_timing slow|fast \[-revision base|quota\] \[-no_parasitics\] \[-top_netlist FILE\]\
+\[-bank_netlist FILE\] \[-miss_netlist FILE\] \[-top_spef FILE\] \[-bank_spef FILE\] \[-miss_spef FILE\]\
+\[-insertion_limit PS\] \[-skew_limit PS\] \[-out DIR\]"
 set arguments [expr { [info exists ::env(FLAT_ARGS)] ? $::env(FLAT_ARGS) : "" }]
 set corner [lindex $arguments 0]
 if { $corner ni {slow fast} } {
   error $usage
 }
 
-set netlists [dict create \
-  top build/flow/ptc_top/results/asap7/ptc_top/base_eco/6_final.v \
-  bank build/flow/ptc_bank/results/asap7/ptc_bank/base_eco/6_final.v \
-  miss build/flow/ptc_miss/results/asap7/ptc_miss/base/6_final.v]
-set spefs [dict create \
-  top build/flow/ptc_top/results/asap7/ptc_top/base_eco/6_final.spef \
-  bank build/flow/ptc_bank/results/asap7/ptc_bank/base_eco/6_final.spef \
-  miss build/flow/ptc_miss/results/asap7/ptc_miss/base/6_final.spef]
+set revision base
+set netlists [dict create top "" bank "" miss ""]
+set spefs [dict create top "" bank "" miss ""]
 set parasitics 1
 set insertion_limit 595.0
 set skew_limit 100.0
-set out_dir build/flat
+set out_dir ""
 
 set rest [lrange $arguments 1 end]
 while { [llength $rest] } {
@@ -47,6 +42,12 @@ while { [llength $rest] } {
       }
       set [string range $option 1 end] $value
     }
+    -revision {
+      if { $value ni {base quota} } {
+        error "flat timing: -revision takes base or quota, not '$value'"
+      }
+      set revision $value
+    }
     -out {
       set out_dir $value
     }
@@ -54,6 +55,31 @@ while { [llength $rest] } {
       error "flat timing: unknown option $option\n$usage"
     }
   }
+}
+
+# FINAL DATABASES
+# Each level is read from the folder of the database that its sign-off
+# configuration names, after the ECO stage where the level has one. The final
+# drop's constraints are the patched copies from make eco-quota.
+set suffix [expr { $revision eq "base" ? "" : "_$revision" }]
+foreach level {top bank miss} {
+  set config signoff/ptc_$level$suffix.toml
+  set stream [open $config]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {\[files\][^\[]*\nodb\s*=\s*"([^"]+)/6_final\.odb"} $text -> folder] } {
+    error "flat timing: no final database in the \[files\] table of $config"
+  }
+  if { [dict get $netlists $level] eq "" } {
+    dict set netlists $level $folder/6_final.v
+  }
+  if { [dict get $spefs $level] eq "" } {
+    dict set spefs $level $folder/6_final.spef
+  }
+}
+set constraints [expr { $revision eq "base" ? "constraints" : "build/eco/quota/constraints" }]
+if { $out_dir eq "" } {
+  set out_dir [expr { $revision eq "base" ? "build/flat" : "build/flat/$revision" }]
 }
 
 # LIBERTY
@@ -172,14 +198,14 @@ if { $parasitics } {
 # CONSTRAINTS
 # The SDC measures its port budgets from the built tree and sets every clock propagated.
 set ::clock_tree_built 1
-read_sdc constraints/ptc_top.func.sdc
+read_sdc $constraints/ptc_top.func.sdc
 
 # At the top the clock crossings lie inside the view of u_miss, so the top SDC carries no bound for
 # them. Flat timing applies the partition's own crossing exceptions, read from its SDC so they never
 # drift apart.
 set crossings {}
 set section ""
-set sdc [open constraints/ptc_miss.func.sdc]
+set sdc [open $constraints/ptc_miss.func.sdc]
 foreach line [split [read $sdc] \n] {
   if { [regexp {^# [A-Z0-9 ,:_-]+$} $line] } {
     set section $line
@@ -192,7 +218,7 @@ foreach line [split [read $sdc] \n] {
 }
 close $sdc
 if { [llength $crossings] == 0 } {
-  error "flat timing: no CLOCK DOMAIN CROSSINGS section in constraints/ptc_miss.func.sdc"
+  error "flat timing: no CLOCK DOMAIN CROSSINGS section in $constraints/ptc_miss.func.sdc"
 }
 foreach line $crossings {
   eval $line
@@ -359,6 +385,103 @@ foreach kind {register macro} {
   lappend report_lines "" {*}$extremes ""
 }
 
+# PARTITION PINS
+# A hierarchical pin has no slew of its own, so an input pin's slew is the
+# worst at its partition's cells on the net. The load at an output pin is the
+# whole net's capacitance, with the wires of every level. A pin that reaches
+# no cell of its partition, or no load at the top, is left out.
+set slew_limit 320.0
+set scene [sta::cmd_scene]
+set pin_rows {}
+set slow_pins {}
+set unmeasured {}
+foreach name [dict keys $partitions] {
+  set inputs 0
+  set outputs 0
+  set worst_slew ""
+  set largest_load ""
+  foreach pin [get_pins $name/*] {
+    set pin_name [get_full_name $pin]
+    if { [get_property $pin direction] eq "input" } {
+      set slew ""
+      set connected [$pin connected_pin_iterator]
+      while { [$connected has_next] } {
+        set other [$connected next]
+        if { ![$other is_load] || ![$other is_leaf] || ![string match $name/* [get_full_name $other]] } {
+          continue
+        }
+        set value [get_property $other slew_max]
+        if { ![string is double -strict $value] || abs($value) > 1e6 } {
+          lappend unmeasured "[get_full_name $other] (slew $value)"
+        } elseif { $slew eq "" || $value > [lindex $slew 0] } {
+          set slew [list $value $pin_name [get_full_name $other]]
+        }
+      }
+      $connected finish
+      if { $slew eq "" } {
+        continue
+      }
+      incr inputs
+      if { [lindex $slew 0] > $slew_limit } {
+        lappend slow_pins $slew
+      }
+      if { $worst_slew eq "" || [lindex $slew 0] > [lindex $worst_slew 0] } {
+        set worst_slew $slew
+      }
+    } else {
+      set net [$pin net]
+      if { $net eq "NULL" } {
+        continue
+      }
+      set value [expr { [$net capacitance $scene max] * 1e15 }]
+      if { ![string is double -strict $value] || $value > 1e6 } {
+        lappend unmeasured "$pin_name (load $value fF)"
+        continue
+      }
+      if { $value <= 0 } {
+        continue
+      }
+      incr outputs
+      if { $largest_load eq "" || $value > [lindex $largest_load 0] } {
+        set largest_load [list $value $pin_name]
+      }
+    }
+  }
+  if { $worst_slew eq "" || [lindex $worst_slew 0] <= 0 } {
+    error "flat timing: no slew measured at the input pins of $name"
+  }
+  if { $largest_load eq "" } {
+    error "flat timing: no load measured at the output pins of $name"
+  }
+  lappend pin_rows [list $name $inputs $worst_slew [llength [lsearch -all -glob -index 1 $slow_pins $name/*]] \
+    $outputs $largest_load]
+}
+if { [llength $unmeasured] } {
+  error "flat timing: [llength $unmeasured] partition pins have no measurable figure: [join [lrange $unmeasured 0 9] {, }]"
+}
+
+lappend report_lines "Partition pins" ""
+lappend report_lines "  Slew at an input pin is the worst at its partition's own cells on the net, and the load at an output"
+lappend report_lines "  pin is the capacitance of its whole net. The kit's slew limit is [format %.0f $slew_limit] ps."
+lappend report_lines ""
+lappend report_lines [format "  %-9s %6s %10s %5s  %-34s %7s %10s  %s" Partition Inputs "Slew (ps)" Over \
+  "Worst input pin" Outputs "Load (fF)" "Largest output pin"]
+foreach row $pin_rows {
+  lassign $row name inputs worst_slew over outputs largest_load
+  lappend report_lines [format "  %-9s %6d %10.1f %5d  %-34s %7d %10.1f  %s" $name $inputs [lindex $worst_slew 0] \
+    $over [lindex $worst_slew 1] $outputs {*}$largest_load]
+}
+lappend report_lines ""
+if { [llength $slow_pins] } {
+  lappend report_lines "  [llength $slow_pins] input pins over [format %.0f $slew_limit] ps, worst first:"
+  foreach slew [lsort -real -decreasing -index 0 $slow_pins] {
+    lappend report_lines [format "    %7.1f ps  %-34s at %s" {*}$slew]
+  }
+} else {
+  lappend report_lines "  No input pin is over [format %.0f $slew_limit] ps."
+}
+lappend report_lines ""
+
 # VERDICT
 set verdicts {}
 set failures 0
@@ -400,7 +523,7 @@ lappend summary "flat timing $corner: $result in $elapsed s"
 # REPORT
 file mkdir $out_dir
 set report [open $out_dir/$corner.txt w]
-puts $report "Flat timing of ptc_top at the $corner corner ($process NLDM, L, R and SL)"
+puts $report "Flat timing of ptc_top, $revision revision, at the $corner corner ($process NLDM, L, R and SL)"
 puts $report ""
 puts $report "Inputs"
 puts $report ""
@@ -415,7 +538,7 @@ if { $parasitics } {
 } else {
   puts $report "  no parasitics: development only"
 }
-puts $report "  constraints constraints/ptc_top.func.sdc, and from constraints/ptc_miss.func.sdc:"
+puts $report "  constraints $constraints/ptc_top.func.sdc, and from $constraints/ptc_miss.func.sdc:"
 foreach line $crossings {
   puts $report "    $line"
 }

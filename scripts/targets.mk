@@ -2,15 +2,19 @@ TARGET_LEVELS := ptc_bank ptc_miss ptc_top
 TARGET_CASES := slvt outline pins channels routed layers
 TARGETS_OPENROAD := openroad -exit -no_init -no_splash
 
-.PHONY: targets targets-cases $(TARGET_LEVELS:%=targets-%)
+.PHONY: targets targets-cases $(TARGET_LEVELS:%=targets-%) $(TARGET_LEVELS:%=targets-%_quota)
 
 # TARGET CHECKS
-# Each level is judged on its final database unless TARGETS_DATABASE names
-# another. These rules never build the database themselves.
-targets: $(TARGET_LEVELS:%=targets-%)
+# Each level is judged on the database that its sign-off configuration names,
+# the one that it hands off, unless TARGETS_DATABASE names another. These
+# rules never build the database themselves.
+targets: $(TARGET_LEVELS:%=targets-%) $(TARGET_LEVELS:%=targets-%_quota)
 
 $(TARGET_LEVELS:%=targets-%): targets-%:
 	TARGETS_LEVEL=$* $(TARGETS_OPENROAD) scripts/check_targets.tcl
+
+$(TARGET_LEVELS:%=targets-%_quota): targets-%_quota:
+	TARGETS_LEVEL=$* TARGETS_REVISION=quota $(TARGETS_OPENROAD) scripts/check_targets.tcl
 
 # FAULT CASES
 # A fault case must fail the check and print its expected line. The routed

@@ -314,14 +314,11 @@ if { [info exists ::env(ECO_CLOCK_FLOOR)] } {
 }
 
 # LONG NETS
-# The detailed router stretched a few high-fanout nets well beyond their
-# global routes: the tag-compare select from in1_inv reached its southern
-# loads with 105 ps of wire delay and 333 ps of slew, which the repair at
-# global route never saw. A net with a load above ECO_SLEW_SPLIT ps of slew
-# gets a buffer at the centre of its loads above ECO_SLEW_SHARE ps. The
-# partitions' views carry no slew limit, and their pins read up to 2.7 ns
-# in the ECO session, so a partition pin counts with the slew of its top
-# driver, and not at all between two partitions.
+# Detailed route can stretch a high-fanout net well beyond its global route,
+# to a slew that the repair at global route never saw. A net with a load
+# above ECO_SLEW_SPLIT ps of slew gets a buffer at the centre of its loads
+# above ECO_SLEW_SHARE ps. Macro and partition input pins count as loads like
+# any other, and nets between two partitions are split by the same rule.
 set split_cell [lindex [get_lib_cells */$::env(ECO_SPLIT_CELL)] 0]
 set splits [first_free eco_split]
 
@@ -350,14 +347,7 @@ foreach net [get_nets *] {
   set loads {}
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
-    if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
-      if { $driver eq "" || [[[sta::sta_to_db_inst [$driver instance]] getMaster] isBlock] } {
-        continue
-      }
-      set slew [get_property $driver slew_max]
-    } else {
-      set slew [get_property $pin slew_max]
-    }
+    set slew [get_property $pin slew_max]
     lappend loads [list $pin $slew {*}[pin_centre $pin]]
     set worst [expr { max($worst, $slew) }]
   }

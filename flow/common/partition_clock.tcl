@@ -18,7 +18,7 @@ if { ![llength $::partition_clock_pins] } {
 
 proc partition_clock_latency { inst pin } {
   set master [[$inst getMaster] getName]
-  set lib $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)_$master/base/${master}_slow.lib
+  set lib $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)_$master/$::env(FLOW_VARIANT)/${master}_slow.lib
   set file [open $lib]
   set in_pin 0
   set kind ""

@@ -126,17 +126,17 @@ minutes at commit c78c4b2 beside a scan simulation. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every level to GDS, then `signoff run` on each level and the own checks, with a verdict each under `build/verdicts` |
+| `make signoff` | every level of both revisions to GDS, ECO stages included, then `signoff run` and the own checks on each level of each revision, with a verdict each under `build/verdicts`. The final drop's checks are named with `_quota` (`signoff-ptc_bank_quota`, `flat-slow_quota`) |
 | `make picture-LEVEL` | the layout picture of a final database; `PICTURE_STAGE=5_1_grt` with the flow's `run` target gives one of an earlier stage |
 | `make finish-LEVEL` | one partition to GDS; the top with `make BLOCK_VIEW_STAGE=6_final finish-ptc_top` |
 | `make BLOCK_VIEW_STAGE=6_final VIEW_STAGE_ptc_miss=5_1_grt route-ptc_top`, then `make top-final-views` | the top routed against a partition's global-route views while that partition is in detailed route, then finished and merged on the final views; for judging only: the top's database keeps the partition masters that its floorplan read, so the final drop's top routed this way had LVS shorts at the miss partition's pins (r8, and again in r9 when placed and routed anew from that floorplan) |
 | `make views` | every level's hand-off views of both revisions under `build/views`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode |
-| `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`; the bank's and the top's run twice, through `base_eco1`); `make signoff` runs it on the bank and the top, whose sign-off, flat timing, scan and views then read the ECO database. The miss partition's ECO and the final drop's bank and top ECOs were tried in r9, r10 and r13 and are not handed off |
+| `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`; the bank's and the top's run twice, through `base_eco1`); `make signoff` runs it on the bank and the top, whose sign-off, flat timing, scan, target checks and views then read the ECO database. The miss partition's ECO and the final drop's bank and top ECOs were tried in r9, r10 and r13 and are not handed off |
 | `make function-quota` | the final drop's function checks at every level, outside CI |
 | `make scan-LEVEL` | scan shift simulation of every chain of a level (`scripts/scan_shift`) |
-| `make targets-LEVEL` | own target checks on a final database: SLVT share, utilization, outline, pin sides, channels, routing layers |
+| `make targets-LEVEL` | own target checks on the database that sign-off reads (`targets-LEVEL_quota` for the final drop): SLVT share, utilization, outline, pin sides, channels, routing layers |
 | `make budget-slow`, `budget-fast` | the earliest data arrival at each partition input in flat timing, from the partition's register mean, from which the partitions' minimum input delays are derived |
-| `make flat-slow`, `flat-fast` | flat timing with every level's netlist and each copy's SPEF, with clock insertion and skew across the hierarchy |
+| `make flat-slow`, `flat-fast` | flat timing with every level's netlist and each copy's SPEF, with clock insertion and skew across the hierarchy, and slew and load at the partitions' pins |
 | `make model` | Murphi models of the protocol (about 5 minutes) |
 | `make proofs` | equivalence proofs of mutant survivors in their context (SymbiYosys with yices), each with its expected verdict; an undecided proof fails |
 | `make eco-quota` | the final drop's sources in `build/eco/quota`, patched from `eco/quota` |
