@@ -2373,11 +2373,11 @@ module ptc_tb;
   endtask
 
   // HIT LATENCY BESIDE HELD MISSES
-  // Lane 1 looks up a block never looked up before in every cycle, each in a
-  // bank other than the one that lane 0 hits, so its misses, their fetches
-  // and their installs back up while none of them takes that bank. Lane 0
-  // sends lone hits of one cached block, each with no older result pending
-  // on its lane, which must leave at edge e + 8.
+  // One lane looks up a block never looked up before in every cycle, each in
+  // a bank other than the one that the other lane hits, so its misses, their
+  // fetches and their installs back up while none of them takes that bank.
+  // The other lane sends lone hits of one cached block, each with no older
+  // result pending on its lane, which must leave at edge e + 8.
   localparam int HIT_LATENCY = 8;
   localparam int HIT_LIMIT = 12;
   localparam int LATENCY_HITS = 40;
@@ -2389,14 +2389,15 @@ module ptc_tb;
   localparam int MISS_DRAIN_LIMIT = 30000;
 
   bit      fresh_misses_on = 0;
-  bit [1:0] fresh_misses_kept_out = 2'd0;  // the bank that lane 1 stays out of
+  int      fresh_miss_lane = 1;
+  bit [1:0] fresh_misses_kept_out = 2'd0;  // the bank that the missing lane stays out of
   bit      looked_up [name_t];
   int      fresh_miss_tags [$];
 
   always @(negedge clk)
     if (fresh_misses_on)
-      while (drive_queue[1].size() < 2)
-        send(1, fresh_miss_item());
+      while (drive_queue[fresh_miss_lane].size() < 2)
+        send(fresh_miss_lane, fresh_miss_item());
 
   function automatic drive_item_t fresh_miss_item();
     drive_item_t item;
@@ -2412,7 +2413,7 @@ module ptc_tb;
     return item;
   endfunction
 
-  task automatic test_hit_latency();
+  task automatic hit_latency_pass(int hit_lane, int hits, ref longint peak_all);
     name_t home;
     bit [1:0] home_bank;
     drive_item_t item;
@@ -2433,14 +2434,12 @@ module ptc_tb;
     longint latency;
     longint peak;
 
-    latency_min = 8;
-    latency_max = 60;
-    arready_percent = 100;
-    rvalid_percent = 100;
+    int miss_lane;
 
+    miss_lane = 1 - hit_lane;
     // ADMIT_THRESHOLD is 0 at reset, so every fetched block is admitted and
     // the first miss of H installs it.
-    step("block H looked up on lane 0 until it hits");
+    step($sformatf("block H looked up on lane %0d until it hits", hit_lane));
     home = random32();
     home_bank = bank_of(home);
     looked_up[home] = 1;
@@ -2448,7 +2447,7 @@ module ptc_tb;
     do begin
       item = lookup_item(home, -1, 64);
       tag = tag_item(item);
-      send(0, item);
+      send(hit_lane, item);
       wait_quiet(4000);
       wait_cycles(100);
       tries++;
@@ -2457,8 +2456,10 @@ module ptc_tb;
       bench_fail($sformatf("block H of bank %0d did not hit after %0d lookups", home_bank, tries), $realtime);
     fetches_before = ar_count;
 
-    step($sformatf("lane 1 misses in every cycle outside bank %0d, lane 0 sends lone hits of H", home_bank));
+    step($sformatf("lane %0d misses in every cycle outside bank %0d, lane %0d sends lone hits of H", miss_lane,
+                   home_bank, hit_lane));
     fresh_misses_kept_out = home_bank;
+    fresh_miss_lane = miss_lane;
     fresh_miss_tags.delete();
     start_cycle = cycle;
     fresh_misses_on = 1;
@@ -2467,11 +2468,11 @@ module ptc_tb;
     late = 0;
     early = 0;
     peak = 0;
-    for (int i = 0; i < LATENCY_HITS; i++) begin
+    for (int i = 0; i < hits; i++) begin
       item = lookup_item(home, -1, -1, (i == 0) ? 0 : random_range(1, 30));
       item.must_hit = 1;
       tag = tag_item(item);
-      send(0, item);
+      send(hit_lane, item);
       waited = 0;
       while (!model.by_tag.exists(tag) && waited < HIT_WAIT_LIMIT) begin
         @(negedge clk);
@@ -2485,8 +2486,8 @@ module ptc_tb;
       beat = model.by_tag[tag];
       returned++;
       latency = latency_of(beat);
-      $display("bench: hit %0d of H accepted at cycle %0d of the measurement, result after %0d cycles, flags %b, lane 1 with %0d results outstanding",
-               i, beat.accept_cycle - start_cycle, latency, beat.seen_flags, model.outstanding(1));
+      $display("bench: hit %0d of H accepted at cycle %0d of the measurement, result after %0d cycles, flags %b, lane %0d with %0d results outstanding",
+               i, beat.accept_cycle - start_cycle, latency, beat.seen_flags, miss_lane, model.outstanding(miss_lane));
       if (!beat.seen_flags[FLAG_HIT])
         bench_fail($sformatf("hit %0d of H, accepted at cycle %0d, returned without the hit flag", i,
                              beat.accept_cycle), $realtime);
@@ -2498,9 +2499,9 @@ module ptc_tb;
         early++;
     end
 
-    // An invalidate must pass lane 1's waiting lookups, so its result is as
-    // prompt as a hit's.
-    step("lane 0 invalidates blocks never looked up while lane 1 still misses");
+    // An invalidate must pass the other lane's waiting lookups, so its result
+    // is as prompt as a hit's.
+    step($sformatf("lane %0d invalidates blocks never looked up while lane %0d still misses", hit_lane, miss_lane));
     stalled = 0;
     inv_peak = 0;
     for (int i = 0; i < 4; i++) begin
@@ -2509,10 +2510,10 @@ module ptc_tb;
       while (looked_up.exists(unused));
       looked_up[unused] = 1;
       wait_cycles(random_range(1, 30));
-      send(0, mask_item(32'hffff_ffff));
+      send(hit_lane, mask_item(32'hffff_ffff));
       item = inv_item(unused);
       inv_tag = tag_item(item);
-      send(0, item);
+      send(hit_lane, item);
       waited = 0;
       while (!model.by_tag.exists(inv_tag) && waited < HIT_WAIT_LIMIT) begin
         @(negedge clk);
@@ -2524,19 +2525,20 @@ module ptc_tb;
         break;
       end
       latency = latency_of(model.by_tag[inv_tag]);
-      $display("bench: invalidate %0d result after %0d cycles, lane 1 with %0d results outstanding", i, latency,
-               model.outstanding(1));
+      $display("bench: invalidate %0d result after %0d cycles, lane %0d with %0d results outstanding", i, latency,
+               miss_lane, model.outstanding(miss_lane));
       if (latency > inv_peak)
         inv_peak = latency;
       if (latency > HIT_LIMIT)
         stalled++;
     end
     if (stalled != 0)
-      bench_fail($sformatf("%0d of 4 invalidates on lane 0 left later than %0d cycles after acceptance, the latest after %0d",
-                           stalled, HIT_LIMIT, inv_peak), $realtime);
+      bench_fail($sformatf("%0d of 4 invalidates on lane %0d left later than %0d cycles after acceptance, the latest after %0d",
+                           stalled, hit_lane, HIT_LIMIT, inv_peak), $realtime);
 
     fresh_misses_on = 0;
-    $display("FIGURE hit_latency_under_misses_cycles %0d", peak);
+    if (peak > peak_all)
+      peak_all = peak;
     if (late != 0)
       bench_fail($sformatf("%0d of %0d hits of H left later than edge e + %0d, the latest %0d cycles after acceptance",
                            late, returned, HIT_LATENCY, peak), $realtime);
@@ -2544,7 +2546,7 @@ module ptc_tb;
       bench_fail($sformatf("%0d of %0d hits of H left before edge e + %0d", early, returned, HIT_LATENCY),
                  $realtime);
 
-    step("lane 1 drains");
+    step($sformatf("lane %0d drains", miss_lane));
     wait_quiet(MISS_DRAIN_LIMIT);
     in_bank = 0;
     foreach (fresh_miss_tags[i])
@@ -2554,14 +2556,66 @@ module ptc_tb;
           in_bank++;
       end
     if (in_bank != 0)
-      bench_fail($sformatf("%0d lookups of lane 1 were in bank %0d", in_bank, home_bank), $realtime);
+      bench_fail($sformatf("%0d lookups of lane %0d were in bank %0d", in_bank, miss_lane, home_bank), $realtime);
     foreach (ar_count[block])
       if (bank_of(name_t'(block)) == home_bank &&
           ar_count[block] != (fetches_before.exists(block) ? fetches_before[block] : 0))
         bench_fail($sformatf("block %h of bank %0d fetched during the measurement", block, home_bank),
                    $realtime);
-    $display("bench: lane 1 sent %0d lookups of fresh blocks, peak %0d results outstanding",
-             fresh_miss_tags.size(), peak_outstanding[1]);
+    $display("bench: lane %0d sent %0d lookups of fresh blocks, peak %0d results outstanding", miss_lane,
+             fresh_miss_tags.size(), peak_outstanding[miss_lane]);
+  endtask
+
+  // ORDER BESIDE FILL OPS
+  // Lane 0 streams hits of a block in bank 0 while blocks of bank 0 are
+  // installed, so fill ops hold its head and lane 1's hits of G in bank 2
+  // pass lane 0's waiting beats. Lane 0 invalidates G after each change of
+  // G in memory, and a lookup of G that passed such an INV would return
+  // G's old entry.
+  task automatic order_pass();
+    name_t home;
+    name_t other;
+    int count;
+
+    home = name_in_bank(0);
+    other = name_in_bank(2);
+    install({home, other});
+    step("lane 0 hits in bank 0 beside installs there and invalidates G, lane 1 looks up G in every cycle");
+    fork
+      for (int i = 0; i < 1500; i++)
+        lookup(1, other);
+      for (int round = 0; round < 40; round++) begin
+        lookup(0, name_in_bank(0));
+        count = random_range(4, 12);
+        for (int i = 0; i < count; i++)
+          lookup(0, home);
+        while (drive_queue[0].size() > 2)
+          @(negedge clk);
+        bump(other);
+        invalidate(0, other, 32'hffff_ffff);
+        count = random_range(2, 6);
+        for (int i = 0; i < count; i++)
+          lookup(0, home);
+        while (drive_queue[0].size() > 0)
+          @(negedge clk);
+      end
+    join
+    wait_quiet(MISS_DRAIN_LIMIT);
+  endtask
+
+  // Lane 0 hits beside lane 1's misses first, then the lanes swap.
+  task automatic test_hit_latency();
+    longint peak;
+
+    latency_min = 8;
+    latency_max = 60;
+    arready_percent = 100;
+    rvalid_percent = 100;
+    peak = 0;
+    hit_latency_pass(0, LATENCY_HITS, peak);
+    hit_latency_pass(1, LATENCY_HITS / 2, peak);
+    $display("FIGURE hit_latency_under_misses_cycles %0d", peak);
+    order_pass();
     latency_min = 4;
     latency_max = 40;
     arready_percent = 80;

@@ -66,7 +66,7 @@ meets the target where it was measured, not more.
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
 | Hold at SS and FF | no violation | sign-off: top met (+3.0 ps at FF after its two ECO passes, r13; -3.6 ps on 23 scan hops after one pass; +3.1 ps in r10), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r12c; -7.4 ps after one pass, r12), miss partition -12.7 ps (staging inputs, where the budget's OCV leaves too little setup room for delay cells, r9); flat met, +3.0 ps at FF and +11.5 ps at SS with the r13 top and the r12c bank | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r9: d8d22a0; r5: 93a900b | open (miss partition) |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 6bc4058 (r12c; first at 665850e) | met |
-| Hit latency | at most 12 cycles | 8 cycles | bench `test=workload`, bank sign-off at 6bc4058 (r12c; first at 665850e) | met |
+| Hit latency | at most 12 cycles | 8 cycles on the hit-only workload, and 8 cycles for 40 lone hits on one lane while the other lane misses on a new block in every cycle (525 to 1,148 cycles before lookups were dispatched under the miss partition's hold) | bench `test=workload` followed by `hit_latency`, top function run r14 at d33a523 | met in RTL simulation |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9%; final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | bank: sign-off at 6bc4058 (r12c); miss and top: CI trial at 8e49b0a; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
 | Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r12c sign-off run, as in r11), miss 96.7% / 95%, top 96.7% / 90%; final drop: bank 93.3% / 90% at 3daa89c (r13; 96.7% / 90% before, the tag gate's inverted clock now survives) with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 93.3% / 95% | base: bank in its r12c sign-off run at 6bc4058, miss and top `signoff run --only coverage,mutants` at 515ab15; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8; the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
 | Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
@@ -223,8 +223,12 @@ and cause. What is open:
   partition must be built again.
 - The top (r13, built again from synthesis on the r12c bank's views and
   the r5 miss partition's, then two ECO passes): its whole sign-off run
-  passes setup (+22.7 ps), hold (+3.0 ps at FF), clocks, electrical,
-  macros, LVS, IR (1.86%), gatesim, bench and coverage. The ECO stage
+  passes setup (+22.7 ps), hold (+3.0 ps at FF), clocks,
+  macros, LVS, IR (1.86%), gatesim, bench and coverage. Its electrical
+  check passed only because the partitions' pins had no transition
+  limit: 1,871 of them read above 150 ps, up to 970 ps, against the
+  kit's 320 ps. The top's constraints now set that limit, and the check
+  stands open in `signoff/pending`. The ECO stage
   delays the top's core-clock gates and buffers whose registers stand
   before 452 ps at SS, where their paths keep room, and its second pass
   repairs the hold that the first pass's route took back (-3.6 ps at FF
