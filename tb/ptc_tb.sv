@@ -2394,10 +2394,14 @@ module ptc_tb;
   bit      looked_up [name_t];
   int      fresh_miss_tags [$];
 
+  bit      fresh_misses_both = 0;
+
   always @(negedge clk)
     if (fresh_misses_on)
-      while (drive_queue[fresh_miss_lane].size() < 2)
-        send(fresh_miss_lane, fresh_miss_item());
+      for (int lane = 0; lane < 2; lane++)
+        if (fresh_misses_both || lane == fresh_miss_lane)
+          while (drive_queue[lane].size() < 2)
+            send(lane, fresh_miss_item());
 
   function automatic drive_item_t fresh_miss_item();
     drive_item_t item;
@@ -2603,6 +2607,56 @@ module ptc_tb;
     wait_quiet(MISS_DRAIN_LIMIT);
   endtask
 
+  // RETRIES BESIDE AN INVALIDATE
+  // Lane 0 misses on new blocks in every cycle, so the miss partition holds
+  // and lane 0 keeps lookups to retry, and it invalidates G now and then,
+  // after each change of G in memory. Lane 1 looks up G in every cycle.
+  // While lane 0 dispatches its retries, its INV waits at the head of its
+  // queue, and lane 1's lookups of G accepted after it must wait as well.
+  task automatic retry_order_pass();
+    name_t other;
+
+    other = name_in_bank(2);
+    install({other});
+    step("lane 0 misses in every cycle and invalidates G, lane 1 looks up G in every cycle");
+    fresh_misses_kept_out = 2'd2;
+    fresh_miss_lane = 0;
+    fresh_miss_tags.delete();
+    fork
+      for (int i = 0; i < 3000; i++)
+        lookup(1, other);
+      begin
+        fresh_misses_on = 1;
+        for (int round = 0; round < 12; round++) begin
+          wait_cycles(random_range(150, 250));
+          fresh_misses_on = 0;
+          while (drive_queue[0].size() > 0)
+            @(negedge clk);
+          bump(other);
+          invalidate(0, other, 32'hffff_ffff);
+          fresh_misses_on = 1;
+        end
+        fresh_misses_on = 0;
+      end
+    join
+    wait_quiet(MISS_DRAIN_LIMIT);
+  endtask
+
+  // BOTH LANES HELD
+  // Both lanes miss on new blocks in every cycle, so both reach eight held
+  // lookups and fill their queues, and when the hold falls both queue
+  // heads leave together from a full acceptance order.
+  task automatic both_held_pass();
+    step("both lanes miss on new blocks in every cycle");
+    fresh_misses_kept_out = 2'd3;
+    fresh_misses_both = 1;
+    fresh_misses_on = 1;
+    wait_cycles(1500);
+    fresh_misses_on = 0;
+    fresh_misses_both = 0;
+    wait_quiet(MISS_DRAIN_LIMIT);
+  endtask
+
   // Lane 0 hits beside lane 1's misses first, then the lanes swap.
   task automatic test_hit_latency();
     longint peak;
@@ -2616,6 +2670,8 @@ module ptc_tb;
     hit_latency_pass(1, LATENCY_HITS / 2, peak);
     $display("FIGURE hit_latency_under_misses_cycles %0d", peak);
     order_pass();
+    retry_order_pass();
+    both_held_pass();
     latency_min = 4;
     latency_max = 40;
     arready_percent = 80;
