@@ -2395,13 +2395,22 @@ module ptc_tb;
   int      fresh_miss_tags [$];
 
   bit      fresh_misses_both = 0;
+  bit      fresh_mix_on = 0;           // lane 1 sends a lookup of fresh_mix_name every other beat
+  name_t   fresh_mix_name;
+  bit      fresh_mix_turn = 0;
 
   always @(negedge clk)
     if (fresh_misses_on)
       for (int lane = 0; lane < 2; lane++)
         if (fresh_misses_both || lane == fresh_miss_lane)
-          while (drive_queue[lane].size() < 2)
-            send(lane, fresh_miss_item());
+          while (drive_queue[lane].size() < 2) begin
+            if (lane == 1 && fresh_mix_on && fresh_mix_turn)
+              send(lane, lookup_item(fresh_mix_name));
+            else
+              send(lane, fresh_miss_item());
+            if (lane == 1)
+              fresh_mix_turn = !fresh_mix_turn;
+          end
 
   function automatic drive_item_t fresh_miss_item();
     drive_item_t item;
@@ -2645,15 +2654,33 @@ module ptc_tb;
   // BOTH LANES HELD
   // Both lanes miss on new blocks in every cycle, so both reach eight held
   // lookups and fill their queues, and when the hold falls both queue
-  // heads leave together from a full acceptance order.
+  // heads leave together from a full acceptance order. Lane 1 also looks
+  // up G every other beat, and lane 0 invalidates G after each change of G
+  // in memory, so the INVs wait in a full order.
   task automatic both_held_pass();
-    step("both lanes miss on new blocks in every cycle");
+    name_t other;
+
+    other = name_in_bank(3);
+    install({other});
+    step("both lanes miss on new blocks in every cycle, lane 1 looks up G, lane 0 invalidates G");
     fresh_misses_kept_out = 2'd3;
+    fresh_mix_name = other;
+    fresh_mix_on = 1;
     fresh_misses_both = 1;
     fresh_misses_on = 1;
-    wait_cycles(1500);
+    for (int round = 0; round < 16; round++) begin
+      wait_cycles(random_range(60, 120));
+      fresh_misses_both = 0;
+      fresh_miss_lane = 1;
+      while (drive_queue[0].size() > 0)
+        @(negedge clk);
+      bump(other);
+      invalidate(0, other, 32'hffff_ffff);
+      fresh_misses_both = 1;
+    end
     fresh_misses_on = 0;
     fresh_misses_both = 0;
+    fresh_mix_on = 0;
     wait_quiet(MISS_DRAIN_LIMIT);
   endtask
 

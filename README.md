@@ -10,7 +10,16 @@ three levels: `ptc_top`, four placed copies of `ptc_bank`, and
 
 <img src="doc/images/ptc_top_routed.png" width="450" alt="ptc_top routed (run r13)">
 
-**Status: not signed off.** Every level of both revisions has been
+**Status: not signed off.** In r14 (`runs/r14_dispatch_hold.rst`) the
+top's RTL changed: lookups are dispatched while the miss partition holds
+the dispatch, and a held lookup that misses is retried from its lane's
+retry queue, so a lone hit leaves at *e* + 8 whatever the other lane's
+misses do (`doc/plan.rst`, design review rows H1 to H11). The top's
+constraints now limit the transition at the partitions' pins to 320 ps.
+The top has not been built on either change past placement, so every
+top-level layout, timing and flat figure below is of the r13 top and
+its previous RTL, and `make signoff` now builds and judges both
+revisions. Every level of both revisions has been
 routed, with GDS. `signoff run` has run whole at each base level: the
 bank at its 58 x 175 um outline in run r4, and on its last database in
 r12c (SIGNOFF OPEN, only the die area goal open), the
@@ -285,6 +294,15 @@ and cause. What is open:
     the install key register, by the step that sweeps an INV of another
     key across an install in both dispatch slots;
   - killed by a new test: the miss partition's `g_entry[46].key[26]`;
+  - surviving in the dispatch arbiter (r14): two cuts of its barrier
+    order, at position 0 when lane 1 alone leaves and at bit 4 when both
+    lanes leave a long order. Each can let a lookup pass an older INV,
+    but only where an INV reaches its lane's queue head in the cycle
+    that lane's retries are dispatched, or waits in an order of six or
+    more beats when both heads leave, which the bench cannot time since
+    the hold is internal to `u_miss`. Applied by hand, both pass the
+    bench, while the whole cut and the lane vector's cut at bit 4 fail it
+    (`tests/cases/directed.rst`);
   - surviving: the top's answer-blocking term and one free-list node.
     Applied by hand at c5ecb8f, both pass all twelve bench runs, and
     neither can be seen at the ports under the specification. The term
