@@ -91,3 +91,8 @@ r13,b22a5ad,ptc_top,ECO (GDS),26.1,,-3.6,0,0,,,,one ECO pass (108 clock delay bu
 r13,0e85db8,ptc_top,ECO (GDS),22.7,,3.0,0,0,,,,second ECO pass (75 hold buffers): sign-off passes setup, hold, clocks, electrical, macros, LVS, IR, gatesim, bench and coverage; flat hold +3.0 ps at FF, skew 78.0 and 79.7 ps, setup -123.0 ps on scan_in[17] into u_bank3 through an unbuffered top wire; scan 24 chains pass
 r13,3daa89c,ptc_bank_quota,GDS,-47.2,-153.6,7.4,0,0,,,,tag written a cycle later again, LRU touched on the match, mask select in a register of its own; routed on four threads without an ECO stage: setup -47.2 ps at the mask select net that detailed route stretched (+5.0 ps at global route); clock slew, electrical, frozen, DRC, LVS, IR, gatesim pass
 r13,3daa89c,ptc_bank_quota,ECO (GDS),-63.4,-595.0,,0,0,,,,one pass of the bank's ECO stage by hand on six threads: setup -63.4 ps (in0_masked to install_dropped) and 419 ps of slew on the select net; the second pass was stopped in detailed route at the session's end
+r14,d33a523,ptc_top,RTL bench,,,,,,,,,"hit_latency after workload: 40 lone hits beside the other lane's misses leave at e + 8 (525 to 1,148 cycles at 39596ec); lines 99.8%, branches 99.1%, mutants 93.3% and 90.0% in control"
+r14,60bdc9d,ptc_top,global placement,84.1,0.0,,,,,,,"by hand on the partitions' placed views at four threads, ideal clocks: arbiter +130.0 ps; the clock tree stage stopped at RSZ-0060 after 6,019 hold buffers against views without clock latency"
+r14,60bdc9d,ptc_top,global route,5.9,0.0,15.0,,,,,,"judging run by hand at six threads on the r14 bank's final views and the miss partition's global-route views: arbiter +12.4 ps; no partition input pin above 320 ps (worst 228.4 ps, 472 above 150 ps); scan_out[6] 458.9 ps"
+r14,60bdc9d,ptc_bank,GDS,,,,0,0,,,,"built again on a new machine at four threads, from clock tree synthesis after partition_clock.tcl changed; detailed route 0 markers after 8 iterations; RTL as r12c, ECO stage not run"
+r14,60bdc9d,ptc_miss,global route,1.0,,9.8,,,,,41793,"frozen pins with the r13 fixes, eight threads, built again from clock tree synthesis after partition_clock.tcl changed"

@@ -131,7 +131,8 @@ bank sign-off run, 26.6 minutes at commit 4eb1abe beside test
 runs, 36.7 minutes at commit f4f0abe beside a sign-off run and a
 detailed route on eight threads, 76.6 minutes at commit 72083e7
 beside three detailed routes and the top's sign-off run, and 29.2
-minutes at commit c78c4b2 beside a scan simulation. Other targets:
+minutes at commit c78c4b2 beside a scan simulation, and 31.0 minutes
+at commit 854c81d beside two detailed routes. Other targets:
 
 | Target | What it does |
 |---|---|
