@@ -144,13 +144,52 @@ partition's global-route views, which is a judging run only:
        by the partitions' chain outputs straight to the top's ports, and
        ``qst_full[38]`` (323.1 ps)
 
+Once the miss partition had finished, the top was built again by hand
+(eight threads) on both partitions' final views, the bank's before its
+ECO stage. At global route it read setup +5.0 ps at SS (the completion
+buffer's write data), hold +14.9 ps, the arbiter +36.8 ps, no partition
+input pin above 320 ps (worst 223.5 ps at ``u_bank3/fil_data[150]``,
+491 above 150 ps), and one slew violation, 421.9 ps at ``scan_out[3]``.
+
 Layout of the partitions
 ------------------------
 
 This machine started without a build. The base bank (four threads) and
 miss partition (eight threads) were built from synthesis at 39596ec,
 then again from clock tree synthesis once ``partition_clock.tcl`` had
-changed, since their clock tree stamps hold its hash.
+changed, since their clock tree stamps hold its hash. The bank routed
+with 0 markers after 8 iterations. Its ECO stage was not run.
+
+The miss partition was built on its frozen pins with r13's three fixes
+(the AR queue's head register, the 400 ps input budget from the top
+zone, the fill registers pulled to their pins) and routed with 0
+markers. Its whole sign-off run (``signoff run signoff/ptc_miss.toml``,
+without ``--record``) passed 27 checks, hold among them, which had
+failed at -12.7 ps since r5, and electrical, DRC, LVS, IR, clocks,
+gatesim and mutants. It failed two::
+
+  fail setup/func/SS: -0.02611 ns (at least 0), u_ring.slot_complete[1]$_SDFF_PN0_/QN to u_answer.pointer[2]$_DFFE_PP_/D; 18 of 14182 endpoints miss
+  fail output_setup/func/SS: -0.027798 ns (at least 0), u_install.fil_data[78]$_DFF_P_/QN to fil_data[78]; 118 of 378 endpoints miss
+
+and the record check, since the run was not recorded and its wire
+length (366,330 um) differs from r5's recorded 352,200 um. The pending
+row of hold is removed, and those of setup give the r14 figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss partition, sign-off at SS and FF
+     - r5
+     - r14
+   * - setup
+     - -15.1 ps (15 endpoints, an estimate)
+     - -26.1 ps (18 endpoints)
+   * - output setup (``fil_data``)
+     - -25.0 ps (5 endpoints)
+     - -27.8 ps (118 endpoints)
+   * - hold
+     - -12.7 ps at FF (173 endpoints)
+     - +5.3 ps at FF
 
 Not run or not finished
 -----------------------

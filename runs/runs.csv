@@ -96,3 +96,5 @@ r14,60bdc9d,ptc_top,global placement,84.1,0.0,,,,,,,"by hand on the partitions' 
 r14,60bdc9d,ptc_top,global route,5.9,0.0,15.0,,,,,,"judging run by hand at six threads on the r14 bank's final views and the miss partition's global-route views: arbiter +12.4 ps; no partition input pin above 320 ps (worst 228.4 ps, 472 above 150 ps); scan_out[6] 458.9 ps"
 r14,60bdc9d,ptc_bank,GDS,,,,0,0,,,,"built again on a new machine at four threads, from clock tree synthesis after partition_clock.tcl changed; detailed route 0 markers after 8 iterations; RTL as r12c, ECO stage not run"
 r14,60bdc9d,ptc_miss,global route,1.0,,9.8,,,,,41793,"frozen pins with the r13 fixes, eight threads, built again from clock tree synthesis after partition_clock.tcl changed"
+r14,60bdc9d,ptc_top,global route,5.0,0.0,14.9,,,,,,"by hand at eight threads on the r14 bank's final views (before its ECO stage) and the r14 miss partition's final views: arbiter +36.8 ps; no partition input pin above 320 ps (worst 223.5 ps, 491 above 150 ps); scan_out[3] 421.9 ps"
+r14,60bdc9d,ptc_miss,GDS,-26.1,,5.3,0,0,,,,"routed on its frozen pins with the r13 fixes; sign-off passes 27 checks, hold among them (+5.3 ps at FF; -12.7 ps in r5), and fails setup -26.1 ps (18 endpoints, u_ring.slot_complete into u_answer.pointer) and output setup -27.8 ps on fil_data (118 of 378 endpoints), and the record check (run not recorded)"

@@ -70,10 +70,10 @@ meets the target where it was measured, not more.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+22.7 ps after its two ECO passes, r13, built again on the r12c bank's views; +16.7 ps in r10); bank met, +5.1 ps after its two ECO passes (r12c; -58.7 ps in r11b and -46.2 ps in r12 before the ECO stage, on the INV compare into the slot state), miss partition -15.1 ps (an estimate: waiter register file's read address) and -25.0 ps on the `fil_data` outputs; flat -123.0 ps with the r13 top, on `scan_in[17]` into a chain of `u_bank3` in functional mode through an unbuffered top wire, and -15.1 ps on the r5 miss partition's own paths (-15.1 ps with the r10 top and the r12c bank, -58.7 ps with the r11b bank) | r13: 0e85db8; r12c: 6bc4058; r11b: 656e65e; r10: e0ae008; r5: 93a900b | open (miss partition) |
+| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+22.7 ps after its two ECO passes, r13, built again on the r12c bank's views; +16.7 ps in r10); bank met, +5.1 ps after its two ECO passes (r12c; -58.7 ps in r11b and -46.2 ps in r12 before the ECO stage, on the INV compare into the slot state), miss partition -26.1 ps (18 endpoints, the table's pick of the next entry to answer) and -27.8 ps on the `fil_data` outputs after its rebuild on its frozen pins (r14; -15.1 ps, an estimate, and -25.0 ps in r5); flat -123.0 ps with the r13 top, on `scan_in[17]` into a chain of `u_bank3` in functional mode through an unbuffered top wire, and -15.1 ps on the r5 miss partition's own paths (-15.1 ps with the r10 top and the r12c bank, -58.7 ps with the r11b bank) | r13: 0e85db8; r12c: 6bc4058; r11b: 656e65e; r10: e0ae008; r5: 93a900b | open (miss partition) |
 | Clock, core, final drop | 1.0 GHz | setup at SS: top met (+59.2 ps, r10), bank -47.2 ps at the compare mask's select after detailed route (r13, with the tag written a cycle later again; -63.4 ps after one ECO pass; -34.6 ps in r12d at the tag gate enables behind the class-at-quota compare), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met (+11.5 ps), bank met (+7.4 ps, r13), miss partition -17.9 ps at TT on its dispatch inputs; flat with the r12d bank: setup -34.6 ps (the bank's own), hold +3.1 ps at FF, skew 154.6 ps at SS | r13: 3daa89c (bank); r10: e0ae008 (top, from synthesis); r8: routed at 078e40e, sign-off at 03e0579 (miss) | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
-| Hold at SS and FF | no violation | sign-off: top met (+3.0 ps at FF after its two ECO passes, r13; -3.6 ps on 23 scan hops after one pass; +3.1 ps in r10), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r12c; -7.4 ps after one pass, r12), miss partition -12.7 ps (staging inputs, where the budget's OCV leaves too little setup room for delay cells, r9); flat met, +3.0 ps at FF and +11.5 ps at SS with the r13 top and the r12c bank | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r9: d8d22a0; r5: 93a900b | open (miss partition) |
+| Hold at SS and FF | no violation | sign-off: top met (+3.0 ps at FF after its two ECO passes, r13; -3.6 ps on 23 scan hops after one pass; +3.1 ps in r10), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r12c; -7.4 ps after one pass, r12), miss partition met, +5.3 ps at FF, after its rebuild with the 400 ps input budget from the top zone (r14; -12.7 ps on the staging inputs in r5 and r9); flat met, +3.0 ps at FF and +11.5 ps at SS with the r13 top and the r12c bank | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r9: d8d22a0; r5: 93a900b | open (miss partition) |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 6bc4058 (r12c; first at 665850e) | met |
 | Hit latency | at most 12 cycles | 8 cycles on the hit-only workload, and 8 cycles for 40 lone hits on one lane while the other lane misses on a new block in every cycle (525 to 1,148 cycles before lookups were dispatched under the miss partition's hold) | bench `test=workload` followed by `hit_latency`, top function run r14 at d33a523 | met in RTL simulation |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9%; final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | bank: sign-off at 6bc4058 (r12c); miss and top: CI trial at 8e49b0a; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
@@ -229,8 +229,10 @@ and cause. What is open:
   repair, but the pin placer had moved 927 of the 1,052 pins from those
   that the top and the final drop were built on, so the run was stopped
   in detailed route (18 markers). The base now places every pin of the
-  partition from r5's boxes (`flow/ptc_miss/frozen_pins.txt`), and the
-  partition must be built again.
+  partition from r5's boxes (`flow/ptc_miss/frozen_pins.txt`). Built
+  again on those pins in r14, its sign-off run passes 27 checks, hold
+  among them (+5.3 ps at FF), and fails setup by 26.1 ps (18 endpoints)
+  and the `fil_data` outputs by 27.8 ps (118 endpoints).
 - The top (r13, built again from synthesis on the r12c bank's views and
   the r5 miss partition's, then two ECO passes): its whole sign-off run
   passes setup (+22.7 ps), hold (+3.0 ps at FF), clocks,
