@@ -151,6 +151,42 @@ buffer's write data), hold +14.9 ps, the arbiter +36.8 ps, no partition
 input pin above 320 ps (worst 223.5 ps at ``u_bank3/fil_data[150]``,
 491 above 150 ps), and one slew violation, 421.9 ps at ``scan_out[3]``.
 
+It was then routed (0 markers) and finished, without its ECO stage. A
+sign-off run of its slack and electrical checks on that database
+(``--only slack,electrical``, with the configuration's database pointed
+at the top's own final database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r14 top, routed, no ECO stage
+   * - setup WNS, func, SS / TT / FF
+     - +8.8 ps / +221.2 ps / +298.2 ps
+   * - hold WNS, func, FF / TT / SS
+     - +9.2 ps / +16.4 ps / +24.7 ps
+   * - slack check
+     - 42 of 42 items pass
+   * - electrical
+     - fails on 4 or 5 pins per corner: 366.9 ps at
+       ``qst_full[33]`` and 354.3 ps at ``qst_full[39]`` (the top's
+       registers of the banks' quota flags, zero in the base) and
+       357.1 ps at ``scan_out[3]``; no partition input pin
+
+::
+
+  fail slew/func/SS: 5 pins over; worst qst_full[33]$_DFF_P_/D 0.3669 ns (at most 0.32), scan_out[3] 0.3571 ns (at most 0.32)
+
+Flat timing at SS (``scripts/flat_timing slow`` with the r14 top's and
+bank's final netlists and parasitics, the bank before its ECO stage)
+read setup -46.2 ps on the bank's own INV compare into ``slot_filling``,
+the path that the bank's ECO stage closed in r12c, hold +24.6 ps,
+insertion 530.2 ps and skew 100.6 ps from the top to ``u_bank3``, which
+the top's ECO stage had brought to 78.0 ps in r13. Its new partition pin
+report ran on the real netlists for the first time. One input pin is
+over 320 ps, 349.5 ps at ``u_bank1/fil_data[46]``, measured at a hold
+buffer inside the bank.
+
 Layout of the partitions
 ------------------------
 
@@ -194,10 +230,10 @@ row of hold is removed, and those of setup give the r14 figures.
 Not run or not finished
 -----------------------
 
-- The top was not routed on the new RTL and constraints, so its
-  timing after detailed route, its electrical check with the new limit
-  (the scan outputs above read 458.9 ps at global route), flat timing,
-  scan and its sign-off are open.
+- The top was routed on the new RTL and constraints only as a judging
+  run, without its ECO stage and on the bank's database before its ECO
+  stage. Its whole sign-off, the electrical misses above, flat setup
+  and skew after both ECO stages, and scan are open.
 - The final drop was not built again: its flat skew with the trunk
   balanced against its own views is not measured.
 - The bank's and miss partition's function checks with the new bench

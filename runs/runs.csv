@@ -98,3 +98,4 @@ r14,60bdc9d,ptc_bank,GDS,,,,0,0,,,,"built again on a new machine at four threads
 r14,60bdc9d,ptc_miss,global route,1.0,,9.8,,,,,41793,"frozen pins with the r13 fixes, eight threads, built again from clock tree synthesis after partition_clock.tcl changed"
 r14,60bdc9d,ptc_top,global route,5.0,0.0,14.9,,,,,,"by hand at eight threads on the r14 bank's final views (before its ECO stage) and the r14 miss partition's final views: arbiter +36.8 ps; no partition input pin above 320 ps (worst 223.5 ps, 491 above 150 ps); scan_out[3] 421.9 ps"
 r14,60bdc9d,ptc_miss,GDS,-26.1,,5.3,0,0,,,,"routed on its frozen pins with the r13 fixes; sign-off passes 27 checks, hold among them (+5.3 ps at FF; -12.7 ps in r5), and fails setup -26.1 ps (18 endpoints, u_ring.slot_complete into u_answer.pointer) and output setup -27.8 ps on fil_data (118 of 378 endpoints), and the record check (run not recorded)"
+r14,60bdc9d,ptc_top,GDS,8.8,0.0,9.2,0,0,,,,"judging run by hand at eight threads on the r14 partitions' final databases (the bank before its ECO stage), no ECO stage: sign-off slack passes 42 of 42; electrical fails on qst_full[33] (366.9 ps) and [39] and scan_out[3] (357.1 ps), no partition input pin over 320 ps; flat at SS: setup -46.2 ps in the bank (closed by its ECO stage in r12c), hold +24.6 ps, skew 100.6 ps"

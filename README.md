@@ -16,10 +16,12 @@ the dispatch, and a held lookup that misses is retried from its lane's
 retry queue, so a lone hit leaves at *e* + 8 whatever the other lane's
 misses do (`doc/plan.rst`, design review rows H1 to H11). The top's
 constraints now limit the transition at the partitions' pins to 320 ps.
-The top has not been built on either change past placement, so every
-top-level layout, timing and flat figure below is of the r13 top and
-its previous RTL, and `make signoff` now builds and judges both
-revisions. Every level of both revisions has been
+The top was built on both changes only in judging runs by hand, without
+its ECO stage: routed on the r14 partitions, its setup (+8.8 ps) and hold
+(+9.2 ps) pass in sign-off, no partition input pin exceeds 320 ps, and
+three of its own pins do (up to 366.9 ps). Every other top-level layout,
+timing and flat figure below is of the r13 top and its previous RTL.
+`make signoff` now builds and judges both revisions. Every level of both revisions has been
 routed, with GDS. `signoff run` has run whole at each base level: the
 bank at its 58 x 175 um outline in run r4, and on its last database in
 r12c (SIGNOFF OPEN, only the die area goal open), the
