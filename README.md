@@ -14,7 +14,8 @@ three levels: `ptc_top`, four placed copies of `ptc_bank`, and
 top's RTL changed: lookups are dispatched while the miss partition holds
 the dispatch, and a held lookup that misses is retried from its lane's
 retry queue, so a lone hit leaves at *e* + 8 whatever the other lane's
-misses do (`doc/plan.rst`, design review rows H1 to H11). The top's
+misses do, unless a configuration beat of the other lane waits behind
+them (`doc/plan.rst`, design review rows H1 to H11). The top's
 constraints now limit the transition at the partitions' pins to 320 ps.
 The top was built on both changes only in judging runs by hand, without
 its ECO stage: routed on the r14 partitions, its setup (+8.8 ps) and hold
@@ -133,8 +134,9 @@ bank sign-off run, 26.6 minutes at commit 4eb1abe beside test
 runs, 36.7 minutes at commit f4f0abe beside a sign-off run and a
 detailed route on eight threads, 76.6 minutes at commit 72083e7
 beside three detailed routes and the top's sign-off run, and 29.2
-minutes at commit c78c4b2 beside a scan simulation, and 31.0 minutes
-at commit 854c81d beside two detailed routes. Other targets:
+minutes at commit c78c4b2 beside a scan simulation, 31.0 minutes at
+commit 854c81d beside two detailed routes, and 16.3 minutes at commit
+9194eb8 on an idle machine. Other targets:
 
 | Target | What it does |
 |---|---|
