@@ -2426,6 +2426,20 @@ module ptc_tb;
     return item;
   endfunction
 
+  task automatic wait_result(int tag);
+    for (int waited = 0; waited < HIT_WAIT_LIMIT && !model.by_tag.exists(tag); waited++)
+      @(negedge clk);
+  endtask
+
+  // Lane 0's queued beats go first, then G changes in memory and lane 0
+  // invalidates it.
+  task automatic invalidate_changed(name_t name);
+    while (drive_queue[0].size() > 0)
+      @(negedge clk);
+    bump(name);
+    invalidate(0, name, 32'hffff_ffff);
+  endtask
+
   task automatic hit_latency_pass(int hit_lane, int hits, ref longint peak_all);
     name_t home;
     bit [1:0] home_bank;
@@ -2438,7 +2452,6 @@ module ptc_tb;
     int inv_tag;
     int stalled;
     longint inv_peak;
-    int waited;
     int returned;
     int late;
     int early;
@@ -2486,11 +2499,7 @@ module ptc_tb;
       item.must_hit = 1;
       tag = tag_item(item);
       send(hit_lane, item);
-      waited = 0;
-      while (!model.by_tag.exists(tag) && waited < HIT_WAIT_LIMIT) begin
-        @(negedge clk);
-        waited++;
-      end
+      wait_result(tag);
       if (!model.by_tag.exists(tag)) begin
         bench_fail($sformatf("hit %0d of H not accepted and answered within %0d cycles", i, HIT_WAIT_LIMIT),
                    $realtime);
@@ -2527,11 +2536,7 @@ module ptc_tb;
       item = inv_item(unused);
       inv_tag = tag_item(item);
       send(hit_lane, item);
-      waited = 0;
-      while (!model.by_tag.exists(inv_tag) && waited < HIT_WAIT_LIMIT) begin
-        @(negedge clk);
-        waited++;
-      end
+      wait_result(inv_tag);
       if (!model.by_tag.exists(inv_tag)) begin
         bench_fail($sformatf("invalidate %0d not accepted and answered within %0d cycles", i, HIT_WAIT_LIMIT),
                    $realtime);
@@ -2639,10 +2644,7 @@ module ptc_tb;
         for (int round = 0; round < 12; round++) begin
           wait_cycles(random_range(150, 250));
           fresh_misses_on = 0;
-          while (drive_queue[0].size() > 0)
-            @(negedge clk);
-          bump(other);
-          invalidate(0, other, 32'hffff_ffff);
+          invalidate_changed(other);
           fresh_misses_on = 1;
         end
         fresh_misses_on = 0;
@@ -2672,10 +2674,7 @@ module ptc_tb;
       wait_cycles(random_range(60, 120));
       fresh_misses_both = 0;
       fresh_miss_lane = 1;
-      while (drive_queue[0].size() > 0)
-        @(negedge clk);
-      bump(other);
-      invalidate(0, other, 32'hffff_ffff);
+      invalidate_changed(other);
       fresh_misses_both = 1;
     end
     fresh_misses_on = 0;
