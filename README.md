@@ -73,14 +73,14 @@ meets the target where it was measured, not more.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+22.7 ps after its two ECO passes, r13, built again on the r12c bank's views; +16.7 ps in r10); bank met, +5.1 ps after its two ECO passes (r12c; -58.7 ps in r11b and -46.2 ps in r12 before the ECO stage, on the INV compare into the slot state), miss partition -26.1 ps (18 endpoints, the table's pick of the next entry to answer) and -27.8 ps on the `fil_data` outputs after its rebuild on its frozen pins (r14; -15.1 ps, an estimate, and -25.0 ps in r5); flat -123.0 ps with the r13 top, on `scan_in[17]` into a chain of `u_bank3` in functional mode through an unbuffered top wire, and -15.1 ps on the r5 miss partition's own paths (-15.1 ps with the r10 top and the r12c bank, -58.7 ps with the r11b bank) | r13: 0e85db8; r12c: 6bc4058; r11b: 656e65e; r10: e0ae008; r5: 93a900b | open (miss partition) |
+| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top met (+22.7 ps after its two ECO passes, r13, built again on the r12c bank's views; +16.7 ps in r10); bank met, +5.1 ps after its two ECO passes (r12c; -58.7 ps in r11b and -46.2 ps in r12 before the ECO stage, on the INV compare into the slot state), miss partition -26.1 ps (18 endpoints, the table's pick of the next entry to answer) and -27.8 ps on the `fil_data` outputs after its rebuild on its frozen pins (r14; -15.1 ps, an estimate, and -25.0 ps in r5); flat -123.0 ps with the r13 top, on `scan_in[17]` into a chain of `u_bank3` in functional mode through an unbuffered top wire, and -15.1 ps on the r5 miss partition's own paths (-15.1 ps with the r10 top and the r12c bank, -58.7 ps with the r11b bank) | r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r11b: 656e65e; r10: e0ae008; r5: 93a900b | open (miss partition; the r14 top's RTL not yet signed off) |
 | Clock, core, final drop | 1.0 GHz | setup at SS: top met (+59.2 ps, r10), bank -47.2 ps at the compare mask's select after detailed route (r13, with the tag written a cycle later again; -63.4 ps after one ECO pass; -34.6 ps in r12d at the tag gate enables behind the class-at-quota compare), miss partition -21.5 ps (estimate) and -22.8 ps on `fil_data` outputs; hold: top met (+11.5 ps), bank met (+7.4 ps, r13), miss partition -17.9 ps at TT on its dispatch inputs; flat with the r12d bank: setup -34.6 ps (the bank's own), hold +3.1 ps at FF, skew 154.6 ps at SS | r13: 3daa89c (bank); r10: e0ae008 (top, from synthesis); r8: routed at 078e40e, sign-off at 03e0579 (miss) | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
-| Hold at SS and FF | no violation | sign-off: top met (+3.0 ps at FF after its two ECO passes, r13; -3.6 ps on 23 scan hops after one pass; +3.1 ps in r10), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r12c; -7.4 ps after one pass, r12), miss partition met, +5.3 ps at FF, after its rebuild with the 400 ps input budget from the top zone (r14; -12.7 ps on the staging inputs in r5 and r9); flat met, +3.0 ps at FF and +11.5 ps at SS with the r13 top and the r12c bank | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r9: d8d22a0; r5: 93a900b | open (miss partition) |
+| Hold at SS and FF | no violation | sign-off: top met (+3.0 ps at FF after its two ECO passes, r13; -3.6 ps on 23 scan hops after one pass; +3.1 ps in r10), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r12c; -7.4 ps after one pass, r12), miss partition met, +5.3 ps at FF, after its rebuild with the 400 ps input budget from the top zone (r14; -12.7 ps on the staging inputs in r5 and r9); flat met, +3.0 ps at FF and +11.5 ps at SS with the r13 top and the r12c bank | r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r9: d8d22a0; r5: 93a900b | met at each level's last sign-off (miss r14, bank r12c, top r13); the r14 top's RTL only in a judging run (+9.2 ps at FF) |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 6bc4058 (r12c; first at 665850e) | met |
-| Hit latency | at most 12 cycles | 8 cycles on the hit-only workload, and 8 cycles for 40 lone hits on one lane while the other lane misses on a new block in every cycle (525 to 1,148 cycles before lookups were dispatched under the miss partition's hold) | bench `test=workload` followed by `hit_latency`, top function run r14 at d33a523 | met in RTL simulation |
-| Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 98.9%; final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | bank: sign-off at 6bc4058 (r12c); miss and top: CI trial at 8e49b0a; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r12c sign-off run, as in r11), miss 96.7% / 95%, top 96.7% / 90%; final drop: bank 93.3% / 90% at 3daa89c (r13; 96.7% / 90% before, the tag gate's inverted clock now survives) with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 93.3% / 95% | base: bank in its r12c sign-off run at 6bc4058, miss and top `signoff run --only coverage,mutants` at 515ab15; final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8; the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
+| Hit latency | at most 12 cycles | 8 cycles on the hit-only workload, and 8 cycles for 40 lone hits on one lane while the other lane misses on a new block in every cycle (525 to 1,148 cycles before lookups were dispatched under the miss partition's hold) | bench `test=workload` followed by `hit_latency`: top function run r14 at d33a523, every level's bench in the CI trial at 5033eca | met in RTL simulation |
+| Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 99.1% (r14, with the retry queues); final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | bank: sign-off at 6bc4058 (r12c); miss: CI trial at 8e49b0a; top: function run at d33a523 (r14); final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r12c sign-off run, as in r11), miss 96.7% / 95%, top 93.3% / 90% (r14, two arbiter survivors listed below); final drop: bank 93.3% / 90% at 3daa89c (r13; 96.7% / 90% before, the tag gate's inverted clock now survives) with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 93.3% / 95% | base: bank in its r12c sign-off run at 6bc4058, miss `signoff run --only coverage,mutants` at 515ab15, top in the CI trial at 5033eca (r14); final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8; the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
 | Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.0% at 58 x 175 um (routed on the base's pins, own target script, r6), miss 48.9% at 89.2 x 175 um (global route, r6); base: bank 44.0% (r4), miss 48.4% (r5) | r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | open: the miss partition's frozen outline leaves it at 48.9% |
@@ -88,10 +88,10 @@ meets the target where it was measured, not more.
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
 | Clock insertion | at most 595 ps | 524.7 ps at SS (flat, r13 top after its two ECO passes with the r12c bank and the r5 miss partition, latest in `u_miss`; 528.6 ps with the r10 top); 559.8 ps with the r11b bank before its ECO stage; final drop 548.4 ps (r10) | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008 | met |
 | Clock skew | at most 100 ps | 78.0 ps at SS and 79.7 ps at FF (flat, r13 top after its two ECO passes, which delay the top's clock cells with registers before 452 ps, with the r12c bank and the r5 miss partition; 76.2 and 86.0 ps with the r10 top; 88.5 and 92.1 ps with the r8 bank, 107.4 and 105.3 ps with the r11b bank before its ECO stage). Final drop: 145.1 ps at SS and 130.6 ps at FF (r10; its ECO trial reached 116.9 ps and broke hold) | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008 | base met; final drop open |
-| DRC, LVS | clean | top: LVS passes (r13, after its two ECO passes, with the r12c bank's and the r5 miss partition's GDS); no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r12c, after its two ECO passes) and miss partition (r5) clean in their own sign-off; the top's LVS passes again with the r12c bank's GDS merged in. Final drop: bank DRC and LVS clean (r8), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r12c: 6bc4058; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b | met where run |
-| Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r13 top after its two ECO passes, as on the r10 top and the final drop's r10 top (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
+| DRC, LVS | clean | top: LVS passes (r13, after its two ECO passes, with the r12c bank's and the r5 miss partition's GDS); no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r12c, after its two ECO passes) and miss partition (r14, built again on its frozen pins; r5 before) clean in their own sign-off; the top's LVS passes again with the r12c bank's GDS merged in. Final drop: bank DRC and LVS clean (r8), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b | met where run |
+| Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r13 top after its two ECO passes, as on the r10 top and the final drop's r10 top (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r13: 0e85db8; r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8, and r10 for the drop's rebuilt top); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
-| Scan shift | every chain | top 24 chains across the hierarchy, 3,562 shifts each (r13 top after its two ECO passes, with the r12c bank's ECO netlist and the r5 miss partition), bank 4 chains (r12c ECO netlist), miss partition 5 chains (r5): all pass | r12c: 6bc4058; r10: e0ae008; r5: 93a900b | met |
+| Scan shift | every chain | top 24 chains across the hierarchy, 3,562 shifts each (r13 top after its two ECO passes, with the r12c bank's ECO netlist and the r5 miss partition), bank 4 chains (r12c ECO netlist), miss partition 5 chains (r5): all pass | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r5: 93a900b | met on those databases; not run on the r14 levels |
 
 ## Layout
 
@@ -102,6 +102,7 @@ meets the target where it was measured, not more.
 | `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (routed and finished again in r13 at 3daa89c, on the base's pins, before an ECO stage) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished on its frozen pins in r14 at 60bdc9d) |
 | `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (built again from synthesis on the r12c bank's views and the r5 miss partition's, after the two passes of its ECO stage, r13 at 0e85db8) |
+| `ptc_top`, r14 judging run | <img src="doc/images/ptc_top_r14_judge.png" width="450"> (dispatch under the hold and the 320 ps limit at partition pins, routed and finished by hand at 60bdc9d on the r14 partitions, without an ECO stage) |
 | `ptc_miss`, final drop | <img src="doc/images/ptc_miss_quota_routed.png" width="150"> (routed and finished in r8 at 078e40e) |
 | `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (built again from its synthesis database on the drop's final views, routed and finished in r10 at e0ae008) |
 
