@@ -2,10 +2,14 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
 FLOW_PARTITIONS := ptc_bank ptc_miss
 
-# Runs repeat exactly only at a fixed thread count, so each level has its own.
-FLOW_THREADS_ptc_bank := 10
+# Runs repeat exactly only at a fixed thread count, so each level has its own,
+# and so does each ECO stage. The count reaches ORFS as NUM_CORES, which the
+# stage stamps hash, so changing it rebuilds the level.
+FLOW_THREADS_ptc_bank := 4
 FLOW_THREADS_ptc_miss := 8
-FLOW_THREADS_ptc_top := 12
+FLOW_THREADS_ptc_top := 8
+ECO_THREADS_ptc_bank := 8
+ECO_THREADS_ptc_top := 8
 
 # The platform resets DONT_USE_CELLS, so the list goes on make's command line.
 # DFFHQx4 has no scan twin and must never be mapped.
@@ -29,7 +33,7 @@ flow_run = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STE
 # STAGE STAMPS
 # Variables read only by this makefile stay out of the stamps. Their effect
 # reaches ORFS as NUM_CORES and as the partitions' views, which are hashed.
-FLOW_LOCAL_VARIABLES := FLOW_WORK FLOW_THREADS_% BLOCK_VIEW_STAGE VIEW_STAGE_%
+FLOW_LOCAL_VARIABLES := FLOW_WORK FLOW_THREADS_% ECO_THREADS_% BLOCK_VIEW_STAGE VIEW_STAGE_%
 
 flow_command_line = $(filter-out $(FLOW_LOCAL_VARIABLES),$(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name))))
 
@@ -127,9 +131,9 @@ eco_suffix = $(if $(filter $(2),$(ECO_LEVELS_$(1))),_eco)
 
 # $(1) level, $(2) variant read, $(3) variant written
 eco_pass = rm -rf $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(3) $(FLOW_WORK)/$(1)/logs/asap7/$(1)/$(3) && \
-	$(call flow_orfs,$(1)) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(call flow_orfs,$(1)) NUM_CORES=$(ECO_THREADS_$(1)) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 		$(ECO_SETTINGS_$(1)) ECO_RESULTS=$(abspath $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(3)) && \
-	$(call flow_orfs,$(1)) FLOW_VARIANT=$(3) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(call flow_orfs,$(1)) NUM_CORES=$(ECO_THREADS_$(1)) FLOW_VARIANT=$(3) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 define FLOW_ECO
 .PHONY: eco-$(1)
