@@ -2683,6 +2683,152 @@ module ptc_tb;
     wait_quiet(MISS_DRAIN_LIMIT);
   endtask
 
+  // HOLD EDGES TIMED BY R
+  // With R held, lane 0 misses on one block until the miss partition holds
+  // and lane 0 stalls with eight lookups to retry. Once R is released, that
+  // block's waiters are answered and the hold falls after a fixed number of
+  // cycles. A first run measures both from the ports, from the number of
+  // beats taken before the stall and the cycle in which lane 0 takes a beat
+  // again. The next runs send exactly as many misses, so that the last
+  // eight are held and no lookup of lane 0 waits in its queue.
+  localparam int QUEUE_DEPTH = 4;
+  localparam int HELD_LIMIT = 8;
+  // Lane 0's stalled beat is taken 11 cycles after the hold falls (eight
+  // retries, then its queue moves and ready rises), and a beat sent at
+  // cycle c reaches the arbiter at c + 4.
+  localparam int FALL_TO_TAKEN = 11;
+  localparam int SEND_TO_ARBITER = 4;
+
+  function automatic name_t fresh_in_bank(int bank);
+    name_t name;
+    do
+      name = name_in_bank(bank);
+    while (looked_up.exists(name));
+    looked_up[name] = 1;
+    return name;
+  endfunction
+
+  task automatic send_accepted(int lane, drive_item_t item);
+    int tag;
+    tag = tag_item(item);
+    send(lane, item);
+    wait_accepted(lane, tag);
+  endtask
+
+  task automatic timed_hold_pass();
+    name_t home;
+    name_t same;
+    name_t other;
+    name_t filler;
+    drive_item_t item;
+    int taken;
+    int steady;
+    int unheld;
+    longint release_cycle;
+    longint taken_delay;
+
+    home = fresh_in_bank(0);
+    same = fresh_in_bank(1);
+    other = fresh_in_bank(2);
+    install({home, same, other});
+
+    step("lane 0 misses on one block with R held until it stalls, then R is released");
+    filler = fresh_in_bank(3);
+    hold_r = 1;
+    for (int i = 0; i < 160; i++) begin
+      item = lookup_item(filler);
+      void'(tag_item(item));
+      send(0, item);
+    end
+    steady = 0;
+    taken = 0;
+    while (steady < 40) begin
+      @(negedge clk);
+      steady = (model.outstanding(0) == taken) ? steady + 1 : 0;
+      taken = model.outstanding(0);
+    end
+    drive_queue[0].delete();
+    if (!presenting[0]) begin
+      bench_fail($sformatf("lane 0 took all %0d misses with R held and never stalled", taken), $realtime);
+      hold_r = 0;
+      wait_quiet(MISS_DRAIN_LIMIT);
+      return;
+    end
+    release_cycle = cycle;
+    hold_r = 0;
+    wait_accepted(0, presented[0].tag);
+    taken_delay = cycle - release_cycle;
+    unheld = taken - QUEUE_DEPTH - HELD_LIMIT;
+    $display("bench: lane 0 stalled after %0d misses, took a beat again %0d cycles after R was released", taken,
+             taken_delay);
+    wait_quiet(MISS_DRAIN_LIMIT);
+
+    // Lane 1's lookup of H waits while lane 0 retries in H's bank and
+    // leaves beside the first retry in bank 1. Lane 0's INV, taken a cycle
+    // later, waits for the retries, and so must lane 1's lookup of G.
+    step("lane 0 retries beside its INV of G, lane 1 looks up H in the retries' bank and then G");
+    filler = fresh_in_bank(3);
+    hold_r = 1;
+    for (int i = 0; i < unheld; i++)
+      lookup(0, filler);
+    for (int i = 0; i < HELD_LIMIT; i++)
+      lookup(0, fresh_in_bank((i < HELD_LIMIT - 2) ? 0 : 1));
+    wait_lanes_idle();
+    wait_cycles(40);
+    bump(other);
+    release_cycle = cycle;
+    hold_r = 0;
+    // H reaches the arbiter in the third cycle of the retries
+    while (cycle < release_cycle + taken_delay - FALL_TO_TAKEN + 3 - SEND_TO_ARBITER)
+      @(negedge clk);
+    send(0, mask_item(32'hffff_ffff));
+    send(0, inv_item(other));
+    lookup(1, home);
+    lookup(1, other);
+    wait_quiet(MISS_DRAIN_LIMIT);
+
+    // Both lanes hold eight lookups to retry, and eight beats taken one at
+    // a time fill the acceptance order with alternating lanes, lane 1's
+    // first. Both queue heads leave together once the retries are done, and
+    // lane 1's lookup of G, taken when its queue has room, must wait for
+    // lane 0's INV behind its three lookups. Installs are off so that no
+    // fill op takes a slot while both lanes retry.
+    step("both lanes held with alternating beats queued, lane 0 invalidates G, lane 1 then looks up G");
+    install({home, same, other});
+    write_register(0, REG_CONTROL, 48'd2);
+    wait_quiet();
+    filler = fresh_in_bank(3);
+    hold_r = 1;
+    for (int i = 0; i < unheld; i++)
+      lookup(0, filler);
+    for (int i = 0; i < HELD_LIMIT; i++)
+      lookup(0, fresh_in_bank(0));
+    wait_lanes_idle();
+    wait_cycles(40);
+    for (int i = 0; i < HELD_LIMIT; i++)
+      lookup(1, filler);
+    wait_lanes_idle();
+    wait_cycles(40);
+    bump(other);
+
+    // Alternating order, lane 1 oldest
+    send_accepted(1, lookup_item(same));
+    send_accepted(0, lookup_item(home));
+    send_accepted(1, lookup_item(same));
+    send_accepted(0, lookup_item(same));
+    send_accepted(1, lookup_item(same));
+    send_accepted(0, lookup_item(same));
+    send_accepted(1, lookup_item(same));
+    send_accepted(0, mask_item(32'hffff_ffff));
+    send_accepted(0, inv_item(other));
+    lookup(1, other);
+    wait_cycles(10);
+    hold_r = 0;
+    wait_quiet(MISS_DRAIN_LIMIT);
+    write_register(0, REG_CONTROL, 48'd3);
+    wait_quiet();
+  endtask
+
   // Lane 0 hits beside lane 1's misses first, then the lanes swap.
   task automatic test_hit_latency();
     longint peak;
@@ -2698,6 +2844,7 @@ module ptc_tb;
     order_pass();
     retry_order_pass();
     both_held_pass();
+    timed_hold_pass();
     latency_min = 4;
     latency_max = 40;
     arready_percent = 80;
