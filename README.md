@@ -80,7 +80,7 @@ meets the target where it was measured, not more.
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 6bc4058 (r12c; first at 665850e) | met |
 | Hit latency | at most 12 cycles | 8 cycles on the hit-only workload, and 8 cycles for 40 lone hits on one lane while the other lane misses on a new block in every cycle (525 to 1,148 cycles before lookups were dispatched under the miss partition's hold) | bench `test=workload` followed by `hit_latency`: top function run r14 at d33a523, every level's bench in the CI trial at 5033eca | met in RTL simulation |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 99.1% (r14, with the retry queues); final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | bank: sign-off at 6bc4058 (r12c); miss: CI trial at 8e49b0a; top: function run at d33a523 (r14); final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r12c sign-off run, as in r11), miss 96.7% / 95%, top 93.3% / 90% (r14, two arbiter survivors listed below); final drop: bank 93.3% / 90% at 3daa89c (r13; 96.7% / 90% before, the tag gate's inverted clock now survives) with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 93.3% / 95% | base: bank in its r12c sign-off run at 6bc4058, miss `signoff run --only coverage,mutants` at 515ab15, top in the CI trial at 5033eca (r14); final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8; the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
+| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r12c sign-off run, as in r11), miss 96.7% / 95%, top 93.3% / 90% (r14; the two arbiter survivors are caught by a step added in r15); final drop: bank 93.3% / 90% at 3daa89c (r13; 96.7% / 90% before, the tag gate's inverted clock now survives) with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 93.3% / 95% | base: bank in its r12c sign-off run at 6bc4058, miss `signoff run --only coverage,mutants` at 515ab15, top in the CI trial at 5033eca (r14); final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8; the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
 | Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.0% at 58 x 175 um (routed on the base's pins, own target script, r6), miss 48.9% at 89.2 x 175 um (global route, r6); base: bank 44.0% (r4), miss 48.4% (r5) | r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | open: the miss partition's frozen outline leaves it at 48.9% |
@@ -302,14 +302,12 @@ and cause. What is open:
     the install key register, by the step that sweeps an INV of another
     key across an install in both dispatch slots;
   - killed by a new test: the miss partition's `g_entry[46].key[26]`;
-  - surviving in the dispatch arbiter (r14): two cuts of its barrier
-    order, at position 0 when lane 1 alone leaves and at bit 4 when both
-    lanes leave a long order. Each can let a lookup pass an older INV,
-    but only where an INV reaches its lane's queue head in the cycle
-    that lane's retries are dispatched, or waits in an order of six or
-    more beats when both heads leave, which the bench cannot time since
-    the hold is internal to `u_miss`. Applied by hand, both pass the
-    bench, while the whole cut and the lane vector's cut at bit 4 fail it
+  - killed by a new test (r15): two cuts of the dispatch arbiter's
+    order, the barrier bit at position 0 when lane 1 alone leaves and
+    bit 4 of the lane order when both lanes leave a long order. The
+    step "hold edges timed by R" sets the rise and fall of the miss
+    partition's hold from the ports by holding back R data, and with
+    either cut a lookup passes an older INV and returns the old entry
     (`tests/cases/directed.rst`);
   - surviving: the top's answer-blocking term and one free-list node.
     Applied by hand at c5ecb8f, both pass all twelve bench runs, and
