@@ -1,5 +1,6 @@
 name,figure,value
 ptc_bank,bench_hit_latency_cycles,8
+ptc_bank,bench_hit_latency_under_misses_cycles,8
 ptc_bank,bench_hit_lookups_per_kcycle,2000
 ptc_bank,bench_workload_from_ns,3619
 ptc_bank,bench_workload_to_ns,11619
@@ -10,11 +11,28 @@ ptc_bank,excepted_endpoints,0
 ptc_bank,exceptions,2
 ptc_bank,hold_slack_ns,0.009065
 ptc_bank,period_ns,1
-ptc_bank,power_mw,27.3241
+ptc_bank,power_mw,25.0837
 ptc_bank,setup_slack_ns,0.005069
 ptc_bank,synth_cells,9008
 ptc_bank,timed_endpoints,7708
 ptc_bank,wire_length_um,146524
+ptc_bank_quota,bench_hit_latency_cycles,8
+ptc_bank_quota,bench_hit_latency_under_misses_cycles,8
+ptc_bank_quota,bench_hit_lookups_per_kcycle,2000
+ptc_bank_quota,bench_workload_from_ns,3619
+ptc_bank_quota,bench_workload_to_ns,11619
+ptc_bank_quota,cell_area_um2,2161.91
+ptc_bank_quota,core_area_um2,9648.46
+ptc_bank_quota,die_area_um2,10150
+ptc_bank_quota,excepted_endpoints,0
+ptc_bank_quota,exceptions,2
+ptc_bank_quota,hold_slack_ns,0.006855
+ptc_bank_quota,period_ns,1
+ptc_bank_quota,power_mw,25.9452
+ptc_bank_quota,setup_slack_ns,-0.032718
+ptc_bank_quota,synth_cells,11137
+ptc_bank_quota,timed_endpoints,9380
+ptc_bank_quota,wire_length_um,166640
 ptc_miss,bench_hit_latency_cycles,8
 ptc_miss,bench_hit_lookups_per_kcycle,2000
 ptc_miss,bench_workload_from_ns,3614
