@@ -9,6 +9,10 @@ this machine through ``make``, with the stage stamps, and judged by
 time. A new bench step catches the two arbiter mutants that r14 left
 standing.
 
+Every layout of r15 was built from 648c757. The sign-off runs ran from
+8e9158d and later, whose changes since are the bench step below, the
+pending list and documents.
+
 Thread counts and stamps
 ------------------------
 

@@ -55,7 +55,7 @@ run through sign-off at 93a900b (r5), and the top rebuilt on those two
 at d6c35fe (r7), then again on the bank's ECO views (r9) and through its
 own ECO stage at e0ae008 (r10, `runs/r10_skew_quota_top.rst`). Run
 r15 (`runs/r15_both_revisions.rst`) built both revisions again at
-f9c3be0; its top figures are of the base top before its ECO stage and
+648c757; its top figures are of the base top before its ECO stage and
 of the final drop's judging build. Flat timing last ran in r15 on the
 final netlists with each copy's SPEF (`scripts/flat_timing`). Rows not
 measured again still give r3's figures. Macro paths rest on
@@ -64,21 +64,21 @@ meets the target where it was measured, not more.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top +15.6 ps before its ECO stage (r15, on the bank's r15 ECO views; +22.7 ps after its two ECO passes in r13); bank met, +5.1 ps after its two ECO passes (r15, as in r12c); miss partition -26.1 ps (18 endpoints, the table's pick of the next entry to answer) and -27.8 ps on the `fil_data` outputs after its rebuild on its frozen pins (r14; -25.0 ps in r5); flat -26.1 ps, the miss partition's own path (r15 top before its ECO stage; -123.0 ps in r13 on `scan_in[17]` through an unbuffered top wire, which the transition limit now makes the flow buffer) | r15: f9c3be0; r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r5: 93a900b | open (miss partition; the top's ECO stage not run on the r15 build) |
-| Clock, core, final drop | 1.0 GHz | setup at SS: bank -32.7 ps at the compare mask's select after detailed route (r15; -47.2 ps in r13), top +14.2 ps (r15 judging build), miss partition -19.0 ps (the table's pick of the next entry to answer, as in the base) and -22.8 ps on `fil_data` outputs (r15); hold: top -0.8 ps at FF on `miss_ready` (r15 judging build, repaired against the miss partition's global-route view), bank met (+6.9 ps, r15), miss partition met (r15, -17.9 ps at TT in r8); flat at r15: setup -29.6 ps (the bank's own), hold -11.8 ps at SS and -7.4 ps at FF, skew 138.8 ps at SS | r15: f9c3be0 | open |
+| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top +15.6 ps before its ECO stage (r15, on the bank's r15 ECO views; +22.7 ps after its two ECO passes in r13); bank met, +5.1 ps after its two ECO passes (r15, as in r12c); miss partition -26.1 ps (18 endpoints, the table's pick of the next entry to answer) and -27.8 ps on the `fil_data` outputs after its rebuild on its frozen pins (r14; -25.0 ps in r5); flat -26.1 ps, the miss partition's own path (r15 top before its ECO stage; -123.0 ps in r13 on `scan_in[17]` through an unbuffered top wire, which the transition limit now makes the flow buffer) | r15: 648c757; r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r5: 93a900b | open (miss partition; the top's ECO stage not run on the r15 build) |
+| Clock, core, final drop | 1.0 GHz | setup at SS: bank -32.7 ps at the compare mask's select after detailed route (r15; -47.2 ps in r13), top +14.2 ps (r15 judging build), miss partition -19.0 ps (the table's pick of the next entry to answer, as in the base) and -22.8 ps on `fil_data` outputs (r15); hold: top -0.8 ps at FF on `miss_ready` (r15 judging build, repaired against the miss partition's global-route view), bank met (+6.9 ps, r15), miss partition met (r15, -17.9 ps at TT in r8); flat at r15: setup -29.6 ps (the bank's own), hold -11.8 ps at SS and -7.4 ps at FF, skew 138.8 ps at SS | r15: 648c757 | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
-| Hold at SS and FF | no violation | sign-off: top +9.4 ps at FF before its ECO stage (r15; +3.0 ps after its two ECO passes in r13), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r15 and r12c), miss partition met, +5.3 ps at FF, after its rebuild with the 400 ps input budget from the top zone (r14; -12.7 ps on the staging inputs in r5 and r9); flat met, +1.8 ps at FF and +24.6 ps at SS with the r15 top before its ECO stage | r15: f9c3be0; r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058 | met at each level's last measurement; the top's not on a handed-off database |
+| Hold at SS and FF | no violation | sign-off: top +9.4 ps at FF before its ECO stage (r15; +3.0 ps after its two ECO passes in r13), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r15 and r12c), miss partition met, +5.3 ps at FF, after its rebuild with the 400 ps input budget from the top zone (r14; -12.7 ps on the staging inputs in r5 and r9); flat met, +1.8 ps at FF and +24.6 ps at SS with the r15 top before its ECO stage | r15: 648c757; r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058 | met at each level's last measurement; the top's not on a handed-off database |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 6bc4058 (r12c; first at 665850e) | met |
 | Hit latency | at most 12 cycles | 8 cycles on the hit-only workload, and 8 cycles for 40 lone hits on one lane while the other lane misses on a new block in every cycle (525 to 1,148 cycles before lookups were dispatched under the miss partition's hold) | bench `test=workload` followed by `hit_latency`: top function run r14 at d33a523, every level's bench in the CI trial at 5033eca | met in RTL simulation |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 99.1% (r14, with the retry queues); final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | bank: sign-off at 6bc4058 (r12c); miss: CI trial at 8e49b0a; top: function run at d33a523 (r14); final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r15 sign-off run), miss 96.7% / 95%, top 96.7% / 95% (CI trial at d311b3b, with the step that catches the two arbiter cuts); final drop: bank 93.3% / 90% (r15 sign-off run) with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 93.3% / 95% | base: bank r15 sign-off at f9c3be0, miss `signoff run --only coverage,mutants` at 515ab15, top CI trial at d311b3b; final drop: bank r15 sign-off, function runs at 9803fee (miss, top), r8; the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
+| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r15 sign-off run), miss 96.7% / 95%, top 96.7% / 95% (CI trial at d311b3b, with the step that catches the two arbiter cuts); final drop: bank 93.3% / 90% (r15 sign-off run) with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 93.3% / 95% | base: bank r15 sign-off at 648c757, miss `signoff run --only coverage,mutants` at 515ab15, top CI trial at d311b3b; final drop: bank r15 sign-off, function runs at 9803fee (miss, top), r8; the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
 | Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.0% at 58 x 175 um (routed on the base's pins, own target script, r6), miss 48.9% at 89.2 x 175 um (global route, r6); base: bank 44.0% (r4), miss 48.4% (r5) | r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | open: the miss partition's frozen outline leaves it at 48.9% |
 | SLVT share | at most 28% | bank 10.1%, miss 8.2%, top 10.4%; final drop's bank 6.4% | r7: d6c35fe; r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | met |
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
 | Clock insertion | at most 595 ps | 524.7 ps at SS (flat, r13 top after its two ECO passes with the r12c bank and the r5 miss partition, latest in `u_miss`; 528.6 ps with the r10 top); 559.8 ps with the r11b bank before its ECO stage; final drop 548.4 ps (r10) | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008 | met |
-| Clock skew | at most 100 ps | 87.1 ps at SS and 78.7 ps at FF (flat, r15 top before its ECO stage, with the r15 bank's ECO database and the r14 miss partition; 78.0 and 79.7 ps after the r13 top's two ECO passes, which delay the top's clock cells with registers before 452 ps). Final drop: 138.8 ps at SS and 119.4 ps at FF (r15 judging build, clock taps placed from the drop's own views; 154.6 ps in r10 from the base's), and 124.3 ps on the AXI clock inside the drop's miss partition | r15: f9c3be0; r13: 0e85db8 | base met; final drop open |
+| Clock skew | at most 100 ps | 87.1 ps at SS and 78.7 ps at FF (flat, r15 top before its ECO stage, with the r15 bank's ECO database and the r14 miss partition; 78.0 and 79.7 ps after the r13 top's two ECO passes, which delay the top's clock cells with registers before 452 ps). Final drop: 138.8 ps at SS and 119.4 ps at FF (r15 judging build, clock taps placed from the drop's own views; 154.6 ps in r10 from the base's), and 124.3 ps on the AXI clock inside the drop's miss partition | r15: 648c757; r13: 0e85db8 | base met; final drop open |
 | DRC, LVS | clean | top: LVS passes (r13, after its two ECO passes, with the r12c bank's and the r5 miss partition's GDS); no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r15 and r12c, after its two ECO passes) and miss partition (r14, built again on its frozen pins; r5 before) clean in their own sign-off; the top's LVS passes again with the r12c bank's GDS merged in. Final drop: bank DRC and LVS clean (r15), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b | met where run |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r13 top after its two ECO passes, as on the r10 top and the final drop's r10 top (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r13: 0e85db8; r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8, and r10 for the drop's rebuilt top); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
@@ -93,9 +93,9 @@ meets the target where it was measured, not more.
 | `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (routed and finished again in r13 at 3daa89c, on the base's pins, before an ECO stage) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished on its frozen pins in r14 at 60bdc9d) |
 | `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (built again from synthesis on the r12c bank's views and the r5 miss partition's, after the two passes of its ECO stage, r13 at 0e85db8) |
-| `ptc_top`, r15 | <img src="doc/images/ptc_top_r15_routed.png" width="450"> (built through make on the r15 bank's ECO views and the r14 miss partition, routed and finished at f9c3be0, before its ECO stage) |
+| `ptc_top`, r15 | <img src="doc/images/ptc_top_r15_routed.png" width="450"> (built through make on the r15 bank's ECO views and the r14 miss partition, routed and finished at 648c757, before its ECO stage) |
 | `ptc_miss`, final drop | <img src="doc/images/ptc_miss_quota_routed.png" width="150"> (routed and finished in r8 at 078e40e) |
-| `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (r15 judging build at f9c3be0: built from synthesis on the drop's bank's final views and its miss partition's global-route views, routed, then finished on the final views) |
+| `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (r15 judging build at 648c757: built from synthesis on the drop's bank's final views and its miss partition's global-route views, routed, then finished on the final views) |
 
 ## Tools
 
