@@ -5,13 +5,13 @@ Run r14 changed the top's dispatch rule, its transition limit and the
 ECO and clock scripts, but built the top only by hand. In r15 every
 level of both revisions that those changes touch was built again on
 this machine through ``make``, with the stage stamps, and judged by
-``signoff run`` and the project's own checks where the session left
-time. A new bench step catches the two arbiter mutants that r14 left
+``signoff run`` and flat timing. Scan shift and the target checks were
+not run. A new bench step catches the two arbiter mutants that r14 left
 standing.
 
 Every layout of r15 was built from 648c757. The sign-off runs ran from
-8e9158d and later, whose changes since are the bench step below, the
-pending list and documents.
+8e9158d, which adds the bench step below, and from later commits, which
+change only the pending list and documents.
 
 Thread counts and stamps
 ------------------------
