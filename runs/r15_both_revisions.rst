@@ -5,8 +5,8 @@ Run r14 changed the top's dispatch rule, its transition limit and the
 ECO and clock scripts, but built the top only by hand. In r15 every
 level of both revisions that those changes touch was built again on
 this machine through ``make``, with the stage stamps, and judged by
-``signoff run`` and flat timing. Scan shift and the target checks were
-not run. A new bench step catches the two arbiter mutants that r14 left
+``signoff run``, flat timing, and the scan and target checks of the
+partitions. A new bench step catches the two arbiter mutants that r14 left
 standing.
 
 Every layout of r15 was built from 648c757. The sign-off runs ran from
@@ -215,6 +215,32 @@ repair saw the miss partition's global-route view. The AXI clock's
 skew inside the drop's miss partition (the ``u_fetch`` beat registers
 against its Gray pointer) is 124.3 ps against 35.5 ps in the base, and
 was not traced in the session.
+
+Own checks of the partitions
+----------------------------
+
+``make targets-LEVEL`` on the r15 final databases passes every case
+(8 pass, 1 not applicable) for the base bank and both of the drop's
+partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Utilization
+     - SLVT share
+   * - base bank (ECO database)
+     - 44.2%
+     - 7.9%
+   * - final drop's bank
+     - 54.6%
+     - 5.4%
+   * - final drop's miss partition
+     - 49.3% (against the 53% goal)
+     - 7.8%
+
+``make scan-ptc_bank`` and ``scan-ptc_bank_quota`` pass: four chains,
+1,066 shifts each, 0 mismatches.
 
 Not run
 -------

@@ -74,15 +74,15 @@ meets the target where it was measured, not more.
 | Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r15 sign-off run), miss 96.7% / 95%, top 96.7% / 95% (CI trial at d311b3b, with the step that catches the two arbiter cuts); final drop: bank 93.3% / 90% (r15 sign-off run) with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 93.3% / 95% | base: bank r15 sign-off at 648c757, miss `signoff run --only coverage,mutants` at 515ab15, top CI trial at d311b3b; final drop: bank r15 sign-off, function runs at 9803fee (miss, top), r8; the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
 | Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
-| Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.0% at 58 x 175 um (routed on the base's pins, own target script, r6), miss 48.9% at 89.2 x 175 um (global route, r6); base: bank 44.0% (r4), miss 48.4% (r5) | r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | open: the miss partition's frozen outline leaves it at 48.9% |
-| SLVT share | at most 28% | bank 10.1%, miss 8.2%, top 10.4%; final drop's bank 6.4% | r7: d6c35fe; r6: f6fc1ae; r5: 93a900b; r4: 0e8c1bc | met |
+| Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.6% at 58 x 175 um, miss 49.3% at 89.2 x 175 um; base: bank 44.2%, miss 48.4% (r5) (`make targets-LEVEL` on the r15 final databases) | r15: 648c757; r5: 93a900b | open: the miss partition's frozen outline leaves it at 49.3% |
+| SLVT share | at most 28% | bank 7.9%, final drop's bank 5.4% and miss partition 7.8% (r15); miss 8.2%, top 10.4% | r15: 648c757; r7: d6c35fe; r5: 93a900b | met |
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
 | Clock insertion | at most 595 ps | 524.7 ps at SS (flat, r13 top after its two ECO passes with the r12c bank and the r5 miss partition, latest in `u_miss`; 528.6 ps with the r10 top); 559.8 ps with the r11b bank before its ECO stage; final drop 548.4 ps (r10) | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008 | met |
 | Clock skew | at most 100 ps | 87.1 ps at SS and 78.7 ps at FF (flat, r15 top before its ECO stage, with the r15 bank's ECO database and the r14 miss partition; 78.0 and 79.7 ps after the r13 top's two ECO passes, which delay the top's clock cells with registers before 452 ps). Final drop: 138.8 ps at SS and 119.4 ps at FF (r15 judging build, clock taps placed from the drop's own views; 154.6 ps in r10 from the base's), and 124.3 ps on the AXI clock inside the drop's miss partition | r15: 648c757; r13: 0e85db8 | base met; final drop open |
 | DRC, LVS | clean | top: LVS passes (r13, after its two ECO passes, with the r12c bank's and the r5 miss partition's GDS); no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r15 and r12c, after its two ECO passes) and miss partition (r14, built again on its frozen pins; r5 before) clean in their own sign-off; the top's LVS passes again with the r12c bank's GDS merged in. Final drop: bank DRC and LVS clean (r15), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b | met where run |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r13 top after its two ECO passes, as on the r10 top and the final drop's r10 top (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r13: 0e85db8; r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8, and r10 for the drop's rebuilt top); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
-| Scan shift | every chain | top 24 chains across the hierarchy, 3,562 shifts each (r13 top after its two ECO passes, with the r12c bank's ECO netlist and the r5 miss partition), bank 4 chains (r12c ECO netlist), miss partition 5 chains (r5): all pass | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r5: 93a900b | met on those databases; not run on the r14 levels |
+| Scan shift | every chain | bank 4 chains, 1,066 shifts each, on its r15 ECO netlist and on the final drop's r15 netlist; top 24 chains across the hierarchy, 3,562 shifts each (r13 top after its two ECO passes, with the r12c bank's ECO netlist and the r5 miss partition), miss partition 5 chains (r5): all pass | r15: 648c757; r13: 0e85db8; r5: 93a900b | met on those databases; not run on the r15 top |
 
 ## Layout
 
