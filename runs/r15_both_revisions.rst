@@ -164,6 +164,16 @@ r8, and signal slew, and fails the same two setup groups as the base::
   fail setup/func/SS: -0.018983 ns (at least 0), u_ring.slot_complete[3]$_SDFF_PN0_/QN to u_answer.pointer[1]$_DFFE_PP_/D; 15 of 14222 endpoints miss
   fail output_setup/func/SS: -0.022814 ns (at least 0), u_install.fil_data[73]$_DFF_P_/QN to fil_data[73]; 45 of 378 endpoints miss
 
+It also misses the port skew of its AXI read data registers, which the
+base passes, and clock slew at one pin::
+
+  fail port_skew/func/SS/axi_clk: 0.078967 ns (at most 0.06665), u_fetch.beat_data[79]$_DFF_P_/CLK at 0.3369, mean 0.2579; 64 of 318 port registers over
+  fail slew/func/TT: 65.815 ps (at most 60), u_table.m2_admit$_DFF_P_/CLK; 1 of 6690 pins over
+
+The late ``u_fetch.beat_data`` registers were not traced in the
+session. ``make scan-ptc_miss_quota`` passes (five chains, 3,426 shifts
+each).
+
 ``partition_clock.tcl`` now places the top's clock taps from the views
 of the revision being built. To measure that within the session, the
 drop's top was built from synthesis on the drop's bank's final views and

@@ -31,9 +31,9 @@ revisions except the base miss partition (r14) was built again through
   and skew (87.1 ps at SS) with only the miss partition's own setup
   miss. The whole sign-off run waits for the ECO stage.
 - Final drop: the bank misses setup by 32.7 ps at its compare mask's
-  select and slew on two pins by 5.2 ps, the miss partition misses
-  setup by 19.0 ps and its `fil_data` outputs by 22.8 ps, and both pass
-  their other checks but the goals. The miss partition's pins now equal
+  select and slew on two pins by 5.2 ps. The miss partition misses
+  setup by 19.0 ps, its `fil_data` outputs by 22.8 ps, and the port
+  skew of its AXI read data registers by 12.3 ps. Its pins now equal
   the base's. The top, built in a
   judging build with its clock taps placed from the drop's own views,
   reads a flat skew of 138.8 ps at SS (154.6 ps in r10).
@@ -245,8 +245,11 @@ and cause. What is open:
   partition's own path.
 - The final drop (r15, `runs/r15_both_revisions.rst`): the bank and
   the miss partition were built again from synthesis on the base's
-  pins, and their sign-off runs pass every check but setup, the bank's
-  slew on two pins (325.2 ps) and the die area goal. The bank misses
+  pins. The bank's sign-off run passes every check but setup, slew on
+  two pins (325.2 ps) and the die area goal. The miss partition's also
+  misses the port skew of its AXI read data registers (79.0 ps against
+  66.65 ps, 35.5 ps of flat AXI skew in the base against 124.3 ps here,
+  not yet traced) and clock slew at one pin (65.8 ps). The bank misses
   setup by 32.7 ps at its compare mask's select, a net that detailed
   route stretched as in the base before its ECO stage, and the miss
   partition by 19.0 ps and 22.8 ps on the same paths as the base. The
