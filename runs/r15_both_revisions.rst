@@ -127,6 +127,9 @@ netlist and parasitics:
    * - slew over 320 ps
      - ``qst_full[33]`` 366.9 ps, ``scan_out[3]`` 357.1 ps
      - ``place6434/A`` 379.5 ps, a repeater on ``dsp1_op[2]``
+   * - clock slew over 60 ps
+     - not run
+     - 81.0 ps at TT at ``u_retry0.read_pointer[2]``
    * - flat setup at SS
      - -46.2 ps (the bank before its ECO stage)
      - -26.1 ps (the miss partition's own path)

@@ -27,7 +27,8 @@ revisions except the base miss partition (r14) was built again through
 - Base top: routed on the bank's ECO views, but its ECO stage was
   stopped by the machine's memory limit. Before that stage, sign-off's
   slack check passes (setup +15.6 ps, hold +9.4 ps at FF), one top
-  repeater input reads 379.5 ps of slew, and flat timing passes hold
+  repeater input reads 379.5 ps of slew and one clock pin 81.0 ps at
+  TT, and flat timing passes hold
   and skew (87.1 ps at SS) with only the miss partition's own setup
   miss. The whole sign-off run waits for the ECO stage.
 - Final drop: the bank misses setup by 32.7 ps at its compare mask's
