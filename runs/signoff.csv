@@ -50,6 +50,24 @@ ptc_miss,setup_slack_ns,-0.02498
 ptc_miss,synth_cells,32924
 ptc_miss,timed_endpoints,29072
 ptc_miss,wire_length_um,352201
+ptc_miss_quota,bench_hit_latency_cycles,8
+ptc_miss_quota,bench_hit_latency_under_misses_cycles,8
+ptc_miss_quota,bench_hit_lookups_per_kcycle,2000
+ptc_miss_quota,bench_workload_from_ns,3619
+ptc_miss_quota,bench_workload_to_ns,11619
+ptc_miss_quota,cell_area_um2,6193.16
+ptc_miss_quota,core_area_um2,15032.6
+ptc_miss_quota,die_area_um2,15610
+ptc_miss_quota,excepted_endpoints,244
+ptc_miss_quota,exceptions,14
+ptc_miss_quota,hold_slack_ns,0.002104
+ptc_miss_quota,max_delays_ns,1
+ptc_miss_quota,period_ns,1
+ptc_miss_quota,power_mw,67.8807
+ptc_miss_quota,setup_slack_ns,-0.022814
+ptc_miss_quota,synth_cells,33483
+ptc_miss_quota,timed_endpoints,29204
+ptc_miss_quota,wire_length_um,367219
 ptc_top,bench_hit_latency_cycles,8
 ptc_top,bench_hit_lookups_per_kcycle,2000
 ptc_top,bench_workload_from_ns,3614
