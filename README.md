@@ -90,12 +90,12 @@ meets the target where it was measured, not more.
 | Level | Picture |
 |---|---|
 | `ptc_bank` | <img src="doc/images/ptc_bank_routed.png" width="120"> (routed and finished on the frozen pins, r12 at 83858a4, 58 x 175 um, before its ECO stage) |
-| `ptc_bank`, ECO stage | <img src="doc/images/ptc_bank_eco_routed.png" width="120"> (r12 database after the two passes of `make eco-ptc_bank`, r12c at 6bc4058: SIGNOFF OPEN, only the die area goal open) |
-| `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (routed and finished again in r13 at 3daa89c, on the base's pins, before an ECO stage) |
+| `ptc_bank`, ECO stage | <img src="doc/images/ptc_bank_eco_routed.png" width="120"> (after the two passes of `make eco-ptc_bank`, r15 at 648c757: SIGNOFF OPEN, only the die area goal open) |
+| `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (built again from synthesis on the base's pins, routed and finished in r15 at 648c757, without an ECO stage) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished on its frozen pins in r14 at 60bdc9d) |
 | `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (built again from synthesis on the r12c bank's views and the r5 miss partition's, after the two passes of its ECO stage, r13 at 0e85db8) |
 | `ptc_top`, r15 | <img src="doc/images/ptc_top_r15_routed.png" width="450"> (built through make on the r15 bank's ECO views and the r14 miss partition, routed and finished at 648c757, before its ECO stage) |
-| `ptc_miss`, final drop | <img src="doc/images/ptc_miss_quota_routed.png" width="150"> (routed and finished in r8 at 078e40e) |
+| `ptc_miss`, final drop | <img src="doc/images/ptc_miss_quota_routed.png" width="150"> (built again from synthesis on the base's pins, routed and finished in r15 at 648c757) |
 | `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (r15 judging build at 648c757: built from synthesis on the drop's bank's final views and its miss partition's global-route views, routed, then finished on the final views) |
 
 ## Tools
