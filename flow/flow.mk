@@ -19,10 +19,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 flow_orfs_arguments = -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(abspath $(FLOW_WORK))/$(1) \
-	NUM_CORES=$(FLOW_THREADS_$(1)) \
+	NUM_CORES=$(or $(2),$(FLOW_THREADS_$(1))) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-flow_orfs = $(MAKE) $(call flow_orfs_arguments,$(1))
+# $(1) level, $(2) thread count if not the level's own
+flow_orfs = $(MAKE) $(call flow_orfs_arguments,$(1),$(2))
 
 flow_variant = $(or $(FLOW_VARIANT),base)
 
@@ -131,9 +132,9 @@ eco_suffix = $(if $(filter $(2),$(ECO_LEVELS_$(1))),_eco)
 
 # $(1) level, $(2) variant read, $(3) variant written
 eco_pass = rm -rf $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(3) $(FLOW_WORK)/$(1)/logs/asap7/$(1)/$(3) && \
-	$(call flow_orfs,$(1)) NUM_CORES=$(ECO_THREADS_$(1)) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(call flow_orfs,$(1),$(ECO_THREADS_$(1))) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 		$(ECO_SETTINGS_$(1)) ECO_RESULTS=$(abspath $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(3)) && \
-	$(call flow_orfs,$(1)) NUM_CORES=$(ECO_THREADS_$(1)) FLOW_VARIANT=$(3) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(call flow_orfs,$(1),$(ECO_THREADS_$(1))) FLOW_VARIANT=$(3) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 define FLOW_ECO
 .PHONY: eco-$(1)
