@@ -16,6 +16,12 @@ module ptc_top_arbiter (
     output wire         lane1_pop,
     input  wire         lane0_push_barrier,     // pushed beat is an INV or REG_WRITE
     input  wire         lane1_push_barrier,
+    input  wire         lane0_barrier_valid,    // an INV or REG_WRITE waits behind the head
+    input  wire [104:0] lane0_barrier_entry,
+    output wire         lane0_barrier_pop,
+    input  wire         lane1_barrier_valid,
+    input  wire [104:0] lane1_barrier_entry,
+    output wire         lane1_barrier_pop,
 
     // RETRY QUEUES
     input  wire         retry0_valid,
@@ -107,18 +113,53 @@ module ptc_top_arbiter (
         end
     end
 
-    wire [7:0] ahead0 = (8'd1 << head0_position) - 8'd1;
-    wire [7:0] ahead1 = (8'd1 << head1_position) - 8'd1;
-    wire       barrier_ahead0 = |(order_barrier & ahead0 & 8'hfe);
-    wire       barrier_ahead1 = |(order_barrier & ahead1 & 8'hfe);
+    // First INV or REG_WRITE of each lane
+    wire [8:0] occupied = (9'd1 << order_count) - 9'd1;
+    wire [7:0] lane0_barriers = order_barrier & ~order_lane & occupied[7:0];
+    wire [7:0] lane1_barriers = order_barrier & order_lane & occupied[7:0];
+
+    reg     [2:0] barrier0_position;
+    reg     [2:0] barrier1_position;
+    integer       slot;
+
+    always @(*) begin
+        barrier0_position = 3'd0;
+        barrier1_position = 3'd0;
+        for (slot = 7; slot >= 0; slot = slot - 1) begin
+            if (lane0_barriers[slot])
+                barrier0_position = slot[2:0];
+            if (lane1_barriers[slot])
+                barrier1_position = slot[2:0];
+        end
+    end
 
     // LANE CANDIDATES
     // A lane offers its oldest retry while the hold is low, and its queue head
     // otherwise. Retries were accepted before every queued beat.
     reg hold;
 
-    wire retry0_go = retry0_valid & !hold;
-    wire retry1_go = retry1_valid & !hold;
+    // A queued INV or REG_WRITE goes ahead of its lane's retries, and ahead of
+    // the lane's lookups that wait for the hold, so it never waits for the
+    // miss partition. The lookups that it passes were accepted before it, so
+    // either version of a block or register value is correct for them.
+    wire barrier0_queued = |lane0_barriers;
+    wire barrier1_queued = |lane1_barriers;
+    wire barrier0_at_head = barrier0_position == head0_position;
+    wire barrier1_at_head = barrier1_position == head1_position;
+    wire head0_lookup = lane0_entry[102] & (lane0_entry[101:100] == OP_LOOKUP);
+    wire head1_lookup = lane1_entry[102] & (lane1_entry[101:100] == OP_LOOKUP);
+
+    wire retry0_ready = retry0_valid & !hold;
+    wire retry1_ready = retry1_valid & !hold;
+    wire retry0_go = retry0_ready & !barrier0_queued;
+    wire retry1_go = retry1_ready & !barrier1_queued;
+    wire bypass0 = barrier0_queued & !barrier0_at_head & (retry0_ready | (hold & retry0_full & head0_lookup));
+    wire bypass1 = barrier1_queued & !barrier1_at_head & (retry1_ready | (hold & retry1_full & head1_lookup));
+
+    wire [104:0] queue0_entry = bypass0 ? lane0_barrier_entry : lane0_entry;
+    wire [104:0] queue1_entry = bypass1 ? lane1_barrier_entry : lane1_entry;
+    wire [2:0]   candidate0_position = bypass0 ? barrier0_position : head0_position;
+    wire [2:0]   candidate1_position = bypass1 ? barrier1_position : head1_position;
 
     wire [7:0]  retry0_seq;
     wire [13:0] retry0_len;
@@ -147,8 +188,9 @@ module ptc_top_arbiter (
     wire candidate1_valid = retry1_go | lane1_valid;
     wire both_valid = candidate0_valid & candidate1_valid;
 
-    // The first candidate is a retry where there is one, else the older queue head.
-    wire first_lane = both_valid ? (retry0_go ? 1'b0 : retry1_go ? 1'b1 : order_lane[0]) : !candidate0_valid;
+    // The first candidate is a retry where there is one, else the older queued beat.
+    wire older1 = candidate1_position < candidate0_position;
+    wire first_lane = both_valid ? (retry0_go ? 1'b0 : retry1_go ? 1'b1 : older1) : !candidate0_valid;
     wire first_valid = candidate0_valid | candidate1_valid;
     wire second_valid = both_valid;
 
@@ -156,12 +198,12 @@ module ptc_top_arbiter (
     wire         second_retry = first_lane ? retry0_go : retry1_go;
     wire         first_full = first_lane ? retry1_full : retry0_full;
     wire         second_full = first_lane ? retry0_full : retry1_full;
-    wire [2:0]   second_position = first_lane ? head0_position : head1_position;
-    wire         second_barrier_ahead = first_lane ? barrier_ahead0 : barrier_ahead1;
-    wire [104:0] first_entry = first_lane ? (retry1_go ? retry1_entry : lane1_entry)
-                                          : (retry0_go ? retry0_entry : lane0_entry);
-    wire [104:0] second_entry = first_lane ? (retry0_go ? retry0_entry : lane0_entry)
-                                           : (retry1_go ? retry1_entry : lane1_entry);
+    wire [2:0]   first_position = first_lane ? candidate1_position : candidate0_position;
+    wire [2:0]   second_position = first_lane ? candidate0_position : candidate1_position;
+    wire [104:0] first_entry = first_lane ? (retry1_go ? retry1_entry : queue1_entry)
+                                          : (retry0_go ? retry0_entry : queue0_entry);
+    wire [104:0] second_entry = first_lane ? (retry0_go ? retry0_entry : queue0_entry)
+                                           : (retry1_go ? retry1_entry : queue1_entry);
 
     wire        first_prefix;
     wire        first_prefix_error;
@@ -254,11 +296,14 @@ module ptc_top_arbiter (
                               & (fill_tag | (|(fill_macro & second_macro)));
     wire first_second_conflict = first_lookup & second_lookup & (first_bank == second_bank);
 
-    // A queue head that goes first is the oldest queued beat.
+    // A queued beat that goes first has no INV or REG_WRITE ahead of it.
     wire first_allowed = !(first_lookup & hold & first_full);
 
-    // A barrier in position 0 goes as the first candidate unless that is a retry.
-    wire second_clear = !second_barrier_ahead & !(order_barrier[0] & (second_position != 3'd0) & first_retry);
+    // The second may follow a first candidate that is a barrier in the same
+    // cycle, since slot 1 is younger. A retry leaves no queued beat.
+    wire [7:0] second_ahead = (8'd1 << second_position) - 8'd1;
+    wire [7:0] first_bit = first_retry ? 8'd0 : (8'd1 << first_position);
+    wire       second_clear = !(|(order_barrier & second_ahead & ~first_bit));
     wire second_allowed = second_retry | (second_clear & !(second_lookup & hold & second_full));
 
     wire first_go = first_valid & first_allowed & !(fill_urgent & first_fill_conflict);
@@ -274,8 +319,10 @@ module ptc_top_arbiter (
 
     assign retry0_pop = candidate0_go & retry0_go;
     assign retry1_pop = candidate1_go & retry1_go;
-    assign lane0_pop = candidate0_go & !retry0_go;
-    assign lane1_pop = candidate1_go & !retry1_go;
+    assign lane0_pop = candidate0_go & !retry0_go & !bypass0;
+    assign lane1_pop = candidate1_go & !retry1_go & !bypass1;
+    assign lane0_barrier_pop = candidate0_go & bypass0;
+    assign lane1_barrier_pop = candidate1_go & bypass1;
     assign lane0_held_pop = lane0_pop & candidate0_lookup & hold;
     assign lane1_held_pop = lane1_pop & candidate1_lookup & hold;
 
@@ -294,12 +341,14 @@ module ptc_top_arbiter (
         if (!rst_n)
             checks_armed <= 1'b1;
 
-    wire [8:0] occupied = (9'd1 << order_count) - 9'd1;
-
     always @(posedge clk) begin
         if (checks_armed && rst_n) begin
             assert (lane0_valid == |(~order_lane & occupied[7:0]));
             assert (lane1_valid == |(order_lane & occupied[7:0]));
+            assert (!(lane0_valid && !(barrier0_queued && barrier0_at_head)) || (lane0_barrier_valid == barrier0_queued));
+            assert (!(lane1_valid && !(barrier1_queued && barrier1_at_head)) || (lane1_barrier_valid == barrier1_queued));
+            assert (!bypass0 || (barrier0_position > head0_position));
+            assert (!bypass1 || (barrier1_position > head1_position));
         end
     end
 
@@ -366,16 +415,21 @@ module ptc_top_arbiter (
         end
     endfunction
 
-    wire [19:0] order_keep = order_after(order_lane, order_barrier, order_count, head0_position, head1_position,
+    wire [2:0]  cut0 = candidate0_position;
+    wire [2:0]  cut1 = candidate1_position;
+    wire [19:0] order_keep = order_after(order_lane, order_barrier, order_count, cut0, cut1,
                                          1'b0, 1'b0, lane0_push, lane1_push, lane0_push_barrier, lane1_push_barrier);
-    wire [19:0] order_pop0 = order_after(order_lane, order_barrier, order_count, head0_position, head1_position,
+    wire [19:0] order_pop0 = order_after(order_lane, order_barrier, order_count, cut0, cut1,
                                          1'b1, 1'b0, lane0_push, lane1_push, lane0_push_barrier, lane1_push_barrier);
-    wire [19:0] order_pop1 = order_after(order_lane, order_barrier, order_count, head0_position, head1_position,
+    wire [19:0] order_pop1 = order_after(order_lane, order_barrier, order_count, cut0, cut1,
                                          1'b0, 1'b1, lane0_push, lane1_push, lane0_push_barrier, lane1_push_barrier);
-    wire [19:0] order_pop_both = order_after(order_lane, order_barrier, order_count, head0_position, head1_position,
+    wire [19:0] order_pop_both = order_after(order_lane, order_barrier, order_count, cut0, cut1,
                                              1'b1, 1'b1, lane0_push, lane1_push, lane0_push_barrier,
                                              lane1_push_barrier);
-    wire [19:0] order_next = lane0_pop ? (lane1_pop ? order_pop_both : order_pop0) : (lane1_pop ? order_pop1 : order_keep);
+    wire queue0_pop = lane0_pop | lane0_barrier_pop;
+    wire queue1_pop = lane1_pop | lane1_barrier_pop;
+    wire [19:0] order_next = queue0_pop ? (queue1_pop ? order_pop_both : order_pop0)
+                                        : (queue1_pop ? order_pop1 : order_keep);
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -21,7 +21,10 @@ module ptc_top_lane (
     output wire         push_barrier,       // the beat pushed is an INV or REG_WRITE
     output wire         head_valid,
     output wire [104:0] head_entry,
-    input  wire         head_pop
+    input  wire         head_pop,
+    output wire         barrier_valid,      // an INV or REG_WRITE waits behind the head
+    output wire [104:0] barrier_entry,      // the first of them
+    input  wire         barrier_pop
 );
 
     localparam OP_LOCAL  = 2'd0;
@@ -128,43 +131,72 @@ module ptc_top_lane (
     end
 
     // QUEUE
+    // The first INV or REG_WRITE behind the head can leave ahead of the
+    // lookups in front of it. The entries behind it then move up one place.
     reg  [2:0]   write_pointer;
     reg  [2:0]   read_pointer;
+    wire [3:0]   barriers;                   // by entry, the beat is an INV or REG_WRITE
     wire [419:0] entries;
+    wire [2:0]   queue_count = write_pointer - read_pointer;
+
+    reg  [1:0] barrier_place;                // first barrier behind the head, counted from it
+    reg        barrier_found;
+    integer    place;
+
+    always @(*) begin
+        barrier_place = 2'd0;
+        barrier_found = 1'b0;
+        for (place = 3; place >= 1; place = place - 1) begin
+            if ((place < queue_count) && barriers[read_pointer[1:0] + place[1:0]]) begin
+                barrier_place = place[1:0];
+                barrier_found = 1'b1;
+            end
+        end
+    end
+
+    wire [1:0] barrier_index = read_pointer[1:0] + barrier_place;
+    wire [1:0] last_index = write_pointer[1:0] - 2'd1;
+    wire [1:0] push_index = barrier_pop ? last_index : write_pointer[1:0];
 
     genvar i;
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_entry
             reg  [104:0] stored_entry;
+            reg          stored_barrier;
             wire         entry_clk;
+            wire [1:0]   place_here = i[1:0] - read_pointer[1:0];
+            wire         load_push = push & (push_index == i);
+            wire         load_next = barrier_pop & (place_here >= barrier_place)
+                                   & ({1'b0, place_here} + 3'd1 < queue_count);
 
             ptc_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (push & (write_pointer[1:0] == i)),
+                .enable      (load_push | load_next),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                stored_entry <= entry;
+                stored_entry <= load_push ? entry : entries[105*((i + 1) % 4) +: 105];
+                stored_barrier <= load_push ? push_barrier : barriers[(i + 1) % 4];
             end
 
             assign entries[105*i +: 105] = stored_entry;
+            assign barriers[i] = stored_barrier;
         end
     endgenerate
 
-    wire [2:0] queue_count = write_pointer - read_pointer;
-
     assign head_valid = (queue_count != 3'd0);
     assign head_entry = entries[105*read_pointer[1:0] +: 105];
+    assign barrier_valid = barrier_found;
+    assign barrier_entry = entries[105*barrier_index +: 105];
 
     always @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= 3'd0;
             read_pointer <= 3'd0;
         end else begin
-            if (push)
-                write_pointer <= write_pointer + 3'd1;
+            write_pointer <= write_pointer + {2'd0, push} - {2'd0, barrier_pop};
             if (head_pop)
                 read_pointer <= read_pointer + 3'd1;
         end
@@ -179,8 +211,10 @@ module ptc_top_lane (
             checks_armed <= 1'b1;
 
     always @(posedge clk) begin
-        if (checks_armed && rst_n)
+        if (checks_armed && rst_n) begin
             assert (!(push && queue_count == 3'd4));
+            assert (!(barrier_pop && (head_pop || !barrier_found)));
+        end
     end
 
     // READY
