@@ -185,6 +185,8 @@ module ptc_top (
     wire         lane1_barrier_valid;
     wire [104:0] lane1_barrier_entry;
     wire         lane1_barrier_pop;
+    wire [7:0]   lane0_release_seq;
+    wire [7:0]   lane1_release_seq;
 
     ptc_top_lane u_lane0 (
         .clk           (clk),
@@ -321,6 +323,8 @@ module ptc_top (
         .lane1_barrier_valid (lane1_barrier_valid),
         .lane1_barrier_entry (lane1_barrier_entry),
         .lane1_barrier_pop   (lane1_barrier_pop),
+        .lane0_release_seq   (lane0_release_seq),
+        .lane1_release_seq   (lane1_release_seq),
         .retry0_valid        (retry0_valid),
         .retry0_record       (retry0_record),
         .retry0_full         (retry0_full),
@@ -730,6 +734,7 @@ module ptc_top (
         .odd_read           (cbuf_l0_odd_read),
         .odd_read_address   (cbuf_l0_odd_read_address),
         .odd_read_data      (cbuf_l0_odd_read_data),
+        .release_seq        (lane0_release_seq),
         .rs_valid           (rs0_valid),
         .rs_nexthop         (rs0_nexthop),
         .rs_flags           (rs0_flags)
@@ -796,6 +801,7 @@ module ptc_top (
         .odd_read           (cbuf_l1_odd_read),
         .odd_read_address   (cbuf_l1_odd_read_address),
         .odd_read_data      (cbuf_l1_odd_read_data),
+        .release_seq        (lane1_release_seq),
         .rs_valid           (rs1_valid),
         .rs_nexthop         (rs1_nexthop),
         .rs_flags           (rs1_flags)

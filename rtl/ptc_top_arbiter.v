@@ -22,6 +22,8 @@ module ptc_top_arbiter (
     input  wire         lane1_barrier_valid,
     input  wire [104:0] lane1_barrier_entry,
     output wire         lane1_barrier_pop,
+    input  wire [7:0]   lane0_release_seq,      // next sequence number to leave the result lane
+    input  wire [7:0]   lane1_release_seq,
 
     // RETRY QUEUES
     input  wire         retry0_valid,
@@ -138,23 +140,24 @@ module ptc_top_arbiter (
     // otherwise. Retries were accepted before every queued beat.
     reg hold;
 
-    // A queued INV or REG_WRITE goes ahead of its lane's retries, and ahead of
-    // the lane's lookups that wait for the hold, so it never waits for the
-    // miss partition. The lookups that it passes were accepted before it, so
-    // either version of a block or register value is correct for them.
+    // A queued INV or REG_WRITE goes ahead of older beats of its lane while
+    // the lane's head has an older result pending, so it never waits for the
+    // hold or for the lane's retries. The head then has no latency to keep,
+    // and the beats passed were accepted before the barrier, so either
+    // version of a block or register value is correct for them.
     wire barrier0_queued = |lane0_barriers;
     wire barrier1_queued = |lane1_barriers;
     wire barrier0_at_head = barrier0_position == head0_position;
     wire barrier1_at_head = barrier1_position == head1_position;
-    wire head0_lookup = lane0_entry[102] & (lane0_entry[101:100] == OP_LOOKUP);
-    wire head1_lookup = lane1_entry[102] & (lane1_entry[101:100] == OP_LOOKUP);
+    wire head0_behind = lane0_entry[99:92] != lane0_release_seq;
+    wire head1_behind = lane1_entry[99:92] != lane1_release_seq;
 
     wire retry0_ready = retry0_valid & !hold;
     wire retry1_ready = retry1_valid & !hold;
     wire retry0_go = retry0_ready & !barrier0_queued;
     wire retry1_go = retry1_ready & !barrier1_queued;
-    wire bypass0 = barrier0_queued & !barrier0_at_head & (retry0_ready | (hold & retry0_full & head0_lookup));
-    wire bypass1 = barrier1_queued & !barrier1_at_head & (retry1_ready | (hold & retry1_full & head1_lookup));
+    wire bypass0 = barrier0_queued & !barrier0_at_head & head0_behind;
+    wire bypass1 = barrier1_queued & !barrier1_at_head & head1_behind;
 
     wire [104:0] queue0_entry = bypass0 ? lane0_barrier_entry : lane0_entry;
     wire [104:0] queue1_entry = bypass1 ? lane1_barrier_entry : lane1_entry;
@@ -349,6 +352,8 @@ module ptc_top_arbiter (
             assert (!(lane1_valid && !(barrier1_queued && barrier1_at_head)) || (lane1_barrier_valid == barrier1_queued));
             assert (!bypass0 || (barrier0_position > head0_position));
             assert (!bypass1 || (barrier1_position > head1_position));
+            assert (!(retry0_valid && lane0_valid) || head0_behind);
+            assert (!(retry1_valid && lane1_valid) || head1_behind);
         end
     end
 

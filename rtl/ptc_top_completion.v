@@ -34,6 +34,7 @@ module ptc_top_completion (
     input  wire [63:0]  odd_read_data,
 
     // RESULT LANE
+    output wire [7:0]   release_seq,        // next sequence number to leave
     output wire         rs_valid,
     output wire [15:0]  rs_nexthop,
     output wire [3:0]   rs_flags
@@ -212,5 +213,7 @@ module ptc_top_completion (
 
     assign rs_valid = result_valid;
     assign {rs_flags, rs_nexthop} = result_word;
+
+    assign release_seq = head_seq;
 
 endmodule
