@@ -216,7 +216,17 @@ against the requirements and the plan, and one of its RTL.
      - The retry queue's non-empty flag is a register of its own. The rest is judged on the top's next placement.
      - the top's next build (not yet run)
    * - H11
-     - An INV or REG_WRITE of lane 1 queued behind lane 1's own lookups, which wait because the lane has eight held lookups, holds back every later beat of lane 0 until the hold falls. A hit on lane 0 accepted after it can wait as long as the hold lasts.
+     - An INV or REG_WRITE of lane 1 queued behind lane 1's own lookups, which wait because the lane has eight held lookups, holds back every later beat of lane 0 until the hold falls. A lone hit on lane 0 accepted in the cycle after such a beat waits 478 to 1,196 cycles against 12.
+     - serious
+     - A lane's first INV or REG_WRITE is dispatched in place of its queue head, and in place of its retries, while that head has an older result pending, so it never waits for the hold or for retries. The lane queue shows its first barrier behind the head, and the completion buffer gives the arbiter its next sequence number to leave. The interface specification no longer lists the cause under "Hit latency".
+     - bench ``test=workload`` followed by ``hit_latency``, lone hits beside configuration beats of the other lane: 60 hits at 8 cycles, at most 9 where a fill op takes the other slot (over 12 cycles for 16 of 60 on the previous revision)
+   * - H12
+     - Lane 1 has a miss pending and sends a REG_WRITE in every cycle. Each one passes lane 1's older hit, which could have gone, so the hit leaves only after the miss's result, not in the cycle after it. Lane 1's retries wait in the same way after a hold.
      - minor
-     - None. The lane queue is in order, so the configuration beat waits behind its own lane's lookups, and a later lookup of lane 0 must see it. Letting it pass would need a second write port into the retry queue. The interface specification lists this cause under "Hit latency".
-     - none
+     - The interface specification lists the wait: a beat passed by a younger INV or REG_WRITE of its lane waits one cycle for each, and retries wait while one is queued. The lane's 256 outstanding results bound it.
+     - interface specification, "Lookup lanes" and "Hit latency"
+   * - H13
+     - A lookup after a rejected INV_MASK carries the mask's result, whose sequence number is one below its own. Compared by its own number, it always has an older result pending, so every later INV or REG_WRITE of its lane passes it.
+     - minor
+     - The arbiter compares the head's first number, that of the INV_MASK result that it carries.
+     - none: no bench step has an INV or REG_WRITE pass such a head

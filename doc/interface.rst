@@ -106,7 +106,13 @@ given under Hit latency, or while the miss partition holds and the
 lane has eight lookups that were dispatched under the hold, missed or
 are still in flight, and have not been dispatched again. A lookup that
 misses under the hold is dispatched again once the hold falls, and its
-result keeps its place in the lane's order. ``ready`` does not depend on
+result keeps its place in the lane's order. An INV or REG_WRITE never
+waits for the hold or for retries. While the lane's oldest queued beat
+has an older result of the lane pending, the lane's first INV or
+REG_WRITE is dispatched in its place, and in place of the lane's
+retries. Each beat passed so waits one cycle more, and sees either
+version of a block or either register value. Retries wait while an INV
+or REG_WRITE of their lane is queued. ``ready`` does not depend on
 ``valid`` in the same cycle.
 
 Result lanes
@@ -180,7 +186,9 @@ A lookup accepted at edge *e* that hits, and whose lane has no older
 result pending, has ``rsN_valid`` high at edge *e* + 8 unless one of the
 causes below delays its dispatch. The specification's limit is 12
 cycles without bank conflict. A lookup that must wait for older results
-on its lane leaves in the cycle after the last of them.
+on its lane leaves in the cycle after the last of them, or later by a
+cycle for each INV or REG_WRITE of its lane that passes it (see Lookup
+lanes).
 
 .. list-table::
    :header-rows: 1
@@ -194,25 +202,20 @@ on its lane leaves in the cycle after the last of them.
      - one cycle each, at most 12 (eight to be dispatched again and
        four queued)
    * - a fill op that takes the same bank, or the other dispatch slot
-       while a beat of the other lane takes the first; a fill op takes
-       its slot once it has waited four cycles, and at once while the
-       miss partition holds
+       while a beat of the other lane takes the first, or that delays an
+       older INV or REG_WRITE of the other lane; a fill op takes its slot
+       once it has waited four cycles, and at once while the miss
+       partition holds
      - one cycle for each fill op; fill ops come at most one in four
        cycles
-   * - an INV or REG_WRITE accepted earlier on the other lane and not yet
-       dispatched
-     - until it is dispatched, which is after every older beat of its
-       own lane
 
-The first cause is a bank conflict. The other two are not. The third is
-not bounded by a number of cycles: while the miss partition holds, a
-lane that has eight lookups dispatched under the hold and not yet
-answered stops dispatching lookups until the hold falls (see Lookup
-lanes), and a configuration beat queued behind them on that lane waits
-with them. The miss partition's hold itself never delays a hit, because
-lookups are dispatched while it holds. While both lanes stream lookups
-to one bank, a beat delayed by one cycle delays every later beat of its
-lane by the same cycle.
+The first cause is a bank conflict and the second is not. The miss
+partition's hold never delays a hit with no older result pending,
+because lookups are dispatched while it holds, and an INV or REG_WRITE
+of the other lane never waits for the hold or for that lane's retries
+(see Lookup lanes). While both
+lanes stream lookups to one bank, a beat delayed by one cycle delays
+every later beat of its lane by the same cycle.
 
 Throughput
 ~~~~~~~~~~
@@ -544,6 +547,11 @@ Where requests meet
        waiting for dispatch
      - the INV or REG_WRITE is dispatched ahead of them, and they see
        either version of a block or either value
+   * - INV or REG_WRITE behind older beats or retries of its own lane,
+       with an older result of the lane pending
+     - the INV or REG_WRITE is dispatched ahead of them, and they see
+       either version of a block or either value; results leave in the
+       lane's order
    * - two installs to one bank
      - one at a time; never two writing one slot
 

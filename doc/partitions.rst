@@ -15,9 +15,10 @@ Dispatch bus (``dsp0_``, ``dsp1_``)
 -----------------------------------
 
 The top's dispatch register drives two slots to every bank and to
-``u_miss``. Slot 0 always carries the older operation. A bank acts on an
-operation whose ``bank`` field equals its ``bank_id`` (LOOKUP and the
-fill ops) or on every REG and INV.
+``u_miss``. Slot 0 always carries the older operation. An INV or REG op
+may arrive before LOOKUPs of its lane that were accepted before it. A
+bank acts on an operation whose ``bank`` field equals its ``bank_id``
+(LOOKUP and the fill ops) or on every REG and INV.
 
 .. list-table::
    :header-rows: 1

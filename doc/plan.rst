@@ -176,9 +176,22 @@ by 58.7 ps through the longer chain.
 Order is the order of acceptance, lane 0 first within a cycle. No beat
 is dispatched ahead of an older INV or REG_WRITE. A beat may go ahead of
 older beats of the other lane that wait, so a lane is never held back by
-the other lane's waiting lookups. A lookup passed by an INV or
-REG_WRITE may see either version, which the interface specification
-allows for every lookup accepted before them. Slot 0 carries the older of two beats. When an INV and a
+the other lane's waiting lookups. An INV or REG_WRITE also goes ahead of
+older beats of its own lane, and of the lane's retries, while the lane's
+queue head has an older result pending. The head then has no latency
+to keep, so the barrier never waits for the hold or for retries, and a
+hit of the other lane accepted after it is not held back either. A
+lookup passed by an INV or REG_WRITE may see either version, which the
+interface specification allows for every lookup accepted before them.
+The lane queue shows the arbiter its first INV or REG_WRITE behind the
+head as well as the head, and the arbiter takes one of them, so a lane
+still dispatches at most one beat a cycle. The entries behind a barrier
+that leaves move up one place. The completion buffer gives the arbiter
+its next sequence number to leave. A head whose first number (that of
+the INV_MASK result that it carries, if any) differs has an older
+result pending. A stream of configuration beats can pass the same head
+in every cycle, but only until the lane has 256 results outstanding,
+so the wait is bounded. Slot 0 carries the older of two beats. When an INV and a
 tag-using op reach a bank in the same cycle, the younger compares
 against the tags with the INV's matches removed. An invalidate
 therefore applies to every later lookup without a stall.
@@ -325,9 +338,10 @@ eight. A held lookup is resolved seven cycles after its dispatch
 decision, so a lane that streams hits under the hold never reaches
 eight. A repeater stage in the channels would add to that count, so
 the budget and the retry queue must grow with any such stage. Under the
-hold a fill op takes its dispatch slot at once, because the lanes can
-fill both slots in every cycle and an install would otherwise take about
-fill op in five cycles. While the hold is high no new miss reaches ``u_miss``, so it
+hold a fill op takes its dispatch slot at once. The lanes can fill both
+slots in every cycle then, so a fill op would otherwise wait four cycles
+for a slot, and an install would take about twice its 72 cycles. While
+the hold is high no new miss reaches ``u_miss``, so it
 drains and the hold falls. A retry carries its lane and sequence
 number, so the lane's results stay in order, and it was accepted before
 every queued beat. It may be dispatched again after an INV or REG_WRITE

@@ -149,8 +149,12 @@ module ptc_top_arbiter (
     wire barrier1_queued = |lane1_barriers;
     wire barrier0_at_head = barrier0_position == head0_position;
     wire barrier1_at_head = barrier1_position == head1_position;
-    wire head0_behind = lane0_entry[99:92] != lane0_release_seq;
-    wire head1_behind = lane1_entry[99:92] != lane1_release_seq;
+    // A head that carries a rejected INV_MASK's result is the owner of the
+    // number before its own.
+    wire [7:0] head0_first_seq = lane0_entry[99:92] - {7'd0, lane0_entry[104]};
+    wire [7:0] head1_first_seq = lane1_entry[99:92] - {7'd0, lane1_entry[104]};
+    wire       head0_behind = head0_first_seq != lane0_release_seq;
+    wire       head1_behind = head1_first_seq != lane1_release_seq;
 
     wire retry0_ready = retry0_valid & !hold;
     wire retry1_ready = retry1_valid & !hold;

@@ -2399,6 +2399,13 @@ module ptc_tb;
   name_t   fresh_mix_name;
   bit      fresh_mix_turn = 0;
 
+  // With fresh_configs_on, the missing lane sends a configuration unit in
+  // place of a miss after every 10 to 40 misses, and the opcode of the
+  // unit's REG_WRITE or INV is kept in fresh_config_tags under its tag.
+  bit      fresh_configs_on = 0;
+  int      fresh_configs_left = 0;
+  bit [3:0] fresh_config_tags [int];
+
   always @(negedge clk)
     if (fresh_misses_on)
       for (int lane = 0; lane < 2; lane++)
@@ -2406,8 +2413,13 @@ module ptc_tb;
           while (drive_queue[lane].size() < 2) begin
             if (lane == 1 && fresh_mix_on && fresh_mix_turn)
               send(lane, lookup_item(fresh_mix_name));
-            else
+            else if (fresh_configs_on && lane == fresh_miss_lane && fresh_configs_left == 0)
+              send_fresh_config(lane);
+            else begin
               send(lane, fresh_miss_item());
+              if (fresh_configs_on)
+                fresh_configs_left--;
+            end
             if (lane == 1)
               fresh_mix_turn = !fresh_mix_turn;
           end
@@ -2425,6 +2437,28 @@ module ptc_tb;
     fresh_miss_tags.push_back(tag_item(item));
     return item;
   endfunction
+
+  // An INV_MASK of all ones and an INV of a block never looked up, or a
+  // REG_WRITE of ADMIT_THRESHOLD with its reset value, so that neither
+  // changes a result.
+  task automatic send_fresh_config(int lane);
+    drive_item_t item;
+    name_t unused;
+
+    if (chance(50)) begin
+      item = register_item(REG_ADMIT_THRESHOLD, 48'd0);
+    end else begin
+      do
+        unused = random32();
+      while (looked_up.exists(unused));
+      looked_up[unused] = 1;
+      send(lane, mask_item(32'hffff_ffff));
+      item = inv_item(unused);
+    end
+    fresh_config_tags[tag_item(item)] = item.tclass;
+    send(lane, item);
+    fresh_configs_left = random_range(10, 40);
+  endtask
 
   task automatic wait_result(int tag);
     for (int waited = 0; waited < HIT_WAIT_LIMIT && !model.by_tag.exists(tag); waited++)
@@ -2829,9 +2863,182 @@ module ptc_tb;
     wait_quiet();
   endtask
 
+  // HIT LATENCY BESIDE CONFIGURATION BEATS
+  // One lane misses on fresh blocks outside one bank as above, and after
+  // every 10 to 40 misses it sends a configuration unit instead. An INV or
+  // a REG_WRITE takes no bank, so it is no bank conflict, and an
+  // invalidate does not stall either lane. The other lane looks up one of
+  // three cached blocks of that bank in the cycle after such a REG_WRITE
+  // or INV is accepted, with no older result pending on its lane. The hit
+  // leaves at edge e + 8, one cycle later for each fill op that takes the
+  // other dispatch slot beside the configuration beat, and never after the
+  // limit of 12 cycles.
+  task automatic config_latency_pass(int hit_lane, int hits, ref longint peak_all);
+    name_t homes [$];
+    name_t name;
+    bit [1:0] home_bank;
+    drive_item_t item;
+    ptc_beat beat;
+    int tag;
+    int tries;
+    int fetches_before [block_t];
+    int seen;
+    int trigger;
+    int waited;
+    int pending;
+    string unit;
+    int returned;
+    int unflagged;
+    int late;
+    int beyond;
+    int early;
+    int in_bank;
+    longint trigger_cycle;
+    longint start_cycle;
+    longint latency;
+    longint peak;
+    longint lowest;
+
+    int miss_lane;
+
+    miss_lane = 1 - hit_lane;
+    home_bank = 2'(random_range(0, 3));
+    step($sformatf("three blocks of bank %0d looked up on lane %0d until each hits", home_bank, hit_lane));
+    for (int i = 0; i < 3; i++) begin
+      name = fresh_in_bank(home_bank);
+      tries = 0;
+      do begin
+        item = lookup_item(name, -1, 64);
+        tag = tag_item(item);
+        send(hit_lane, item);
+        wait_quiet(4000);
+        wait_cycles(100);
+        tries++;
+      end while (!was_hit(tag) && tries < 4);
+      if (!was_hit(tag))
+        bench_fail($sformatf("block %h of bank %0d did not hit after %0d lookups", name, home_bank, tries),
+                   $realtime);
+      homes.push_back(name);
+    end
+    fetches_before = ar_count;
+
+    step($sformatf("lane %0d misses outside bank %0d with a configuration unit after every 10 to 40 misses, lane %0d hits after each REG_WRITE or INV",
+                   miss_lane, home_bank, hit_lane));
+    fresh_misses_kept_out = home_bank;
+    fresh_miss_lane = miss_lane;
+    fresh_miss_tags.delete();
+    fresh_config_tags.delete();
+    fresh_configs_left = random_range(10, 40);
+    fresh_configs_on = 1;
+    start_cycle = cycle;
+    fresh_misses_on = 1;
+    wait_cycles(random_range(100, 400));
+    returned = 0;
+    unflagged = 0;
+    late = 0;
+    beyond = 0;
+    early = 0;
+    peak = 0;
+    lowest = HIT_LATENCY;
+    for (int i = 0; i < hits; i++) begin
+      if (i > 0)
+        wait_cycles(random_range(1, 30));
+      // The next REG_WRITE or INV that the missing lane has accepted, seen
+      // at the negative edge after the accepting edge. A lookup queued then
+      // is presented from the next edge.
+      @(negedge clk);
+      seen = last_accepted_tag[miss_lane];
+      trigger = 0;
+      for (waited = 0; waited < HIT_WAIT_LIMIT && trigger == 0; waited++) begin
+        @(negedge clk);
+        if (last_accepted_tag[miss_lane] != seen) begin
+          seen = last_accepted_tag[miss_lane];
+          if (fresh_config_tags.exists(seen))
+            trigger = seen;
+        end
+      end
+      if (trigger == 0) begin
+        bench_fail($sformatf("lane %0d accepted no REG_WRITE or INV within %0d cycles", miss_lane, HIT_WAIT_LIMIT),
+                   $realtime);
+        break;
+      end
+      trigger_cycle = cycle;
+      unit = (fresh_config_tags[trigger] == OP_INV) ? "INV" : "REG_WRITE";
+      pending = model.outstanding(hit_lane);
+      if (pending != 0) begin
+        bench_fail($sformatf("lane %0d had %0d results pending when hit %0d was sent", hit_lane, pending, i),
+                   $realtime);
+        break;
+      end
+      item = lookup_item(homes[random_range(0, 2)]);
+      item.must_hit = 1;
+      tag = tag_item(item);
+      send(hit_lane, item);
+      wait_result(tag);
+      if (!model.by_tag.exists(tag)) begin
+        bench_fail($sformatf("hit %0d of bank %0d not accepted and answered within %0d cycles", i, home_bank,
+                             HIT_WAIT_LIMIT), $realtime);
+        break;
+      end
+      beat = model.by_tag[tag];
+      returned++;
+      latency = latency_of(beat);
+      $display("bench: hit %0d of bank %0d accepted at cycle %0d of the measurement, %0d cycles after lane %0d's %s, result after %0d cycles, flags %b, lane %0d with %0d results outstanding",
+               i, home_bank, beat.accept_cycle - start_cycle, beat.accept_cycle - trigger_cycle, miss_lane, unit,
+               latency, beat.seen_flags, miss_lane, model.outstanding(miss_lane));
+      if (!beat.seen_flags[FLAG_HIT])
+        unflagged++;
+      if (latency > peak)
+        peak = latency;
+      if (latency < lowest)
+        lowest = latency;
+      if (latency > HIT_LATENCY)
+        late++;
+      if (latency > HIT_LIMIT)
+        beyond++;
+      if (latency < HIT_LATENCY)
+        early++;
+    end
+    fresh_misses_on = 0;
+    fresh_configs_on = 0;
+    if (peak > peak_all)
+      peak_all = peak;
+    if (unflagged != 0)
+      bench_fail($sformatf("%0d of %0d hits beside configuration beats on lane %0d returned without the hit flag",
+                           unflagged, returned, hit_lane), $realtime);
+    $display("bench: %0d of %0d hits beside configuration beats on lane %0d left after edge e + %0d, the latest %0d cycles after acceptance",
+             late, returned, hit_lane, HIT_LATENCY, peak);
+    if (beyond != 0)
+      bench_fail($sformatf("%0d of %0d hits beside configuration beats on lane %0d left later than %0d cycles after acceptance, the latest after %0d",
+                           beyond, returned, hit_lane, HIT_LIMIT, peak), $realtime);
+    if (early != 0)
+      bench_fail($sformatf("%0d of %0d hits beside configuration beats on lane %0d left before edge e + %0d, the earliest %0d cycles after acceptance",
+                           early, returned, hit_lane, HIT_LATENCY, lowest), $realtime);
+
+    step($sformatf("lane %0d drains", miss_lane));
+    wait_quiet(MISS_DRAIN_LIMIT);
+    in_bank = 0;
+    foreach (fresh_miss_tags[i])
+      if (model.by_tag.exists(fresh_miss_tags[i])) begin
+        beat = model.by_tag[fresh_miss_tags[i]];
+        if (bank_of(name_of(beat.vrf, beat.addr)) == home_bank)
+          in_bank++;
+      end
+    if (in_bank != 0)
+      bench_fail($sformatf("%0d lookups of lane %0d were in bank %0d", in_bank, miss_lane, home_bank), $realtime);
+    foreach (ar_count[block])
+      if (bank_of(name_t'(block)) == home_bank &&
+          ar_count[block] != (fetches_before.exists(block) ? fetches_before[block] : 0))
+        bench_fail($sformatf("block %h of bank %0d fetched during the measurement", block, home_bank),
+                   $realtime);
+    $display("bench: lane %0d sent %0d lookups of fresh blocks and %0d configuration units, peak %0d results outstanding",
+             miss_lane, fresh_miss_tags.size(), fresh_config_tags.size(), peak_outstanding[miss_lane]);
+  endtask
+
   // Lane 0 hits beside lane 1's misses first, then the lanes swap.
   task automatic test_hit_latency();
     longint peak;
+    longint config_peak;
 
     latency_min = 8;
     latency_max = 60;
@@ -2845,6 +3052,10 @@ module ptc_tb;
     retry_order_pass();
     both_held_pass();
     timed_hold_pass();
+    config_peak = 0;
+    config_latency_pass(0, LATENCY_HITS, config_peak);
+    config_latency_pass(1, LATENCY_HITS / 2, config_peak);
+    $display("FIGURE hit_latency_beside_config_cycles %0d", config_peak);
     latency_min = 4;
     latency_max = 40;
     arready_percent = 80;
