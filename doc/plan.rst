@@ -185,8 +185,11 @@ lookup passed by an INV or REG_WRITE may see either version, which the
 interface specification allows for every lookup accepted before them.
 The lane queue shows the arbiter its first INV or REG_WRITE behind the
 head as well as the head, and the arbiter takes one of them, so a lane
-still dispatches at most one beat a cycle. The entries behind a barrier
-that leaves move up one place. The completion buffer gives the arbiter
+still dispatches at most one beat a cycle. A barrier that leaves this
+way marks its entry taken, and the head steps over taken entries when
+it leaves, so a taken entry keeps its place in the queue until then.
+The lane queue's clock gates therefore see only pushes, and the grant
+reaches only the taken flags. The completion buffer gives the arbiter
 its next sequence number to leave. A head whose first number (that of
 the INV_MASK result that it carries, if any) differs has an older
 result pending. A stream of configuration beats can pass the same head

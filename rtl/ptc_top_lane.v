@@ -132,9 +132,11 @@ module ptc_top_lane (
 
     // QUEUE
     // The first INV or REG_WRITE behind the head can leave ahead of the
-    // lookups in front of it. The entries behind it then move up one place.
+    // beats in front of it. Its entry is then marked taken, and the head
+    // steps over taken entries when it leaves.
     reg  [2:0]   write_pointer;
     reg  [2:0]   read_pointer;
+    reg  [3:0]   taken;                      // by entry, left ahead of the head
     wire [3:0]   barriers;                   // by entry, the beat is an INV or REG_WRITE
     wire [419:0] entries;
     wire [2:0]   queue_count = write_pointer - read_pointer;
@@ -147,7 +149,8 @@ module ptc_top_lane (
         barrier_place = 2'd0;
         barrier_found = 1'b0;
         for (place = 3; place >= 1; place = place - 1) begin
-            if ((place < queue_count) && barriers[read_pointer[1:0] + place[1:0]]) begin
+            if ((place < queue_count) && barriers[read_pointer[1:0] + place[1:0]]
+                && !taken[read_pointer[1:0] + place[1:0]]) begin
                 barrier_place = place[1:0];
                 barrier_found = 1'b1;
             end
@@ -155,8 +158,18 @@ module ptc_top_lane (
     end
 
     wire [1:0] barrier_index = read_pointer[1:0] + barrier_place;
-    wire [1:0] last_index = write_pointer[1:0] - 2'd1;
-    wire [1:0] push_index = barrier_pop ? last_index : write_pointer[1:0];
+
+    // Taken entries right behind the head
+    reg     [2:0] head_step;
+    integer       behind;
+
+    always @(*) begin
+        head_step = 3'd1;
+        for (behind = 1; behind <= 3; behind = behind + 1) begin
+            if ((behind < queue_count) && taken[read_pointer[1:0] + behind[1:0]] && (head_step == behind[2:0]))
+                head_step = head_step + 3'd1;
+        end
+    end
 
     genvar i;
     generate
@@ -164,21 +177,17 @@ module ptc_top_lane (
             reg  [104:0] stored_entry;
             reg          stored_barrier;
             wire         entry_clk;
-            wire [1:0]   place_here = i[1:0] - read_pointer[1:0];
-            wire         load_push = push & (push_index == i);
-            wire         load_next = barrier_pop & (place_here >= barrier_place)
-                                   & ({1'b0, place_here} + 3'd1 < queue_count);
 
             ptc_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (load_push | load_next),
+                .enable      (push & (write_pointer[1:0] == i)),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                stored_entry <= load_push ? entry : entries[105*((i + 1) % 4) +: 105];
-                stored_barrier <= load_push ? push_barrier : barriers[(i + 1) % 4];
+                stored_entry <= entry;
+                stored_barrier <= push_barrier;
             end
 
             assign entries[105*i +: 105] = stored_entry;
@@ -191,14 +200,20 @@ module ptc_top_lane (
     assign barrier_valid = barrier_found;
     assign barrier_entry = entries[105*barrier_index +: 105];
 
+    wire [3:0] push_slot = push ? (4'b0001 << write_pointer[1:0]) : 4'b0000;
+    wire [3:0] take_slot = barrier_pop ? (4'b0001 << barrier_index) : 4'b0000;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= 3'd0;
             read_pointer <= 3'd0;
+            taken <= 4'd0;
         end else begin
-            write_pointer <= write_pointer + {2'd0, push} - {2'd0, barrier_pop};
+            if (push)
+                write_pointer <= write_pointer + 3'd1;
             if (head_pop)
-                read_pointer <= read_pointer + 3'd1;
+                read_pointer <= read_pointer + head_step;
+            taken <= (taken & ~push_slot) | take_slot;
         end
     end
 
@@ -214,6 +229,7 @@ module ptc_top_lane (
         if (checks_armed && rst_n) begin
             assert (!(push && queue_count == 3'd4));
             assert (!(barrier_pop && (head_pop || !barrier_found)));
+            assert (!(head_valid && taken[read_pointer[1:0]]));
         end
     end
 
