@@ -124,8 +124,9 @@ eco_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(flow_variant)_eco
 
 # Levels whose final database is the ECO stage's, by revision. The final
 # drop's bank ECO (r9) closed hold but lost 13 ps of setup and broke slew
-# on a rerouted net, and the drop's top ECO (r10) left 11 scan hops short
-# of hold, so both hand off their own final databases.
+# on a rerouted net, in r16 its first pass took setup from -32.7 to -53.6 ps
+# and its second crashed in repair_timing, and the drop's top ECO (r10) left
+# 11 scan hops short of hold, so both hand off their own final databases.
 ECO_LEVELS_base := ptc_bank ptc_top
 ECO_LEVELS_quota :=
 eco_suffix = $(if $(filter $(2),$(ECO_LEVELS_$(1))),_eco)
