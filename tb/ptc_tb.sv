@@ -1684,6 +1684,47 @@ module ptc_tb;
     error_percent = 0;
   endtask
 
+  // LANES TAKING ONE BANK IN TURNS
+  // Both lanes stream hits to bank 1, so the arbiter takes one of them a
+  // cycle, the older first, and beats of each lane wait behind the other
+  // lane's. The invalidating lane sends an INV of G after one to three
+  // hits, in half the rounds 12 cycles later, once its earlier results
+  // have left, so that the INV is not sent ahead of its lane's waiting
+  // head. The other lane follows its hits with lookups of G in bank 3. A
+  // lookup of G accepted after the INV that leaves ahead of it, or beside
+  // it in the older slot, returns G's old entry.
+  task automatic bank_turns_pass();
+    name_t streamed [2];
+    name_t other;
+    int inv_lane;
+    int look_lane;
+    int ahead;
+    int pause;
+
+    streamed[0] = name_in_bank(1);
+    streamed[1] = name_in_bank(1);
+    other = name_in_bank(3);
+    install({streamed[0], streamed[1], other});
+    step("both lanes hit in one bank, one lane invalidates G behind its hits, the other then looks up G");
+    for (int round = 0; round < 12; round++) begin
+      inv_lane = round % 2;
+      look_lane = 1 - inv_lane;
+      ahead = 1 + (round / 2) % 3;
+      pause = (round < 6) ? 12 : 0;
+      install({other}, 100);
+      bump(other);
+      for (int i = 0; i < ahead; i++)
+        lookup(inv_lane, streamed[inv_lane], 0, 1);
+      send(inv_lane, mask_item(32'hffff_ffff, pause));
+      send(inv_lane, inv_item(other));
+      for (int i = 0; i < ahead + pause + 8; i++)
+        lookup(look_lane, streamed[look_lane], 0, 1);
+      for (int i = 0; i < 4; i++)
+        lookup(look_lane, other);
+      wait_quiet();
+    end
+  endtask
+
   task automatic test_queues();
     name_t cached_names[$];
     name_t held[$];
@@ -1917,6 +1958,8 @@ module ptc_tb;
     probe(held, 1, 0);
     write_register(0, REG_CONTROL, 48'd3);
     wait_quiet();
+
+    bank_turns_pass();
   endtask
 
   task automatic test_core_reset();
