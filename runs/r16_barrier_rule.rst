@@ -127,3 +127,67 @@ step ran again, for the partitions' GDS views. The drop's top was built
 again from placement by removing its placement stamp. The stamps still
 do not cover that database, so ``make signoff``'s order (the base
 first) is what keeps the pins equal. This is left open.
+
+Both tops
+---------
+
+Both tops were built from synthesis at 76a1d1d with eight threads each,
+side by side. At global route both read about -23 ps at the dispatch
+slots' clock gate enables (``u_arbiter.u_slot0_gate`` and
+``u_slot1_gate``), which the grant reaches, and which the new rule's
+position compare made deeper. The base top routed in 62 minutes with no
+marker and then ran both passes of its ECO stage. The drop's top has no
+ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off's slack, clocks, electrical, routing and corners)
+     - Base, before its ECO stage
+     - Base, after both passes
+     - Final drop
+   * - setup at SS
+     - -36.7 ps (completion buffer write data)
+     - +5.3 ps
+     - -7.7 ps (slot 1 clock gate enable)
+   * - hold at FF
+     - met
+     - +4.4 ps
+     - met
+   * - slew
+     - 388.3 ps at ``_18574_/A2``
+     - met
+     - 337.7 ps at ``scan_out[3]``
+   * - clock slew
+     - not judged
+     - met (81.0 ps at TT in r15)
+     - see ``signoff/pending``
+   * - flat setup at SS
+     -
+     - -26.1 ps (the miss partition's own)
+     - -29.6 ps (the bank's own)
+   * - flat hold at SS and FF
+     -
+     - +11.3 ps and +1.8 ps
+     - -22.7 ps and -9.1 ps (``scan_in[2]`` into ``axi_rst_pipe[1]``)
+   * - flat skew at SS and FF
+     -
+     - 97.3 ps and 88.3 ps
+     - 125.9 ps and 112.2 ps (138.8 ps at SS in r15)
+
+The base's worst path before the ECO stage ran through one net with
+388 ps of slew (``wire13797`` into ``_18574_``), which the stage split::
+
+  eco: net13793 splits, 1 of 1 loads over 224 ps, worst 388 ps, buffer at (105.1, 189.0)
+
+The drop's skew keeps its cause: the base's ECO stage delays the top's
+early clock cells, and the drop has no such stage, since its trial in
+r10 broke hold on scan hops. The next step for both tops is to enable
+the dispatch slots' clock gates from the candidates' valid flags and let
+the grant select only the data, which the flops then time with the
+clock tree's delay to spare.
+
+Not run on r16: the whole sign-off run of either top (DRC, LVS, the
+bench on the netlists, gatesim), the scan shift and target checks of the
+tops, and ``make signoff`` as one run. The partitions were not built
+again, so their pending rows keep their r14 and r15 figures.

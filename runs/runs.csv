@@ -105,3 +105,8 @@ r15,648c757,ptc_miss_quota,GDS,-19.0,-100.2,,0,0,,,,"built again from synthesis 
 r15,648c757,ptc_top,global route,8.6,0.0,15.0,,,,,,make BLOCK_VIEW_STAGE=6_final at eight threads on the r15 bank's ECO views and the r14 miss partition's final views
 r15,648c757,ptc_top,GDS,15.6,0.0,9.4,0,0,,,,"routed and finished through make; the ECO stage's first pass was killed by the out-of-memory handler in detailed route; sign-off slack passes 42 of 42, electrical fails on place6434/A (379.5 ps); flat at SS: setup -26.1 ps (the miss partition's own), hold +24.6 ps (+1.8 ps at FF), skew 87.1 ps (78.7 ps at FF), no partition input pin over 320 ps"
 r15,648c757,ptc_top_quota,GDS,14.2,0.0,-0.8,0,0,,,,"judging build on the drop's miss partition's global-route views, finished on its final views (make top-final-views): hold -0.8 ps at FF on miss_ready, slew 385.3 ps at scan_out[4], clock slew 61.7 ps at TT; flat: skew 138.8 ps at SS and 119.4 ps at FF (154.6 and 130.1 ps in r10), setup -29.6 ps (the bank's own), hold -11.8 ps at SS and -7.4 ps at FF"
+r16,76a1d1d,ptc_top,global route,-23.4,-1986.4,15.0,0,,,,,"make BLOCK_VIEW_STAGE=6_final eco-ptc_top at eight threads from synthesis on the new dispatch rule, on the r15 bank's ECO views and the r14 miss partition: worst at the dispatch slots' clock gate enables"
+r16,76a1d1d,ptc_top,GDS,-36.7,-182.2,7.7,0,0,,,,"routed in 62 min at eight threads beside the drop's top, 0 markers; the ECO stage's own timing on the extracted database: completion buffer write data behind a net at 388 ps of slew"
+r16,76a1d1d,ptc_top,ECO (GDS),5.3,0.0,4.4,0,0,,,,"both ECO passes: sign-off's slack, clocks, electrical, routing and corners pass (not the whole run); flat at SS: setup -26.1 ps (the miss partition's own), hold +11.3 ps (+1.8 ps at FF), skew 97.3 ps (88.3 ps at FF), one bank input pin at 359.1 ps"
+r16,76a1d1d,ptc_bank_quota,ECO,-53.6,-440.8,2.3,,,,,,"make FLOW_VARIANT=quota eco-ptc_bank on the r15 database: after the first pass, at the ECO's own timing; the second pass crashed in repair_timing (signal 11), so the drop keeps the bank's own database"
+r16,76a1d1d,ptc_top_quota,GDS,-7.7,-38.3,,0,0,,,,"built again from synthesis with its pins copied from the r16 base top (frozen passes), no ECO stage: setup at a dispatch slot's clock gate enable, slew 337.7 ps at scan_out[3], hold passes; flat: skew 125.9 ps at SS (112.2 ps at FF), hold -22.7 ps at SS on scan_in[2], setup -29.6 ps (the bank's own)"

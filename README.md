@@ -8,36 +8,48 @@ in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and our own Tcl hooks, in
 three levels: `ptc_top`, four placed copies of `ptc_bank`, and
 `ptc_miss`, with 29 SRAM macros.
 
-<img src="doc/images/ptc_top_routed.png" width="450" alt="ptc_top routed (run r13)">
+<img src="doc/images/ptc_top_r16_routed.png" width="450" alt="ptc_top routed after its ECO stage (run r16)">
 
 **Status: not signed off.** Lookups are dispatched while the miss
 partition holds the dispatch, and a held lookup that misses is retried
-from its lane's retry queue, so a lone hit leaves at *e* + 8 whatever
-the other lane's misses do, unless a configuration beat of the other
-lane waits behind them (`doc/plan.rst`, design review rows H1 to H11).
-The top's constraints limit the transition at the partitions' pins to
-320 ps. In r15 (`runs/r15_both_revisions.rst`) every level of both
-revisions except the base miss partition (r14) was built again through
-`make` on this machine:
+from its lane's retry queue. A lane's INV or REG_WRITE goes ahead of its
+own lane's older beats and retries while that lane has an older result
+pending, so a lone hit leaves at *e* + 8 whatever the other lane
+carries, one cycle later for each fill op that takes the other slot
+(`doc/plan.rst`, design review rows H1 to H13). In r16
+(`runs/r16_barrier_rule.rst`) both revisions' tops were built again
+from synthesis on this RTL through `make`, on the partitions' r15 and
+r14 final databases, which were not built again:
 
-- Base bank: its two-pass ECO database passes every sign-off check but
-  the die area goal (SIGNOFF OPEN, setup +5.1 ps, hold +9.1 ps).
+- Base bank (r15): its two-pass ECO database passes every sign-off
+  check but the die area goal (SIGNOFF OPEN, setup +5.1 ps, hold
+  +9.1 ps).
 - Base miss partition (r14): sign-off fails setup by 26.1 ps and its
   `fil_data` outputs by 27.8 ps, and passes its other checks.
-- Base top: routed on the bank's ECO views, but its ECO stage was
-  stopped by the machine's memory limit. Before that stage, sign-off's
-  slack check passes (setup +15.6 ps, hold +9.4 ps at FF), one top
-  repeater input reads 379.5 ps of slew and one clock pin 81.0 ps at
-  TT, and flat timing passes hold
-  and skew (87.1 ps at SS) with only the miss partition's own setup
-  miss. The whole sign-off run waits for the ECO stage.
-- Final drop: the bank misses setup by 32.7 ps at its compare mask's
-  select and slew on two pins by 5.2 ps. The miss partition misses
-  setup by 19.0 ps, its `fil_data` outputs by 22.8 ps, and the port
-  skew of its AXI read data registers by 12.3 ps. Its pins now equal
-  the base's. The top, built in a
-  judging build with its clock taps placed from the drop's own views,
-  reads a flat skew of 138.8 ps at SS (154.6 ps in r10).
+- Base top (r16): built through `make` on the bank's ECO views and
+  the miss partition's final views, then through its two ECO passes.
+  In a run of sign-off's slack, clock, electrical, routing and corner
+  checks it passes them all (setup +5.3 ps, hold +4.4 ps at FF). Before
+  the ECO stage it read setup -36.7 ps at the completion buffer's write
+  data, behind a net with 388 ps of slew, which the stage split. Flat
+  timing passes hold (+1.8 ps at FF) and skew (97.3 ps at SS), fails
+  setup only on the miss partition's own path, and shows one bank input
+  pin at 359.1 ps. DRC, LVS, the bench on the netlist and the whole
+  sign-off run were not run on it.
+- Final drop's bank (r15): setup -32.7 ps at its compare mask's select
+  and slew on two pins by 5.2 ps. A third ECO of it (r16) lost setup
+  again, so the drop hands off the bank's own database.
+- Final drop's miss partition (r15): setup -19.0 ps, `fil_data` outputs
+  -22.8 ps, the port skew of its AXI read data registers (79.0 ps
+  against 66.65 ps, traced in r16 to a detoured clock net) and clock
+  slew at one pin (65.8 ps at TT, a register 40 um from its buffer).
+- Final drop's top (r16): built again from synthesis with its pins
+  copied from the r16 base top (`frozen` passes), without an ECO stage.
+  It misses setup by 7.7 ps at a dispatch slot's clock gate enable,
+  which the new rule made deeper and which the base's ECO stage closed,
+  and slew at `scan_out[3]` (337.7 ps). Its flat skew is 125.9 ps at SS
+  (138.8 ps in r15), and flat hold misses by 22.7 ps at SS on one scan
+  input path.
 
 Every miss stands in `signoff/pending` with its figure. The RTL is
 frozen (see "RTL freeze" in `doc/plan.rst`): a later change needs a
@@ -94,6 +106,7 @@ meets the target where it was measured, not more.
 | `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (built again from synthesis on the base's pins, routed and finished in r15 at 648c757, without an ECO stage) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished on its frozen pins in r14 at 60bdc9d) |
 | `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (built again from synthesis on the r12c bank's views and the r5 miss partition's, after the two passes of its ECO stage, r13 at 0e85db8) |
+| `ptc_top`, r16 | <img src="doc/images/ptc_top_r16_routed.png" width="450"> (built through make from synthesis on the new dispatch rule, on the r15 bank's ECO views and the r14 miss partition, after the two passes of its ECO stage, at 76a1d1d) |
 | `ptc_top`, r15 | <img src="doc/images/ptc_top_r15_routed.png" width="450"> (built through make on the r15 bank's ECO views and the r14 miss partition, routed and finished at 648c757, before its ECO stage) |
 | `ptc_miss`, final drop | <img src="doc/images/ptc_miss_quota_routed.png" width="150"> (built again from synthesis on the base's pins, routed and finished in r15 at 648c757) |
 | `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (r15 judging build at 648c757: built from synthesis on the drop's bank's final views and its miss partition's global-route views, routed, then finished on the final views) |
