@@ -77,10 +77,10 @@ meets the target where it was measured, not more.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top +15.6 ps before its ECO stage (r15, on the bank's r15 ECO views; +22.7 ps after its two ECO passes in r13); bank met, +5.1 ps after its two ECO passes (r15, as in r12c); miss partition -26.1 ps (18 endpoints, the table's pick of the next entry to answer) and -27.8 ps on the `fil_data` outputs after its rebuild on its frozen pins (r14; -25.0 ps in r5); flat -26.1 ps, the miss partition's own path (r15 top before its ECO stage; -123.0 ps in r13 on `scan_in[17]` through an unbuffered top wire, which the transition limit now makes the flow buffer) | r15: 648c757; r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r5: 93a900b | open (miss partition; the top's ECO stage not run on the r15 build) |
-| Clock, core, final drop | 1.0 GHz | setup at SS: bank -32.7 ps at the compare mask's select after detailed route (r15; -47.2 ps in r13), top +14.2 ps (r15 judging build), miss partition -19.0 ps (the table's pick of the next entry to answer, as in the base) and -22.8 ps on `fil_data` outputs (r15); hold: top -0.8 ps at FF on `miss_ready` (r15 judging build, repaired against the miss partition's global-route view), bank met (+6.9 ps, r15), miss partition met (r15, -17.9 ps at TT in r8); flat at r15: setup -29.6 ps (the bank's own), hold -11.8 ps at SS and -7.4 ps at FF, skew 138.8 ps at SS | r15: 648c757 | open |
+| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top +5.3 ps after its two ECO passes (r16, on the new dispatch rule and the r15 bank's ECO views; -36.7 ps before them); bank met, +5.1 ps after its two ECO passes (r15, as in r12c); miss partition -26.1 ps (18 endpoints, the table's pick of the next entry to answer) and -27.8 ps on the `fil_data` outputs after its rebuild on its frozen pins (r14; -25.0 ps in r5); flat -26.1 ps, the miss partition's own path (r16 top after its ECO stage) | r16: 76a1d1d; r15: 648c757; r14: 60bdc9d (miss); r12c: 6bc4058; r5: 93a900b | open (miss partition) |
+| Clock, core, final drop | 1.0 GHz | setup at SS: bank -32.7 ps at the compare mask's select after detailed route (r15; a third ECO made it -53.6 ps in r16), top -7.7 ps at a dispatch slot's clock gate enable (r16, no ECO stage), miss partition -19.0 ps (as in the base) and -22.8 ps on `fil_data` outputs (r15); hold: top met (r16), bank met (+6.9 ps, r15), miss partition met (r15); flat at r16: setup -29.6 ps (the bank's own), hold -22.7 ps at SS and -9.1 ps at FF on `scan_in[2]`, skew 125.9 ps at SS | r16: 76a1d1d; r15: 648c757 | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
-| Hold at SS and FF | no violation | sign-off: top +9.4 ps at FF before its ECO stage (r15; +3.0 ps after its two ECO passes in r13), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r15 and r12c), miss partition met, +5.3 ps at FF, after its rebuild with the 400 ps input budget from the top zone (r14; -12.7 ps on the staging inputs in r5 and r9); flat met, +1.8 ps at FF and +24.6 ps at SS with the r15 top before its ECO stage | r15: 648c757; r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058 | met at each level's last measurement; the top's not on a handed-off database |
+| Hold at SS and FF | no violation | sign-off: top +4.4 ps at FF after its two ECO passes (r16), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r15 and r12c), miss partition met, +5.3 ps at FF, after its rebuild with the 400 ps input budget from the top zone (r14); flat met, +1.8 ps at FF and +11.3 ps at SS with the r16 top after its ECO stage | r16: 76a1d1d; r15: 648c757; r14: 60bdc9d (miss); r12c: 6bc4058 | met at each level's last measurement |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 6bc4058 (r12c; first at 665850e) | met |
 | Hit latency | at most 12 cycles | 8 cycles on the hit-only workload; 8 cycles for 40 lone hits on one lane while the other lane misses on a new block in every cycle; 8 to 9 cycles for 30 lone hits, each sent in the cycle after the other lane's INV or REG_WRITE while that lane misses (9 where a fill op takes the other slot; up to 1,168 cycles before a configuration beat could pass its lane's held lookups) | bench `test=workload` followed by `hit_latency` at seed 12 (top function run r16 at fc2c785), and `test=hit_latency` at seeds 13 and 14 | met in RTL simulation |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 99.1% (r14, with the retry queues); final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | bank: sign-off at 6bc4058 (r12c); miss: CI trial at 8e49b0a; top: function run at d33a523 (r14); final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
@@ -91,7 +91,7 @@ meets the target where it was measured, not more.
 | SLVT share | at most 28% | bank 7.9%, final drop's bank 5.4% and miss partition 7.8% (r15); miss 8.2%, top 10.4% | r15: 648c757; r7: d6c35fe; r5: 93a900b | met |
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
 | Clock insertion | at most 595 ps | 524.7 ps at SS (flat, r13 top after its two ECO passes with the r12c bank and the r5 miss partition, latest in `u_miss`; 528.6 ps with the r10 top); 559.8 ps with the r11b bank before its ECO stage; final drop 548.4 ps (r10) | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008 | met |
-| Clock skew | at most 100 ps | 87.1 ps at SS and 78.7 ps at FF (flat, r15 top before its ECO stage, with the r15 bank's ECO database and the r14 miss partition; 78.0 and 79.7 ps after the r13 top's two ECO passes, which delay the top's clock cells with registers before 452 ps). Final drop: 138.8 ps at SS and 119.4 ps at FF (r15 judging build, clock taps placed from the drop's own views; 154.6 ps in r10 from the base's), and 124.3 ps on the AXI clock inside the drop's miss partition | r15: 648c757; r13: 0e85db8 | base met; final drop open |
+| Clock skew | at most 100 ps | 97.3 ps at SS and 88.3 ps at FF (flat, r16 top after its two ECO passes, which delay the top's clock cells with registers before 452 ps, with the r15 bank's ECO database and the r14 miss partition; 87.1 ps at SS in r15 before the ECO stage). Final drop: 125.9 ps at SS and 112.2 ps at FF (r16, no top ECO stage; 138.8 ps in r15), and 124.3 ps on the AXI clock inside the drop's miss partition | r16: 76a1d1d; r15: 648c757 | base met; final drop open |
 | DRC, LVS | clean | top: LVS passes (r13, after its two ECO passes, with the r12c bank's and the r5 miss partition's GDS); no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r15 and r12c, after its two ECO passes) and miss partition (r14, built again on its frozen pins; r5 before) clean in their own sign-off; the top's LVS passes again with the r12c bank's GDS merged in. Final drop: bank DRC and LVS clean (r15), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b | met where run |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r13 top after its two ECO passes, as on the r10 top and the final drop's r10 top (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r13: 0e85db8; r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8, and r10 for the drop's rebuilt top); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
@@ -245,39 +245,34 @@ and cause. What is open:
   again on those pins in r14, its sign-off run passes 27 checks, hold
   among them (+5.3 ps at FF), and fails setup by 26.1 ps (18 endpoints)
   and the `fil_data` outputs by 27.8 ps (118 endpoints).
-- The top (r15, built through `make` on the r15 bank's ECO views and the
-  r14 miss partition). Its routed database before the ECO stage passes
-  sign-off's slack check (setup +15.6 ps, hold +9.4 ps at FF) and flat
-  hold and skew (87.1 ps at SS, 78.7 ps at FF), and no partition input
-  pin is over 320 ps. One top repeater input reads 379.5 ps of slew. Its
-  ECO stage, which splits such nets and delays the top's early clock
-  cells, was stopped by the machine's memory limit in detailed route, so
-  the whole sign-off run, scan shift and target checks wait for it. The
-  r13 top, built on the previous RTL, passed every sign-off check but
-  `levels` and the die area goal after its two ECO passes. Open are
-  `levels` (the miss partition fails setup and the bank is open on its
-  die area goal), the die area goal, and flat setup, which is the miss
-  partition's own path.
-- The final drop (r15, `runs/r15_both_revisions.rst`): the bank and
-  the miss partition were built again from synthesis on the base's
-  pins. The bank's sign-off run passes every check but setup, slew on
-  two pins (325.2 ps) and the die area goal. The miss partition's also
-  misses the port skew of its AXI read data registers (79.0 ps against
-  66.65 ps, 35.5 ps of flat AXI skew in the base against 124.3 ps here,
-  not yet traced) and clock slew at one pin (65.8 ps). The bank misses
-  setup by 32.7 ps at its compare mask's select, a net that detailed
-  route stretched as in the base before its ECO stage, and the miss
-  partition by 19.0 ps and 22.8 ps on the same paths as the base. The
-  drop hands off each level's own database, since the bank's ECO trials
-  (r9, r13) lost setup and the top's (r10) broke hold. The top was built
-  in a judging build on the drop's miss partition's global-route views
-  and finished on its final views. With its clock taps now placed from
-  the drop's own views its flat skew is 138.8 ps at SS (154.6 ps in
-  r10), and it misses hold by 0.8 ps at `miss_ready`, repaired against
-  the global-route view. The drop's bank passes its mutant bars only
-  with its bank-alone bench of the quota flags, which does not count at
-  a release, since the flags reach no port and its five survivors
-  cannot be seen at the ports (r10).
+- The top (r16, built through `make` from synthesis on the new dispatch
+  rule, on the r15 bank's ECO views and the r14 miss partition). After
+  its two ECO passes it passes sign-off's slack (setup +5.3 ps, hold
+  +4.4 ps at FF), clock, electrical, routing and corner checks, and flat
+  hold and skew (97.3 ps at SS). One bank input pin reads 359.1 ps in
+  flat timing. The whole sign-off run, scan shift and target checks
+  were not run on it. Open are `levels` (the miss partition fails setup
+  and the bank is open on its die area goal), the die area goal, and
+  flat setup, which is the miss partition's own path. The grant now
+  reaches the dispatch slots' clock gate enables about 30 ps later than
+  before (r16 record).
+- The final drop: the bank and the miss partition were built again
+  from synthesis on the base's pins in r15, the top in r16. The bank's
+  sign-off run passes every check but setup (-32.7 ps at its compare
+  mask's select), slew on two pins (325.2 ps) and the die area goal;
+  three ECO trials of it lost setup (r9, r13, r16). The miss partition
+  misses setup by 19.0 ps and 22.8 ps on the same paths as the base, the
+  port skew of its AXI read data registers (79.0 ps against 66.65 ps)
+  and clock slew at one pin (65.8 ps). Both clock misses were traced in
+  r16 to clock wire that the tree step's estimate did not see (a leaf
+  net detoured to 188 um, and a register 40 um from its tree buffer);
+  the fixes are not yet run. The top (r16) keeps the base's pins and
+  misses setup by 7.7 ps at a dispatch slot's clock gate enable, slew at
+  `scan_out[3]`, and flat skew (125.9 ps at SS), since it has no ECO
+  stage to delay its early clock cells. The drop's bank passes its
+  mutant bars only with its bank-alone bench of the quota flags, which
+  does not count at a release, since the flags reach no port and its
+  five survivors cannot be seen at the ports (r10).
 - Mutant survivors of the base (`make proofs`, `tests/cases/directed.rst`):
   - proved equivalent in context: the bank's `in1_valid` stuck at 1,
     the pseudo-LRU exclusion term, the fill-write valid reset, the fetch
