@@ -161,7 +161,7 @@ ECO stage.
    * - clock slew
      - not judged
      - met (81.0 ps at TT in r15)
-     - see ``signoff/pending``
+     - met (61.7 ps at TT in r15)
    * - flat setup at SS
      -
      - -26.1 ps (the miss partition's own)
@@ -187,7 +187,8 @@ the dispatch slots' clock gates from the candidates' valid flags and let
 the grant select only the data, which the flops then time with the
 clock tree's delay to spare.
 
-Not run on r16: the whole sign-off run of either top (DRC, LVS, the
-bench on the netlists, gatesim), the scan shift and target checks of the
-tops, and ``make signoff`` as one run. The partitions were not built
+A second run on the base top's ECO database passed LVS, IR drop and
+power. Not run on r16: the whole sign-off run of either top (DRC, the
+bench on the netlists, gatesim, and LVS on the drop), the scan shift and
+target checks of the tops, and ``make signoff`` as one run. The partitions were not built
 again, so their pending rows keep their r14 and r15 figures.

@@ -34,8 +34,9 @@ r14 final databases, which were not built again:
   data, behind a net with 388 ps of slew, which the stage split. Flat
   timing passes hold (+1.8 ps at FF) and skew (97.3 ps at SS), fails
   setup only on the miss partition's own path, and shows one bank input
-  pin at 359.1 ps. DRC, LVS, the bench on the netlist and the whole
-  sign-off run were not run on it.
+  pin at 359.1 ps. LVS, IR drop and power pass in a second run. DRC,
+  the bench on the netlist and the whole sign-off run were not run on
+  it.
 - Final drop's bank (r15): setup -32.7 ps at its compare mask's select
   and slew on two pins by 5.2 ps. A third ECO of it (r16) lost setup
   again, so the drop hands off the bank's own database.
@@ -47,7 +48,8 @@ r14 final databases, which were not built again:
   copied from the r16 base top (`frozen` passes), without an ECO stage.
   It misses setup by 7.7 ps at a dispatch slot's clock gate enable,
   which the new rule made deeper and which the base's ECO stage closed,
-  and slew at `scan_out[3]` (337.7 ps). Its flat skew is 125.9 ps at SS
+  and slew at `scan_out[3]` (337.7 ps). Its hold and clock checks pass
+  (61.7 ps of clock slew in r15). Its flat skew is 125.9 ps at SS
   (138.8 ps in r15), and flat hold misses by 22.7 ps at SS on one scan
   input path.
 
@@ -249,9 +251,9 @@ and cause. What is open:
   rule, on the r15 bank's ECO views and the r14 miss partition). After
   its two ECO passes it passes sign-off's slack (setup +5.3 ps, hold
   +4.4 ps at FF), clock, electrical, routing and corner checks, and flat
-  hold and skew (97.3 ps at SS). One bank input pin reads 359.1 ps in
-  flat timing. The whole sign-off run, scan shift and target checks
-  were not run on it. Open are `levels` (the miss partition fails setup
+  hold and skew (97.3 ps at SS), and LVS, IR drop and power pass. One
+  bank input pin reads 359.1 ps in flat timing. DRC, the whole sign-off
+  run, scan shift and target checks were not run on it. Open are `levels` (the miss partition fails setup
   and the bank is open on its die area goal), the die area goal, and
   flat setup, which is the miss partition's own path. The grant now
   reaches the dispatch slots' clock gate enables about 30 ps later than
