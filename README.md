@@ -94,7 +94,7 @@ meets the target where it was measured, not more.
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
 | Clock insertion | at most 595 ps | 524.7 ps at SS (flat, r13 top after its two ECO passes with the r12c bank and the r5 miss partition, latest in `u_miss`; 528.6 ps with the r10 top); 559.8 ps with the r11b bank before its ECO stage; final drop 548.4 ps (r10) | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008 | met |
 | Clock skew | at most 100 ps | 97.3 ps at SS and 88.3 ps at FF (flat, r16 top after its two ECO passes, which delay the top's clock cells with registers before 452 ps, with the r15 bank's ECO database and the r14 miss partition; 87.1 ps at SS in r15 before the ECO stage). Final drop: 125.9 ps at SS and 112.2 ps at FF (r16, no top ECO stage; 138.8 ps in r15), and 124.3 ps on the AXI clock inside the drop's miss partition | r16: 76a1d1d; r15: 648c757 | base met; final drop open |
-| DRC, LVS | clean | top: LVS passes (r13, after its two ECO passes, with the r12c bank's and the r5 miss partition's GDS); no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r15 and r12c, after its two ECO passes) and miss partition (r14, built again on its frozen pins; r5 before) clean in their own sign-off; the top's LVS passes again with the r12c bank's GDS merged in. Final drop: bank DRC and LVS clean (r15), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b | met where run |
+| DRC, LVS | clean | top: LVS passes (r16 after its two ECO passes, with the r15 bank's ECO GDS and the r14 miss partition's; r13 before); no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r15 and r12c, after its two ECO passes) and miss partition (r14, built again on its frozen pins; r5 before) clean in their own sign-off; the top's LVS passes again with the r12c bank's GDS merged in. Final drop: bank DRC and LVS clean (r15), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r16: 76a1d1d (top); r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b | met where run |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r13 top after its two ECO passes, as on the r10 top and the final drop's r10 top (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r13: 0e85db8; r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8, and r10 for the drop's rebuilt top); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
 | Scan shift | every chain | bank 4 chains, 1,066 shifts each, on its r15 ECO netlist and on the final drop's r15 netlist; the final drop's miss partition 5 chains, 3,426 shifts each (r15); top 24 chains across the hierarchy, 3,562 shifts each (r13 top after its two ECO passes, with the r12c bank's ECO netlist and the r5 miss partition), miss partition 5 chains (r5): all pass | r15: 648c757; r13: 0e85db8; r5: 93a900b | met on those databases; not run on the r15 top |
