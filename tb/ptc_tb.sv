@@ -2508,6 +2508,51 @@ module ptc_tb;
       @(negedge clk);
   endtask
 
+  // ADMIT_THRESHOLD is 0 at reset, so every fetched block is admitted and
+  // the first miss installs it.
+  task automatic look_up_until_hit(int lane, name_t name, string label);
+    drive_item_t item;
+    int tag;
+    int tries;
+
+    tries = 0;
+    do begin
+      item = lookup_item(name, -1, 64);
+      tag = tag_item(item);
+      send(lane, item);
+      wait_quiet(4000);
+      wait_cycles(100);
+      tries++;
+    end while (!was_hit(tag) && tries < 4);
+    if (!was_hit(tag))
+      bench_fail($sformatf("block %s of bank %0d did not hit after %0d lookups", label, bank_of(name), tries),
+                 $realtime);
+  endtask
+
+  // The missing lane drains, and none of its lookups or fetches was in the
+  // hit blocks' bank.
+  task automatic check_bank_untouched(int miss_lane, bit [1:0] home_bank, int fetches_before [block_t]);
+    ptc_beat beat;
+    int in_bank;
+
+    step($sformatf("lane %0d drains", miss_lane));
+    wait_quiet(MISS_DRAIN_LIMIT);
+    in_bank = 0;
+    foreach (fresh_miss_tags[i])
+      if (model.by_tag.exists(fresh_miss_tags[i])) begin
+        beat = model.by_tag[fresh_miss_tags[i]];
+        if (bank_of(name_of(beat.vrf, beat.addr)) == home_bank)
+          in_bank++;
+      end
+    if (in_bank != 0)
+      bench_fail($sformatf("%0d lookups of lane %0d were in bank %0d", in_bank, miss_lane, home_bank), $realtime);
+    foreach (ar_count[block])
+      if (bank_of(name_t'(block)) == home_bank &&
+          ar_count[block] != (fetches_before.exists(block) ? fetches_before[block] : 0))
+        bench_fail($sformatf("block %h of bank %0d fetched during the measurement", block, home_bank),
+                   $realtime);
+  endtask
+
   // Lane 0's queued beats go first, then G changes in memory and lane 0
   // invalidates it.
   task automatic invalidate_changed(name_t name);
@@ -2523,7 +2568,6 @@ module ptc_tb;
     drive_item_t item;
     ptc_beat beat;
     int tag;
-    int tries;
     int fetches_before [block_t];
     name_t unused;
     int inv_tag;
@@ -2532,7 +2576,6 @@ module ptc_tb;
     int returned;
     int late;
     int early;
-    int in_bank;
     longint start_cycle;
     longint latency;
     longint peak;
@@ -2540,23 +2583,11 @@ module ptc_tb;
     int miss_lane;
 
     miss_lane = 1 - hit_lane;
-    // ADMIT_THRESHOLD is 0 at reset, so every fetched block is admitted and
-    // the first miss of H installs it.
     step($sformatf("block H looked up on lane %0d until it hits", hit_lane));
     home = random32();
     home_bank = bank_of(home);
     looked_up[home] = 1;
-    tries = 0;
-    do begin
-      item = lookup_item(home, -1, 64);
-      tag = tag_item(item);
-      send(hit_lane, item);
-      wait_quiet(4000);
-      wait_cycles(100);
-      tries++;
-    end while (!was_hit(tag) && tries < 4);
-    if (!was_hit(tag))
-      bench_fail($sformatf("block H of bank %0d did not hit after %0d lookups", home_bank, tries), $realtime);
+    look_up_until_hit(hit_lane, home, "H");
     fetches_before = ar_count;
 
     step($sformatf("lane %0d misses in every cycle outside bank %0d, lane %0d sends lone hits of H", miss_lane,
@@ -2641,22 +2672,7 @@ module ptc_tb;
       bench_fail($sformatf("%0d of %0d hits of H left before edge e + %0d", early, returned, HIT_LATENCY),
                  $realtime);
 
-    step($sformatf("lane %0d drains", miss_lane));
-    wait_quiet(MISS_DRAIN_LIMIT);
-    in_bank = 0;
-    foreach (fresh_miss_tags[i])
-      if (model.by_tag.exists(fresh_miss_tags[i])) begin
-        beat = model.by_tag[fresh_miss_tags[i]];
-        if (bank_of(name_of(beat.vrf, beat.addr)) == home_bank)
-          in_bank++;
-      end
-    if (in_bank != 0)
-      bench_fail($sformatf("%0d lookups of lane %0d were in bank %0d", in_bank, miss_lane, home_bank), $realtime);
-    foreach (ar_count[block])
-      if (bank_of(name_t'(block)) == home_bank &&
-          ar_count[block] != (fetches_before.exists(block) ? fetches_before[block] : 0))
-        bench_fail($sformatf("block %h of bank %0d fetched during the measurement", block, home_bank),
-                   $realtime);
+    check_bank_untouched(miss_lane, home_bank, fetches_before);
     $display("bench: lane %0d sent %0d lookups of fresh blocks, peak %0d results outstanding", miss_lane,
              fresh_miss_tags.size(), peak_outstanding[miss_lane]);
   endtask
@@ -2923,7 +2939,6 @@ module ptc_tb;
     drive_item_t item;
     ptc_beat beat;
     int tag;
-    int tries;
     int fetches_before [block_t];
     int seen;
     int trigger;
@@ -2935,7 +2950,6 @@ module ptc_tb;
     int late;
     int beyond;
     int early;
-    int in_bank;
     longint trigger_cycle;
     longint start_cycle;
     longint latency;
@@ -2949,18 +2963,7 @@ module ptc_tb;
     step($sformatf("three blocks of bank %0d looked up on lane %0d until each hits", home_bank, hit_lane));
     for (int i = 0; i < 3; i++) begin
       name = fresh_in_bank(home_bank);
-      tries = 0;
-      do begin
-        item = lookup_item(name, -1, 64);
-        tag = tag_item(item);
-        send(hit_lane, item);
-        wait_quiet(4000);
-        wait_cycles(100);
-        tries++;
-      end while (!was_hit(tag) && tries < 4);
-      if (!was_hit(tag))
-        bench_fail($sformatf("block %h of bank %0d did not hit after %0d lookups", name, home_bank, tries),
-                   $realtime);
+      look_up_until_hit(hit_lane, name, $sformatf("%h", name));
       homes.push_back(name);
     end
     fetches_before = ar_count;
@@ -3058,22 +3061,7 @@ module ptc_tb;
       bench_fail($sformatf("%0d of %0d hits beside configuration beats on lane %0d left before edge e + %0d, the earliest %0d cycles after acceptance",
                            early, returned, hit_lane, HIT_LATENCY, lowest), $realtime);
 
-    step($sformatf("lane %0d drains", miss_lane));
-    wait_quiet(MISS_DRAIN_LIMIT);
-    in_bank = 0;
-    foreach (fresh_miss_tags[i])
-      if (model.by_tag.exists(fresh_miss_tags[i])) begin
-        beat = model.by_tag[fresh_miss_tags[i]];
-        if (bank_of(name_of(beat.vrf, beat.addr)) == home_bank)
-          in_bank++;
-      end
-    if (in_bank != 0)
-      bench_fail($sformatf("%0d lookups of lane %0d were in bank %0d", in_bank, miss_lane, home_bank), $realtime);
-    foreach (ar_count[block])
-      if (bank_of(name_t'(block)) == home_bank &&
-          ar_count[block] != (fetches_before.exists(block) ? fetches_before[block] : 0))
-        bench_fail($sformatf("block %h of bank %0d fetched during the measurement", block, home_bank),
-                   $realtime);
+    check_bank_untouched(miss_lane, home_bank, fetches_before);
     $display("bench: lane %0d sent %0d lookups of fresh blocks and %0d configuration units, peak %0d results outstanding",
              miss_lane, fresh_miss_tags.size(), fresh_config_tags.size(), peak_outstanding[miss_lane]);
   endtask
