@@ -97,7 +97,7 @@ meets the target where it was measured, not more.
 | DRC, LVS | clean | top: LVS passes (r16 after its two ECO passes, with the r15 bank's ECO GDS and the r14 miss partition's; r13 before); no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r15 and r12c, after its two ECO passes) and miss partition (r14, built again on its frozen pins; r5 before) clean in their own sign-off; the top's LVS passes again with the r12c bank's GDS merged in. Final drop: bank DRC and LVS clean (r15), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r16: 76a1d1d (top); r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b | met where run |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r13 top after its two ECO passes, as on the r10 top and the final drop's r10 top (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r13: 0e85db8; r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8, and r10 for the drop's rebuilt top); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
-| Scan shift | every chain | bank 4 chains, 1,066 shifts each, on its r15 ECO netlist and on the final drop's r15 netlist; the final drop's miss partition 5 chains, 3,426 shifts each (r15); top 24 chains across the hierarchy, 3,562 shifts each (r13 top after its two ECO passes, with the r12c bank's ECO netlist and the r5 miss partition), miss partition 5 chains (r5): all pass | r15: 648c757; r13: 0e85db8; r5: 93a900b | met on those databases; not run on the r15 top |
+| Scan shift | every chain | bank 4 chains, 1,066 shifts each, on its r15 ECO netlist and on the final drop's r15 netlist; the final drop's miss partition 5 chains, 3,426 shifts each (r15); top 24 chains across the hierarchy, 3,562 shifts each (r13 top after its two ECO passes, with the r12c bank's ECO netlist and the r5 miss partition), miss partition 5 chains (r5): all pass | r15: 648c757; r13: 0e85db8; r5: 93a900b | met on those databases; not run on the r15 or r16 tops |
 
 ## Layout
 
@@ -111,6 +111,7 @@ meets the target where it was measured, not more.
 | `ptc_top`, r16 | <img src="doc/images/ptc_top_r16_routed.png" width="450"> (built through make from synthesis on the new dispatch rule, on the r15 bank's ECO views and the r14 miss partition, after the two passes of its ECO stage, at 76a1d1d) |
 | `ptc_top`, r15 | <img src="doc/images/ptc_top_r15_routed.png" width="450"> (built through make on the r15 bank's ECO views and the r14 miss partition, routed and finished at 648c757, before its ECO stage) |
 | `ptc_miss`, final drop | <img src="doc/images/ptc_miss_quota_routed.png" width="150"> (built again from synthesis on the base's pins, routed and finished in r15 at 648c757) |
+| `ptc_top`, final drop, r16 | <img src="doc/images/ptc_top_quota_r16_routed.png" width="450"> (built from synthesis on the new dispatch rule at 76a1d1d, with the base r16 top's pins, on the drop's bank's and miss partition's final databases, routed and finished without an ECO stage) |
 | `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (r15 judging build at 648c757: built from synthesis on the drop's bank's final views and its miss partition's global-route views, routed, then finished on the final views) |
 
 ## Tools
