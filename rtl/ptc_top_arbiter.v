@@ -526,16 +526,17 @@ module ptc_top_arbiter (
         end
     end
 
+    // The data gates open for any candidate, so the grant only selects.
     ptc_clock_gate u_slot0_gate (
         .clk         (clk),
-        .enable      (lane_go | fill_go),
+        .enable      (first_valid | fill_valid),
         .test_enable (scan_en),
         .gated_clk   (slot0_clk)
     );
 
     ptc_clock_gate u_slot1_gate (
         .clk         (clk),
-        .enable      (slot1_from_second | slot1_from_fill),
+        .enable      (second_valid | fill_valid),
         .test_enable (scan_en),
         .gated_clk   (slot1_clk)
     );

@@ -136,6 +136,7 @@ module ptc_top_lane (
     // steps over taken entries when it leaves.
     reg  [2:0]   write_pointer;
     reg  [2:0]   read_pointer;
+    reg  [3:0]   head_select;                // one-hot, entry at read_pointer
     reg  [3:0]   taken;                      // by entry, left ahead of the head
     wire [3:0]   barriers;                   // by entry, the beat is an INV or REG_WRITE
     wire [419:0] entries;
@@ -196,23 +197,40 @@ module ptc_top_lane (
     endgenerate
 
     assign head_valid = (queue_count != 3'd0);
-    assign head_entry = entries[105*read_pointer[1:0] +: 105];
+    // The one-hot select keeps the pointer bits off the 105-bit head multiplexer.
+    assign head_entry = ({105{head_select[0]}} & entries[104:0])
+                      | ({105{head_select[1]}} & entries[209:105])
+                      | ({105{head_select[2]}} & entries[314:210])
+                      | ({105{head_select[3]}} & entries[419:315]);
     assign barrier_valid = barrier_found;
     assign barrier_entry = entries[105*barrier_index +: 105];
 
     wire [3:0] push_slot = push ? (4'b0001 << write_pointer[1:0]) : 4'b0000;
     wire [3:0] take_slot = barrier_pop ? (4'b0001 << barrier_index) : 4'b0000;
+    reg  [3:0] head_select_next;
+
+    always @(*) begin
+        case (head_step[1:0])
+            2'd1:    head_select_next = {head_select[2:0], head_select[3]};
+            2'd2:    head_select_next = {head_select[1:0], head_select[3:2]};
+            2'd3:    head_select_next = {head_select[0], head_select[3:1]};
+            default: head_select_next = head_select;
+        endcase
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= 3'd0;
             read_pointer <= 3'd0;
+            head_select <= 4'b0001;
             taken <= 4'd0;
         end else begin
             if (push)
                 write_pointer <= write_pointer + 3'd1;
-            if (head_pop)
+            if (head_pop) begin
                 read_pointer <= read_pointer + head_step;
+                head_select <= head_select_next;
+            end
             taken <= (taken & ~push_slot) | take_slot;
         end
     end
@@ -230,6 +248,7 @@ module ptc_top_lane (
             assert (!(push && queue_count == 3'd4));
             assert (!(barrier_pop && (head_pop || !barrier_found)));
             assert (!(head_valid && taken[read_pointer[1:0]]));
+            assert (head_select == (4'b0001 << read_pointer[1:0]));
         end
     end
 
