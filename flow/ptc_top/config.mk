@@ -50,6 +50,12 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/ptc_top/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = core_clk core_clk axi_clk
 
+# Partition outputs with a net longer than 40 um drive it through a top
+# buffer beside the pin (flow/ptc_top/partition_outputs.tcl).
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/ptc_top/partition_outputs.tcl
+export PARTITION_OUTPUT_SPAN = 40
+export PARTITION_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_L
+
 # CLOCK TREE
 # The partitions' core clock pins get a trunk of their own along the south
 # channel (flow/common/partition_clock.tcl), balanced against their views'
