@@ -57,7 +57,8 @@ early-ptc_top: synth-ptc_top
 # step fails unless all passed.
 include scripts/targets.mk
 
-BASE_CHECKS := $(LEVELS:%=signoff-%) $(LEVELS:%=scan-%) $(LEVELS:%=targets-%) flat-slow flat-fast
+BASE_CHECKS := $(LEVELS:%=signoff-%) $(LEVELS:%=scan-%) $(LEVELS:%=targets-%) flat-slow flat-fast \
+	flat-slow-shift flat-fast-shift
 SIGNOFF_CHECKS := $(BASE_CHECKS) $(BASE_CHECKS:%=%_quota)
 
 # The final drop's partitions copy their pins from the base's placed
@@ -162,6 +163,12 @@ scan-%_quota:
 
 scan-%:
 	scripts/scan_shift $*
+
+flat-%-shift_quota:
+	scripts/flat_timing $* -mode shift -revision quota
+
+flat-%-shift:
+	scripts/flat_timing $* -mode shift
 
 flat-%_quota:
 	scripts/flat_timing $* -revision quota

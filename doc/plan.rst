@@ -189,7 +189,9 @@ still dispatches at most one beat a cycle. A barrier that leaves this
 way marks its entry taken, and the head steps over taken entries when
 it leaves, so a taken entry keeps its place in the queue until then.
 The lane queue's clock gates therefore see only pushes, and the grant
-reaches only the taken flags. The completion buffer gives the arbiter
+reaches only the taken flags. The dispatch register's data gates open
+whenever a candidate or a fill op waits, so the grant only selects
+their data. The completion buffer gives the arbiter
 its next sequence number to leave. A head whose first number (that of
 the INV_MASK result that it carries, if any) differs has an older
 result pending. A stream of configuration beats can pass the same head

@@ -1,7 +1,8 @@
 set started [clock seconds]
 
 # OPTIONS
-set usage "usage: scripts/flat_timing slow|fast \[-revision base|quota\] \[-no_parasitics\] \[-top_netlist FILE\]\
+set usage "usage: scripts/flat_timing slow|fast \[-mode func|shift\] \[-revision base|quota\] \[-no_parasitics\]\
+\[-top_netlist FILE\]\
 \[-bank_netlist FILE\] \[-miss_netlist FILE\] \[-top_spef FILE\] \[-bank_spef FILE\] \[-miss_spef FILE\]\
 \[-insertion_limit PS\] \[-skew_limit PS\] \[-out DIR\]"
 set arguments [expr { [info exists ::env(FLAT_ARGS)] ? $::env(FLAT_ARGS) : "" }]
@@ -11,6 +12,7 @@ if { $corner ni {slow fast} } {
 }
 
 set revision base
+set mode func
 set netlists [dict create top "" bank "" miss ""]
 set spefs [dict create top "" bank "" miss ""]
 set parasitics 1
@@ -41,6 +43,12 @@ while { [llength $rest] } {
         error "flat timing: $option takes a number of ps, not '$value'"
       }
       set [string range $option 1 end] $value
+    }
+    -mode {
+      if { $value ni {func shift} } {
+        error "flat timing: -mode takes func or shift, not '$value'"
+      }
+      set mode $value
     }
     -revision {
       if { $value ni {base quota} } {
@@ -198,14 +206,22 @@ if { $parasitics } {
 # CONSTRAINTS
 # The SDC measures its port budgets from the built tree and sets every clock propagated.
 set ::clock_tree_built 1
-read_sdc $constraints/ptc_top.func.sdc
+read_sdc $constraints/ptc_top.$mode.sdc
+# OpenSTA passes no rising edge through a clock gate whose test enable is held
+# at 1, so the shift run leaves scan_en free. Every hop into SI is then timed,
+# and the D paths beside them too, which only adds checks. scan_en itself
+# stays at 1 for the whole shift, so it launches no path in this mode.
+if { $mode eq "shift" } {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
 
 # At the top the clock crossings lie inside the view of u_miss, so the top SDC carries no bound for
 # them. Flat timing applies the partition's own crossing exceptions, read from its SDC so they never
 # drift apart.
 set crossings {}
 set section ""
-set sdc [open $constraints/ptc_miss.func.sdc]
+set sdc [open $constraints/ptc_miss.$mode.sdc]
 foreach line [split [read $sdc] \n] {
   if { [regexp {^# [A-Z0-9 ,:_-]+$} $line] } {
     set section $line
@@ -218,7 +234,7 @@ foreach line [split [read $sdc] \n] {
 }
 close $sdc
 if { [llength $crossings] == 0 } {
-  error "flat timing: no CLOCK DOMAIN CROSSINGS section in $constraints/ptc_miss.func.sdc"
+  error "flat timing: no CLOCK DOMAIN CROSSINGS section in $constraints/ptc_miss.$mode.sdc"
 }
 foreach line $crossings {
   eval $line
@@ -240,6 +256,36 @@ dict for {name port} $domains {
   if { ![get_property $clock is_propagated] } {
     error "flat timing: $name is not propagated"
   }
+}
+
+# SCAN HOPS
+# In functional mode scan_en is held at 0, so every scan flop's mux passes D
+# and nothing is captured from SI. The hops into SI are not timed there, once
+# every scan enable is seen at 0, and the shift run times them instead.
+set scan_hops {}
+if { $mode eq "func" } {
+  set enabled {}
+  foreach si [get_pins -hierarchical */SI] {
+    if { [get_property $si direction] ne "input" || [get_property $si is_hierarchical] } {
+      continue
+    }
+    set inst [get_full_name [$si instance]]
+    set se [get_pins -quiet $inst/SE]
+    if { $se eq "" } {
+      error "flat timing: $inst has an SI pin and no SE pin"
+    }
+    if { [sta::pin_sim_logic_value $se] ne "0" } {
+      lappend enabled "$inst/SE ([sta::pin_sim_logic_value $se])"
+    }
+    lappend scan_hops $si
+  }
+  if { ![llength $scan_hops] } {
+    error "flat timing: no scan flop found"
+  }
+  if { [llength $enabled] } {
+    error "flat timing: [llength $enabled] scan enables are not held at 0 in functional mode: [join [lrange $enabled 0 9] {, }]"
+  }
+  set_false_path -to $scan_hops
 }
 
 # The port budget script reads the same design and stops here.
@@ -335,6 +381,12 @@ foreach group $groups {
 }
 
 # Tables
+if { [llength $scan_hops] } {
+  lappend report_lines "Scan hops" ""
+  lappend report_lines "  [llength $scan_hops] SI pins are not timed in functional mode, where every scan enable reads 0."
+  lappend report_lines "  The shift mode run times them." ""
+}
+
 lappend report_lines "Clock insertion and skew" ""
 lappend report_lines "  Late (max) arrival of the rising edge at each clock pin, from the clock port, propagated."
 lappend report_lines "  Skew is the largest less the smallest of these late arrivals over a domain's registers."
@@ -387,18 +439,21 @@ foreach kind {register macro} {
 
 # PARTITION PINS
 # A hierarchical pin has no slew of its own, so an input pin's slew is the
-# worst at its partition's cells on the net. The load at an output pin is the
-# whole net's capacitance, with the wires of every level. A pin that reaches
-# no cell of its partition, or no load at the top, is left out.
+# worst at its partition's cells on the net. An output pin's slew is the worst
+# at the cells outside its partition on the net, and its load is the whole
+# net's capacitance, with the wires of every level. A pin that reaches no cell
+# of its partition, or no load at the top, is left out.
 set slew_limit 320.0
 set scene [sta::cmd_scene]
 set pin_rows {}
 set slow_pins {}
+set slow_loads {}
 set unmeasured {}
 foreach name [dict keys $partitions] {
   set inputs 0
   set outputs 0
   set worst_slew ""
+  set worst_load_slew ""
   set largest_load ""
   foreach pin [get_pins $name/*] {
     set pin_name [get_full_name $pin]
@@ -433,6 +488,25 @@ foreach name [dict keys $partitions] {
       if { $net eq "NULL" } {
         continue
       }
+      set connected [$pin connected_pin_iterator]
+      while { [$connected has_next] } {
+        set other [$connected next]
+        if { ![$other is_load] || ![$other is_leaf] || [string match $name/* [get_full_name $other]] } {
+          continue
+        }
+        set value [get_property $other slew_max]
+        if { ![string is double -strict $value] || abs($value) > 1e6 } {
+          lappend unmeasured "[get_full_name $other] (slew $value)"
+          continue
+        }
+        if { $value > $slew_limit } {
+          lappend slow_loads [list $value $pin_name [get_full_name $other]]
+        }
+        if { $worst_load_slew eq "" || $value > [lindex $worst_load_slew 0] } {
+          set worst_load_slew [list $value $pin_name [get_full_name $other]]
+        }
+      }
+      $connected finish
       set value [expr { [$net capacitance $scene max] * 1e15 }]
       if { ![string is double -strict $value] || $value > 1e6 } {
         lappend unmeasured "$pin_name (load $value fF)"
@@ -450,35 +524,39 @@ foreach name [dict keys $partitions] {
   if { $worst_slew eq "" || [lindex $worst_slew 0] <= 0 } {
     error "flat timing: no slew measured at the input pins of $name"
   }
-  if { $largest_load eq "" } {
+  if { $largest_load eq "" || $worst_load_slew eq "" } {
     error "flat timing: no load measured at the output pins of $name"
   }
   lappend pin_rows [list $name $inputs $worst_slew [llength [lsearch -all -glob -index 1 $slow_pins $name/*]] \
-    $outputs $largest_load]
+    $outputs $worst_load_slew [llength [lsearch -all -glob -index 1 $slow_loads $name/*]] $largest_load]
 }
 if { [llength $unmeasured] } {
   error "flat timing: [llength $unmeasured] partition pins have no measurable figure: [join [lrange $unmeasured 0 9] {, }]"
 }
 
 lappend report_lines "Partition pins" ""
-lappend report_lines "  Slew at an input pin is the worst at its partition's own cells on the net, and the load at an output"
-lappend report_lines "  pin is the capacitance of its whole net. The kit's slew limit is [format %.0f $slew_limit] ps."
+lappend report_lines "  Slew at an input pin is the worst at its partition's own cells on the net, and slew at an output"
+lappend report_lines "  pin the worst at the cells that it drives outside its partition. The load at an output pin is the"
+lappend report_lines "  capacitance of its whole net. The kit's slew limit is [format %.0f $slew_limit] ps."
 lappend report_lines ""
-lappend report_lines [format "  %-9s %6s %10s %5s  %-34s %7s %10s  %s" Partition Inputs "Slew (ps)" Over \
-  "Worst input pin" Outputs "Load (fF)" "Largest output pin"]
+lappend report_lines [format "  %-9s %6s %10s %5s  %-30s %7s %10s %5s  %-30s %10s" Partition Inputs "Slew (ps)" Over \
+  "Worst input pin" Outputs "Slew (ps)" Over "Worst output pin" "Load (fF)"]
 foreach row $pin_rows {
-  lassign $row name inputs worst_slew over outputs largest_load
-  lappend report_lines [format "  %-9s %6d %10.1f %5d  %-34s %7d %10.1f  %s" $name $inputs [lindex $worst_slew 0] \
-    $over [lindex $worst_slew 1] $outputs {*}$largest_load]
+  lassign $row name inputs worst_slew over outputs worst_load_slew load_over largest_load
+  lappend report_lines [format "  %-9s %6d %10.1f %5d  %-30s %7d %10.1f %5d  %-30s %10.1f" $name $inputs \
+    [lindex $worst_slew 0] $over [lindex $worst_slew 1] $outputs [lindex $worst_load_slew 0] $load_over \
+    [lindex $worst_load_slew 1] [lindex $largest_load 0]]
 }
 lappend report_lines ""
-if { [llength $slow_pins] } {
-  lappend report_lines "  [llength $slow_pins] input pins over [format %.0f $slew_limit] ps, worst first:"
-  foreach slew [lsort -real -decreasing -index 0 $slow_pins] {
-    lappend report_lines [format "    %7.1f ps  %-34s at %s" {*}$slew]
+foreach {kind list} [list input $slow_pins output $slow_loads] {
+  if { [llength $list] } {
+    lappend report_lines "  [llength $list] $kind pins over [format %.0f $slew_limit] ps, worst first:"
+    foreach slew [lrange [lsort -real -decreasing -index 0 $list] 0 19] {
+      lappend report_lines [format "    %7.1f ps  %-34s at %s" {*}$slew]
+    }
+  } else {
+    lappend report_lines "  No $kind pin is over [format %.0f $slew_limit] ps."
   }
-} else {
-  lappend report_lines "  No input pin is over [format %.0f $slew_limit] ps."
 }
 lappend report_lines ""
 
@@ -505,6 +583,17 @@ dict for {clock port} $domains {
   }
 }
 
+foreach {kind list} [list input $slow_pins output $slow_loads] {
+  set worst [expr { [llength $list] ? [lindex [lsort -real -decreasing -index 0 $list] 0 0] : 0.0 }]
+  set worst_all 0.0
+  foreach row $pin_rows {
+    set figure [lindex $row [expr { $kind eq "input" ? 2 : 5 }] 0]
+    set worst_all [expr { max($worst_all, $figure) }]
+  }
+  lappend verdicts [format "%-5s %-24s %9.1f ps  %d pins over, limit %.0f ps" \
+    $corner "partition $kind slew" $worst_all [llength $list] $slew_limit] [expr { [llength $list] == 0 }]
+}
+
 set summary {}
 foreach {line pass} $verdicts {
   lappend summary "$line  [expr { $pass ? {PASS} : {FAIL} }]"
@@ -518,12 +607,14 @@ if { !$parasitics } {
 }
 set elapsed [expr { [clock seconds] - $started }]
 set result [expr { $failures ? "FAIL ($failures of [llength $summary])" : "PASS" }]
-lappend summary "flat timing $corner: $result in $elapsed s"
+set label [expr { $mode eq "func" ? $corner : "$corner $mode" }]
+lappend summary "flat timing $label: $result in $elapsed s"
 
 # REPORT
 file mkdir $out_dir
-set report [open $out_dir/$corner.txt w]
-puts $report "Flat timing of ptc_top, $revision revision, at the $corner corner ($process NLDM, L, R and SL)"
+set report_file [expr { $mode eq "func" ? "$out_dir/$corner.txt" : "$out_dir/${corner}_$mode.txt" }]
+set report [open $report_file w]
+puts $report "Flat timing of ptc_top, $revision revision, $mode mode, at the $corner corner ($process NLDM, L, R and SL)"
 puts $report ""
 puts $report "Inputs"
 puts $report ""
@@ -538,7 +629,7 @@ if { $parasitics } {
 } else {
   puts $report "  no parasitics: development only"
 }
-puts $report "  constraints $constraints/ptc_top.func.sdc, and from $constraints/ptc_miss.func.sdc:"
+puts $report "  constraints $constraints/ptc_top.$mode.sdc, and from $constraints/ptc_miss.$mode.sdc:"
 foreach line $crossings {
   puts $report "    $line"
 }
@@ -553,10 +644,10 @@ puts $report ""
 puts $report "Clock latency as OpenSTA reports it (min is the early arrival)"
 puts $report ""
 close $report
-report_clock_latency -digits 1 >> $out_dir/$corner.txt
+report_clock_latency -digits 1 >> $report_file
 
 foreach line $summary {
   puts $line
 }
-puts "Report: $out_dir/$corner.txt"
+puts "Report: $report_file"
 exit [expr { $failures ? 1 : 0 }]
