@@ -277,8 +277,11 @@ Exceptions
      - ``set_false_path`` to every SI pin
      - with ``scan_en`` at 0 each scan mux passes D, so nothing is captured from SI. ``scripts/flat_timing`` first checks that every SE pin reads 0, and its ``shift`` run times these hops
    * - flat, ``shift``
-     - case analysis on ``scan_en`` removed, ``set_false_path`` from ``scan_en``
-     - OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. Left free, ``scan_en`` adds the D paths to the hops, and it launches nothing itself, since it stays at 1 for the whole shift
+     - ``set_false_path`` to the D pin of every scan flop
+     - with ``scan_en`` at 1 each scan mux passes SI, so nothing is captured from D. ``scripts/flat_timing`` first checks that every SE pin reads 1, and its ``func`` run times these paths
+   * - flat, ``shift``
+     - case analysis on ``scan_en`` removed after that check, ``set_false_path`` from ``scan_en``
+     - OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. ``scan_en`` stays at 1 for the whole shift, so it launches nothing
 
 Synthesis ties some partition outputs to constants, and the partition's
 timing view has no arc for a tied pin. The top holds each at its value,

@@ -207,14 +207,6 @@ if { $parasitics } {
 # The SDC measures its port budgets from the built tree and sets every clock propagated.
 set ::clock_tree_built 1
 read_sdc $constraints/ptc_top.$mode.sdc
-# OpenSTA passes no rising edge through a clock gate whose test enable is held
-# at 1, so the shift run leaves scan_en free. Every hop into SI is then timed,
-# and the D paths beside them too, which only adds checks. scan_en itself
-# stays at 1 for the whole shift, so it launches no path in this mode.
-if { $mode eq "shift" } {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-}
 
 # At the top the clock crossings lie inside the view of u_miss, so the top SDC carries no bound for
 # them. Flat timing applies the partition's own crossing exceptions, read from its SDC so they never
@@ -260,32 +252,43 @@ dict for {name port} $domains {
 
 # SCAN HOPS
 # In functional mode scan_en is held at 0, so every scan flop's mux passes D
-# and nothing is captured from SI. The hops into SI are not timed there, once
-# every scan enable is seen at 0, and the shift run times them instead.
-set scan_hops {}
-if { $mode eq "func" } {
-  set enabled {}
-  foreach si [get_pins -hierarchical */SI] {
-    if { [get_property $si direction] ne "input" || [get_property $si is_hierarchical] } {
-      continue
-    }
-    set inst [get_full_name [$si instance]]
-    set se [get_pins -quiet $inst/SE]
-    if { $se eq "" } {
-      error "flat timing: $inst has an SI pin and no SE pin"
-    }
-    if { [sta::pin_sim_logic_value $se] ne "0" } {
-      lappend enabled "$inst/SE ([sta::pin_sim_logic_value $se])"
-    }
-    lappend scan_hops $si
+# and nothing is captured from SI. In shift mode it is held at 1, so the mux
+# passes SI and nothing is captured from D. Once every scan enable is seen at
+# the mode's value, the input that the mux does not pass is not timed, so
+# each path is timed in the one mode that uses it.
+set scan_value [dict get {func 0 shift 1} $mode]
+set scan_idle_pin [dict get {func SI shift D} $mode]
+set scan_idle {}
+set wrong {}
+foreach si [get_pins -hierarchical */SI] {
+  if { [get_property $si direction] ne "input" || [get_property $si is_hierarchical] } {
+    continue
   }
-  if { ![llength $scan_hops] } {
-    error "flat timing: no scan flop found"
+  set inst [get_full_name [$si instance]]
+  set se [get_pins -quiet $inst/SE]
+  set idle [get_pins -quiet $inst/$scan_idle_pin]
+  if { $se eq "" || $idle eq "" } {
+    error "flat timing: $inst has an SI pin and no SE or $scan_idle_pin pin"
   }
-  if { [llength $enabled] } {
-    error "flat timing: [llength $enabled] scan enables are not held at 0 in functional mode: [join [lrange $enabled 0 9] {, }]"
+  if { [sta::pin_sim_logic_value $se] ne $scan_value } {
+    lappend wrong "$inst/SE ([sta::pin_sim_logic_value $se])"
   }
-  set_false_path -to $scan_hops
+  lappend scan_idle $idle
+}
+if { ![llength $scan_idle] } {
+  error "flat timing: no scan flop found"
+}
+if { [llength $wrong] } {
+  error "flat timing: [llength $wrong] scan enables do not read $scan_value in $mode mode: [join [lrange $wrong 0 9] {, }]"
+}
+set_false_path -to $scan_idle
+
+# OpenSTA passes no rising edge through a clock gate whose test enable is held
+# at 1, so the shift run then leaves scan_en free. It stays at 1 for the whole
+# shift, so it launches no path in this mode.
+if { $mode eq "shift" } {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 
 # The port budget script reads the same design and stops here.
@@ -381,11 +384,9 @@ foreach group $groups {
 }
 
 # Tables
-if { [llength $scan_hops] } {
-  lappend report_lines "Scan hops" ""
-  lappend report_lines "  [llength $scan_hops] SI pins are not timed in functional mode, where every scan enable reads 0."
-  lappend report_lines "  The shift mode run times them." ""
-}
+lappend report_lines "Scan flops" ""
+lappend report_lines "  [llength $scan_idle] $scan_idle_pin pins are not timed in $mode mode, where every scan enable reads $scan_value."
+lappend report_lines "  The [dict get {func shift shift func} $mode] mode run times them." ""
 
 lappend report_lines "Clock insertion and skew" ""
 lappend report_lines "  Late (max) arrival of the rising edge at each clock pin, from the clock port, propagated."
