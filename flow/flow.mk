@@ -124,11 +124,13 @@ eco_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(flow_variant)_eco
 
 # Levels whose final database is the ECO stage's, by revision. The final
 # drop's bank ECO (r9) closed hold but lost 13 ps of setup and broke slew
-# on a rerouted net, in r16 its first pass took setup from -32.7 to -53.6 ps
-# and its second crashed in repair_timing, and the drop's top ECO (r10) left
-# 11 scan hops short of hold, so both hand off their own final databases.
+# on a rerouted net, and in r16 its first pass took setup from -32.7 to
+# -53.6 ps and its second crashed in repair_timing, so the drop's bank
+# hands off its own final database. The drop's top runs the stage as the
+# base's does, in two passes (its one-pass ECO of r10 left 11 scan hops
+# short of hold).
 ECO_LEVELS_base := ptc_bank ptc_top
-ECO_LEVELS_quota :=
+ECO_LEVELS_quota := ptc_top
 eco_suffix = $(if $(filter $(2),$(ECO_LEVELS_$(1))),_eco)
 
 # $(1) level, $(2) variant read, $(3) variant written

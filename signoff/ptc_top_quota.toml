@@ -65,8 +65,8 @@ lib = { slow = "$miss_views/ptc_miss_slow.lib", typical = "$miss_views/ptc_miss_
 
 [files]
 synth = "build/flow/ptc_top/results/asap7/ptc_top/quota/1_2_yosys.v"
-odb = "build/flow/ptc_top/results/asap7/ptc_top/quota/6_final.odb"
-gds = "build/flow/ptc_top/results/asap7/ptc_top/quota/6_final.gds"
+odb = "build/flow/ptc_top/results/asap7/ptc_top/quota_eco/6_final.odb"
+gds = "build/flow/ptc_top/results/asap7/ptc_top/quota_eco/6_final.gds"
 
 # Shift mode keeps the functional port budgets, since the outside world is the same.
 [[timing.port]]

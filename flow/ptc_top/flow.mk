@@ -70,10 +70,15 @@ $(eval $(call FLOW_STAGE,ptc_top,finish,route-ptc_top))
 # clocked before 452 ps at SS get a delay buffer where the paths of every
 # register below them keep 40 ps of setup and 5 ps of hold. The far return
 # registers hang on their clock gates, so the gates are delayed as well.
-ECO_SETTINGS_ptc_top := ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=224 \
+# The final drop's banks clock their latest registers at 568.9 ps at SS
+# (flat timing of the r17 top before this stage), 47 ps after the base's
+# latest, so the drop's floor is higher.
+ECO_CLOCK_FLOOR_base := 452
+ECO_CLOCK_FLOOR_quota := 470
+ECO_SETTINGS_ptc_top = ECO_CLOCK_REACH=40 ECO_SLEW_SPLIT=272 ECO_SLEW_SHARE=224 \
 	ECO_SPLIT_CELL=BUFx12f_ASAP7_75t_SL ECO_HOLD_MARGIN=5 \
 	ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_SETUP_ROOM=25 ECO_HOLD_ROUNDS=3 \
-	ECO_CLOCK_NAME=core_clk ECO_CLOCK_FLOOR=452 ECO_CLOCK_SETUP_ROOM=40 \
+	ECO_CLOCK_NAME=core_clk ECO_CLOCK_FLOOR=$(ECO_CLOCK_FLOOR_$(flow_variant)) ECO_CLOCK_SETUP_ROOM=40 \
 	ECO_CLOCK_HOLD_ROOM=5 ECO_SLEW_MARGIN=0 ECO_CLOCK_DELAY_CELL=BUFx4_ASAP7_75t_L
 
 # As in the bank, hold repaired to the margin in the ECO session came back
