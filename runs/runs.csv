@@ -110,3 +110,8 @@ r16,76a1d1d,ptc_top,GDS,-36.7,-182.2,7.7,0,0,,,,"routed in 62 min at eight threa
 r16,76a1d1d,ptc_top,ECO (GDS),5.3,0.0,4.4,0,0,,,,"both ECO passes: sign-off's slack, clocks, electrical, routing and corners pass (not the whole run); flat at SS: setup -26.1 ps (the miss partition's own), hold +11.3 ps (+1.8 ps at FF), skew 97.3 ps (88.3 ps at FF), one bank input pin at 359.1 ps"
 r16,76a1d1d,ptc_bank_quota,ECO,-53.6,-440.8,2.3,,,,,,"make FLOW_VARIANT=quota eco-ptc_bank on the r15 database: after the first pass, at the ECO's own timing; the second pass crashed in repair_timing (signal 11), so the drop keeps the bank's own database"
 r16,76a1d1d,ptc_top_quota,GDS,-7.7,-38.3,,0,0,,,,"built again from synthesis with its pins copied from the r16 base top (frozen passes), no ECO stage: setup at a dispatch slot's clock gate enable, slew 337.7 ps at scan_out[3], hold passes; flat: skew 125.9 ps at SS (112.2 ps at FF), hold -22.7 ps at SS on scan_in[2], setup -29.6 ps (the bank's own)"
+r17,549a3e3,ptc_top,global route,5.4,0.0,15.0,0,,,,,"make BLOCK_VIEW_STAGE=6_final eco-ptc_top at eight threads from synthesis on the slot data gates, the one-hot head select and the partition output buffers (380 nets), on the r15 bank's ECO views and the r14 miss partition: no endpoint under the 5 ps margin after the repair (-23.4 ps in r16)"
+r17,549a3e3,ptc_top,GDS,-7.3,-14.5,8.0,0,0,,,,"routed in 43 min beside the drop's top, 0 markers; the ECO stage's own timing on the extracted database"
+r17,549a3e3,ptc_top,ECO (GDS),-6.9,-6.9,-0.02,0,0,,,,"both ECO passes, sign-off's slack, clocks, electrical, routing and corners: setup at u_arbiter.slot1_data[2], hold at FF on one scan hop, slew 381.2 ps at scan_out[5], clocks pass; flat at SS: setup -26.1 ps (the miss partition's own), hold +20.1 ps (+4.2 ps at FF), shift hold +14.3 ps (-0.02 ps at FF), skew 136.1 ps (u_completion1.g_valid[155] at 388.6 ps, which the ECO stage could not delay), partition pin slews 297.3 ps in and 122.0 ps out"
+r17,549a3e3,ptc_top_quota,GDS,-10.7,-21.0,11.3,0,0,,,,"built from synthesis with the base r17 top's pins (frozen passes), 383 partition output buffers, before the ECO stage: setup at two slot data inputs, slew 407.6 ps at scan_out[4], clock slew 65.0 ps at TT; flat: hold +35.3 ps (+6.7 ps at FF), shift hold -45.9 ps (-40.1 ps at FF) on scan_in[2], skew 126.7 ps, partition pin slews 297.3 ps in and 224.9 ps out; GRT +5.5 ps after the repair (-26.1 ps in r16)"
+r17,9617966,ptc_top_quota,ECO (GDS),2.2,0.0,2.7,0,0,,,,"make FLOW_VARIANT=quota eco-ptc_top, both passes with a clock floor of 470 ps (214 and 10 delay buffers, 168 and 150 hold buffers); sign-off's slack, clocks, electrical, routing, corners and frozen: setup and hold met, clocks met, slew 407.6 ps at scan_out[4]; flat at SS: setup -29.5 ps (the bank's own), functional hold +5.1 ps (+2.7 ps at FF), shift hold -45.9 ps (-40.1 ps at FF) on scan_in[2], skew 108.1 ps (109.9 ps at FF)"

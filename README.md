@@ -8,7 +8,7 @@ in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and our own Tcl hooks, in
 three levels: `ptc_top`, four placed copies of `ptc_bank`, and
 `ptc_miss`, with 29 SRAM macros.
 
-<img src="doc/images/ptc_top_r16_routed.png" width="450" alt="ptc_top routed after its ECO stage (run r16)">
+<img src="doc/images/ptc_top_r17_routed.png" width="450" alt="ptc_top routed after its ECO stage (run r17)">
 
 **Status: not signed off.** Lookups are dispatched while the miss
 partition holds the dispatch, and a held lookup that misses is retried
@@ -16,27 +16,29 @@ from its lane's retry queue. A lane's INV or REG_WRITE goes ahead of its
 own lane's older beats and retries while that lane has an older result
 pending, so a lone hit leaves at *e* + 8 whatever the other lane
 carries, one cycle later for each fill op that takes the other slot
-(`doc/plan.rst`, design review rows H1 to H13). In r16
-(`runs/r16_barrier_rule.rst`) both revisions' tops were built again
-from synthesis on this RTL through `make`, on the partitions' r15 and
-r14 final databases, which were not built again:
+(`doc/plan.rst`, design review rows H1 to H13). In r17
+(`runs/r17_dispatch_gates.rst`) both revisions' tops were built again
+from synthesis through `make` and through the top's two-pass ECO stage,
+which the final drop now runs too. The dispatch slots' data gates open
+for any waiting candidate, the lane queue selects its head by a one-hot
+pointer, and partition outputs drive long top nets through a top
+buffer. The tops sit on the partitions' r15 and r14 final databases,
+which were not built again:
 
 - Base bank (r15): its two-pass ECO database passes every sign-off
   check but the die area goal (SIGNOFF OPEN, setup +5.1 ps, hold
   +9.1 ps).
 - Base miss partition (r14): sign-off fails setup by 26.1 ps and its
   `fil_data` outputs by 27.8 ps, and passes its other checks.
-- Base top (r16): built through `make` on the bank's ECO views and
-  the miss partition's final views, then through its two ECO passes.
-  In a run of sign-off's slack, clock, electrical, routing and corner
-  checks it passes them all (setup +5.3 ps, hold +4.4 ps at FF). Before
-  the ECO stage it read setup -36.7 ps at the completion buffer's write
-  data, behind a net with 388 ps of slew, which the stage split. Flat
-  timing passes hold (+1.8 ps at FF) and skew (97.3 ps at SS), fails
-  setup only on the miss partition's own path, and shows one bank input
-  pin at 359.1 ps. LVS, IR drop and power pass in a second run. DRC,
-  the bench on the netlist and the whole sign-off run were not run on
-  it.
+- Base top (r17): in a run of sign-off's slack, clock, electrical,
+  routing and corner checks it passes clocks, routing and corners, and
+  misses setup by 6.9 ps on one slot data input, hold by 0.02 ps at FF
+  on one scan hop, and slew at three scan outputs (381.2 ps at
+  `scan_out[5]`). LVS, IR drop and power pass. Flat timing passes hold
+  in functional mode (+4.2 ps at FF) and every partition pin's slew
+  (297.3 ps, against 359.1 ps at a bank input in r16), and misses skew
+  (136.1 ps at SS, 97.3 ps in r16) at a completion register that the
+  ECO stage could not delay, and setup on the miss partition's own path.
 - Final drop's bank (r15): setup -32.7 ps at its compare mask's select
   and slew on two pins by 5.2 ps. A third ECO of it (r16) lost setup
   again, so the drop hands off the bank's own database.
@@ -44,14 +46,18 @@ r14 final databases, which were not built again:
   -22.8 ps, the port skew of its AXI read data registers (79.0 ps
   against 66.65 ps, traced in r16 to a detoured clock net) and clock
   slew at one pin (65.8 ps at TT, a register 40 um from its buffer).
-- Final drop's top (r16): built again from synthesis with its pins
-  copied from the r16 base top (`frozen` passes), without an ECO stage.
-  It misses setup by 7.7 ps at a dispatch slot's clock gate enable,
-  which the new rule made deeper and which the base's ECO stage closed,
-  and slew at `scan_out[3]` (337.7 ps). Its hold and clock checks pass
-  (61.7 ps of clock slew in r15). Its flat skew is 125.9 ps at SS
-  (138.8 ps in r15), and flat hold misses by 22.7 ps at SS on one scan
-  input path.
+- Final drop's top (r17): built from synthesis with the base r17 top's
+  pins (`frozen` passes) and through the ECO stage. It meets setup
+  (+2.2 ps; -10.7 ps before the stage, -7.7 ps in r16), hold (+2.7 ps
+  at FF) and its clock checks, and misses slew at three scan outputs
+  (407.6 ps at `scan_out[4]`). Flat timing passes functional hold and
+  every partition pin's slew, and misses core skew (108.1 ps at SS,
+  125.9 ps in r16), shift-mode hold on `scan_in[2]` (-45.9 ps at SS),
+  which the miss partition's early AXI registers cause, and the
+  partitions' own setup and AXI skew. LVS, IR drop and power pass.
+- Both r17 tops pass the scan shift of all 24 chains and the target
+  checks (`make scan-ptc_top`, `make targets-ptc_top` and their `_quota`
+  forms).
 
 Every miss stands in `signoff/pending` with its figure. The RTL is
 frozen (see "RTL freeze" in `doc/plan.rst`): a later change needs a
@@ -71,33 +77,36 @@ at d6c35fe (r7), then again on the bank's ECO views (r9) and through its
 own ECO stage at e0ae008 (r10, `runs/r10_skew_quota_top.rst`). Run
 r15 (`runs/r15_both_revisions.rst`) built both revisions again at
 648c757; its top figures are of the base top before its ECO stage and
-of the final drop's judging build. Flat timing last ran in r15 on the
-final netlists with each copy's SPEF (`scripts/flat_timing`). Rows not
+of the final drop's judging build. Run r17
+(`runs/r17_dispatch_gates.rst`) built both tops again at 549a3e3 and
+ran their ECO stages (the drop's from 9617966). Flat timing last ran in
+r17 on the final netlists with each copy's SPEF (`scripts/flat_timing`),
+in both modes. Rows not
 measured again still give r3's figures. Macro paths rest on
 typical-only macro models, so every timing figure is an estimate. Nothing is signed off: "met" below means that the figure
 meets the target where it was measured, not more.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top +5.3 ps after its two ECO passes (r16, on the new dispatch rule and the r15 bank's ECO views; -36.7 ps before them); bank met, +5.1 ps after its two ECO passes (r15, as in r12c); miss partition -26.1 ps (18 endpoints, the table's pick of the next entry to answer) and -27.8 ps on the `fil_data` outputs after its rebuild on its frozen pins (r14; -25.0 ps in r5); flat -26.1 ps, the miss partition's own path (r16 top after its ECO stage) | r16: 76a1d1d; r15: 648c757; r14: 60bdc9d (miss); r12c: 6bc4058; r5: 93a900b | open (miss partition) |
-| Clock, core, final drop | 1.0 GHz | setup at SS: bank -32.7 ps at the compare mask's select after detailed route (r15; a third ECO made it -53.6 ps in r16), top -7.7 ps at a dispatch slot's clock gate enable (r16, no ECO stage), miss partition -19.0 ps (as in the base) and -22.8 ps on `fil_data` outputs (r15); hold: top met (r16), bank met (+6.9 ps, r15), miss partition met (r15); flat at r16: setup -29.6 ps (the bank's own), hold -22.7 ps at SS and -9.1 ps at FF on `scan_in[2]`, skew 125.9 ps at SS | r16: 76a1d1d; r15: 648c757 | open |
+| Clock, core | 1.0 GHz | setup WNS at SS in sign-off: top -6.9 ps on one slot data input after its two ECO passes (r17; +5.3 ps in r16); bank met, +5.1 ps after its two ECO passes (r15, as in r12c); miss partition -26.1 ps (18 endpoints, the table's pick of the next entry to answer) and -27.8 ps on the `fil_data` outputs after its rebuild on its frozen pins (r14; -25.0 ps in r5); flat -26.1 ps, the miss partition's own path (r17 top after its ECO stage) | r17: 549a3e3; r15: 648c757; r14: 60bdc9d (miss); r12c: 6bc4058; r5: 93a900b | open (top, miss partition) |
+| Clock, core, final drop | 1.0 GHz | setup at SS: top +2.2 ps after its two ECO passes (r17; -10.7 ps before them, -7.7 ps in r16), bank -32.7 ps at the compare mask's select after detailed route (r15; a third ECO made it -53.6 ps in r16), miss partition -19.0 ps (as in the base) and -22.8 ps on `fil_data` outputs (r15); hold: top +2.7 ps at FF (r17), bank met (+6.9 ps, r15), miss partition met (r15); flat at r17: setup -29.5 ps (the bank's own), functional hold +5.1 ps at SS and +2.7 ps at FF, shift hold -45.9 ps at SS and -40.1 ps at FF on `scan_in[2]`, skew 108.1 ps at SS | r17: 9617966; r15: 648c757 | open |
 | Clock, AXI | 750 MHz | no AXI miss in the miss partition's or the top's sign-off; no AXI path in the bank | r3 | met |
-| Hold at SS and FF | no violation | sign-off: top +4.4 ps at FF after its two ECO passes (r16), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r15 and r12c), miss partition met, +5.3 ps at FF, after its rebuild with the 400 ps input budget from the top zone (r14); flat met, +1.8 ps at FF and +11.3 ps at SS with the r16 top after its ECO stage | r16: 76a1d1d; r15: 648c757; r14: 60bdc9d (miss); r12c: 6bc4058 | met at each level's last measurement |
+| Hold at SS and FF | no violation | sign-off: top -0.02 ps at FF on one scan hop after its two ECO passes (r17; +4.4 ps in r16), bank met with the input minimums derived from flat timing (+9.1 ps after its two ECO passes, r15 and r12c), miss partition met, +5.3 ps at FF, after its rebuild with the 400 ps input budget from the top zone (r14); flat with the r17 top after its ECO stage: functional +20.1 ps at SS and +4.2 ps at FF, shift +14.3 ps at SS and -0.02 ps at FF on the same scan hop | r17: 549a3e3; r15: 648c757; r14: 60bdc9d (miss); r12c: 6bc4058 | open (top, by 0.02 ps) |
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 6bc4058 (r12c; first at 665850e) | met |
-| Hit latency | at most 12 cycles | 8 cycles on the hit-only workload; 8 cycles for 40 lone hits on one lane while the other lane misses on a new block in every cycle; 8 to 9 cycles for 30 lone hits, each sent in the cycle after the other lane's INV or REG_WRITE while that lane misses (9 where a fill op takes the other slot; up to 1,168 cycles before a configuration beat could pass its lane's held lookups) | bench `test=workload` followed by `hit_latency` at seed 12 (top function run r16 at fc2c785), and `test=hit_latency` at seeds 13 and 14 | met in RTL simulation |
-| Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 99.1% (r14, with the retry queues); final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.3% | bank: sign-off at 6bc4058 (r12c); miss: CI trial at 8e49b0a; top: function run at d33a523 (r14); final drop: function runs at c14c387 (bank) and 9803fee (miss, top), r8 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r15 sign-off run), miss 96.7% / 95%, top 93.3% / 90% (r16 function run at fc2c785 on the new dispatch rule, four survivors listed below; 96.7% / 95% at d311b3b); final drop: bank 93.3% / 90% (r15 sign-off run) with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 90% / 90% (r16 function run on the sources of 76a1d1d, survivors as in the base and one bank term of the drop) | base: bank r15 sign-off at 648c757, miss `signoff run --only coverage,mutants` at 515ab15, top `signoff run --only lock,design,bench,coverage,mutants` at fc2c785 (r16); final drop: bank r15 sign-off, function runs at 9803fee (miss, r8) and 76a1d1d (top, r16); the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
+| Hit latency | at most 12 cycles | 8 cycles on the hit-only workload; 8 cycles for 40 lone hits on one lane while the other lane misses on a new block in every cycle; 8 to 9 cycles for 30 lone hits, each sent in the cycle after the other lane's INV or REG_WRITE while that lane misses (9 where a fill op takes the other slot) | bench `test=workload` followed by `hit_latency` at seed 12 (top function runs of r17 on the RTL of 8300b9a, both revisions), and `test=hit_latency` at seeds 13 and 14 | met in RTL simulation |
+| Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 99.0% (r17; of the three lines not covered, the new one is the head's step over three entries, after two configuration beats have passed one waiting head); final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.4% (r17) | bank: sign-off at 6bc4058 (r12c); miss: CI trial at 8e49b0a; top: function runs of r17 on the RTL of 8300b9a, both revisions; final drop: function runs at c14c387 (bank) and 9803fee (miss), r8 | met |
+| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r15 sign-off run), miss 96.7% / 95%, top 93.3% / 90% (r17 function run on the RTL of 8300b9a, four survivors listed below, as in r16; 96.7% / 95% at d311b3b); final drop: bank 93.3% / 90% (r15 sign-off run) with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 90% / 90% (r17 function run, survivors as in the base and one bank term of the drop) | base: bank r15 sign-off at 648c757, miss `signoff run --only coverage,mutants` at 515ab15, top `signoff run --only lock,design,bench,coverage,mutants` on the RTL of 8300b9a (r17); final drop: bank r15 sign-off, function runs at 9803fee (miss, r8) and on the RTL of 8300b9a (top, r17); the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
 | Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.6% at 58 x 175 um, miss 49.3% at 89.2 x 175 um; base: bank 44.2%, miss 48.4% (r5) (`make targets-LEVEL` on the r15 final databases) | r15: 648c757; r5: 93a900b | open: the miss partition's frozen outline leaves it at 49.3% |
-| SLVT share | at most 28% | bank 7.9%, final drop's bank 5.4% and miss partition 7.8% (r15); miss 8.2%, top 10.4% | r15: 648c757; r7: d6c35fe; r5: 93a900b | met |
+| SLVT share | at most 28% | top 4.8% and final drop's top 6.2% (r17); bank 7.9%, final drop's bank 5.4% and miss partition 7.8% (r15); miss 8.2% | r17: 549a3e3, 9617966; r15: 648c757; r5: 93a900b | met |
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
 | Clock insertion | at most 595 ps | 524.7 ps at SS (flat, r13 top after its two ECO passes with the r12c bank and the r5 miss partition, latest in `u_miss`; 528.6 ps with the r10 top); 559.8 ps with the r11b bank before its ECO stage; final drop 548.4 ps (r10) | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008 | met |
-| Clock skew | at most 100 ps | 97.3 ps at SS and 88.3 ps at FF (flat, r16 top after its two ECO passes, which delay the top's clock cells with registers before 452 ps, with the r15 bank's ECO database and the r14 miss partition; 87.1 ps at SS in r15 before the ECO stage). Final drop: 125.9 ps at SS and 112.2 ps at FF (r16, no top ECO stage; 138.8 ps in r15), and 124.3 ps on the AXI clock inside the drop's miss partition | r16: 76a1d1d; r15: 648c757 | base met; final drop open |
-| DRC, LVS | clean | top: LVS passes (r16 after its two ECO passes, with the r15 bank's ECO GDS and the r14 miss partition's; r13 before); no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r15 and r12c, after its two ECO passes) and miss partition (r14, built again on its frozen pins; r5 before) clean in their own sign-off; the top's LVS passes again with the r12c bank's GDS merged in. Final drop: bank DRC and LVS clean (r15), miss partition LVS clean (r8), top LVS and DRC clean (r10, built again from synthesis on the final views) | r16: 76a1d1d (top); r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b | met where run |
-| Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r13 top after its two ECO passes, as on the r10 top and the final drop's r10 top (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r13: 0e85db8; r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
+| Clock skew | at most 100 ps | 136.1 ps at SS and 111.3 ps at FF (flat, r17 top after its two ECO passes, with the r15 bank's ECO database and the r14 miss partition): the earliest register, `u_completion1.g_valid[155]`, hangs below a clock cell that the ECO stage could not delay for lack of setup room (97.3 ps at SS in r16). Final drop: 108.1 ps at SS and 109.9 ps at FF (r17 after its ECO stage, whose clock floor is 470 ps; 125.9 ps in r16), and 124.3 ps on the AXI clock inside the drop's miss partition | r17: 549a3e3, 9617966; r16: 76a1d1d | open |
+| DRC, LVS | clean | top: LVS passes (r17 after its two ECO passes, with the r15 bank's ECO GDS and the r14 miss partition's; r16 and r13 before); no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r15 and r12c, after its two ECO passes) and miss partition (r14, built again on its frozen pins; r5 before) clean in their own sign-off; the top's LVS passes again with the r12c bank's GDS merged in. Final drop: bank DRC and LVS clean (r15), miss partition LVS clean (r8), top LVS clean (r17 after its ECO stage) and DRC clean (r10, built again from synthesis on the final views) | r17: 549a3e3 (top); r16: 76a1d1d; r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b | met where run |
+| Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r17 top after its two ECO passes, 1.86% and 1.73% on the final drop's r17 top, as on the r13 and r10 tops (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r17: 549a3e3; r13: 0e85db8; r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
 | Outline (die area goals) | bank at most 9,600 um2, miss 15,620, top 80,700 | bank 10,150 (58 x 175 um, r4); miss 15,610 (89.2 x 175 um); top 83,208 (418.2 x 198.97 um, r7). The final drop's bank and top keep the base's outline, pins and pin order (`frozen` passes, r8, and r10 for the drop's rebuilt top); the drop's miss partition has 445 pin boxes 1 nm wider than the base's (r8, fixed in the flow at d78aba9, not yet placed again) | r8: 03e0579, d78aba9; r7: d6c35fe; r6: f6fc1ae; r4: 0e8c1bc | bank and top open, miss met |
-| Scan shift | every chain | bank 4 chains, 1,066 shifts each, on its r15 ECO netlist and on the final drop's r15 netlist; the final drop's miss partition 5 chains, 3,426 shifts each (r15); top 24 chains across the hierarchy, 3,562 shifts each (r13 top after its two ECO passes, with the r12c bank's ECO netlist and the r5 miss partition), miss partition 5 chains (r5): all pass | r15: 648c757; r13: 0e85db8; r5: 93a900b | met on those databases; not run on the r15 or r16 tops |
+| Scan shift | every chain | top 24 chains across the hierarchy, 4,734 shifts each, on both revisions' r17 tops after their ECO stages, with the bank's and miss partition's final netlists of each revision; bank 4 chains, 1,066 shifts each, on its r15 ECO netlist and on the final drop's r15 netlist; the final drop's miss partition 5 chains, 3,426 shifts each (r15); miss partition 5 chains (r5): all pass | r17: 549a3e3, 9617966; r15: 648c757; r5: 93a900b | met on those databases |
 
 ## Layout
 
@@ -108,10 +117,10 @@ meets the target where it was measured, not more.
 | `ptc_bank`, final drop | <img src="doc/images/ptc_bank_quota_routed.png" width="120"> (built again from synthesis on the base's pins, routed and finished in r15 at 648c757, without an ECO stage) |
 | `ptc_miss` | <img src="doc/images/ptc_miss_routed.png" width="150"> (routed and finished on its frozen pins in r14 at 60bdc9d) |
 | `ptc_top` | <img src="doc/images/ptc_top_routed.png" width="450"> (built again from synthesis on the r12c bank's views and the r5 miss partition's, after the two passes of its ECO stage, r13 at 0e85db8) |
-| `ptc_top`, r16 | <img src="doc/images/ptc_top_r16_routed.png" width="450"> (built through make from synthesis on the new dispatch rule, on the r15 bank's ECO views and the r14 miss partition, after the two passes of its ECO stage, at 76a1d1d) |
+| `ptc_top`, r17 | <img src="doc/images/ptc_top_r17_routed.png" width="450"> (built through make from synthesis at 549a3e3, on the r15 bank's ECO views and the r14 miss partition, after the two passes of its ECO stage) |
 | `ptc_top`, r15 | <img src="doc/images/ptc_top_r15_routed.png" width="450"> (built through make on the r15 bank's ECO views and the r14 miss partition, routed and finished at 648c757, before its ECO stage) |
 | `ptc_miss`, final drop | <img src="doc/images/ptc_miss_quota_routed.png" width="150"> (built again from synthesis on the base's pins, routed and finished in r15 at 648c757) |
-| `ptc_top`, final drop, r16 | <img src="doc/images/ptc_top_quota_r16_routed.png" width="450"> (built from synthesis on the new dispatch rule at 76a1d1d, with the base r16 top's pins, on the drop's bank's and miss partition's final databases, routed and finished without an ECO stage) |
+| `ptc_top`, final drop, r17 | <img src="doc/images/ptc_top_quota_r17_routed.png" width="450"> (built from synthesis at 549a3e3 with the base r17 top's pins, on the drop's bank's and miss partition's final databases, after the two passes of its ECO stage at 9617966) |
 | `ptc_top`, final drop | <img src="doc/images/ptc_top_quota_routed.png" width="450"> (r15 judging build at 648c757: built from synthesis on the drop's bank's final views and its miss partition's global-route views, routed, then finished on the final views) |
 
 ## Tools
@@ -147,7 +156,8 @@ minutes at commit c78c4b2 beside a scan simulation, 31.0 minutes at
 commit 854c81d beside two detailed routes, and 16.3 minutes at commit
 9194eb8 on an idle machine, 34.8 minutes at commit d311b3b beside
 two detailed routes and two sign-off runs, and 34.6 minutes at commit
-c4fcea3 beside two detailed routes and a function run. Other targets:
+c4fcea3 beside two detailed routes and a function run, and 17.4 minutes
+at commit 9617966 beside the final drop's ECO stage. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -156,12 +166,12 @@ c4fcea3 beside two detailed routes and a function run. Other targets:
 | `make finish-LEVEL` | one partition to GDS; the top with `make BLOCK_VIEW_STAGE=6_final finish-ptc_top` |
 | `make BLOCK_VIEW_STAGE=6_final VIEW_STAGE_ptc_miss=5_1_grt route-ptc_top`, then `make top-final-views` | the top routed against a partition's global-route views while that partition is in detailed route, then finished and merged on the final views; for judging only: the top's database keeps the partition masters that its floorplan read, so the final drop's top routed this way had LVS shorts at the miss partition's pins (r8, and again in r9 when placed and routed anew from that floorplan) |
 | `make views` | every level's hand-off views of both revisions under `build/views`: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode |
-| `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`; the bank's and the top's run twice, through `base_eco1`); `make signoff` runs it on the bank and the top, whose sign-off, flat timing, scan, target checks and views then read the ECO database. The miss partition's ECO and the final drop's bank and top ECOs were tried in r9, r10 and r13 and are not handed off |
+| `make eco-LEVEL` | the ECO stage on a level's final database (variant `base_eco`, or `quota_eco` with `FLOW_VARIANT=quota`; the bank's and the top's run twice, through `base_eco1`); `make signoff` runs it on the base's bank and top and on the final drop's top, whose sign-off, flat timing, scan, target checks and views then read the ECO database. The miss partition's ECO and the final drop's bank ECO were tried in r9, r13 and r16 and are not handed off |
 | `make function-quota` | the final drop's function checks at every level, outside CI |
 | `make scan-LEVEL` | scan shift simulation of every chain of a level (`scripts/scan_shift`) |
 | `make targets-LEVEL` | own target checks on the database that sign-off reads (`targets-LEVEL_quota` for the final drop): SLVT share, utilization, outline, pin sides, channels, routing layers |
 | `make budget-slow`, `budget-fast` | the earliest data arrival at each partition input in flat timing, from the partition's register mean, from which the partitions' minimum input delays are derived |
-| `make flat-slow`, `flat-fast` | flat timing with every level's netlist and each copy's SPEF, with clock insertion and skew across the hierarchy, and slew and load at the partitions' pins |
+| `make flat-slow`, `flat-fast`, `flat-slow-shift`, `flat-fast-shift` | flat timing in functional and shift mode with every level's netlist and each copy's SPEF, with clock insertion and skew across the hierarchy, and slew and load at the partitions' pins. Each mode leaves untimed the scan mux input that it does not use (SI in functional mode, D in shift mode), once every SE pin reads the mode's value (`doc/constraints.rst`) |
 | `make model` | Murphi models of the protocol (about 5 minutes) |
 | `make proofs` | equivalence proofs of mutant survivors in their context (SymbiYosys with yices), each with its expected verdict; an undecided proof fails |
 | `make eco-quota` | the final drop's sources in `build/eco/quota`, patched from `eco/quota` |
@@ -248,19 +258,22 @@ and cause. What is open:
   again on those pins in r14, its sign-off run passes 27 checks, hold
   among them (+5.3 ps at FF), and fails setup by 26.1 ps (18 endpoints)
   and the `fil_data` outputs by 27.8 ps (118 endpoints).
-- The top (r16, built through `make` from synthesis on the new dispatch
-  rule, on the r15 bank's ECO views and the r14 miss partition). After
-  its two ECO passes it passes sign-off's slack (setup +5.3 ps, hold
-  +4.4 ps at FF), clock, electrical, routing and corner checks, and flat
-  hold and skew (97.3 ps at SS), and LVS, IR drop and power pass. One
-  bank input pin reads 359.1 ps in flat timing. DRC, the whole sign-off
-  run, scan shift and target checks were not run on it. Open are `levels` (the miss partition fails setup
-  and the bank is open on its die area goal), the die area goal, and
-  flat setup, which is the miss partition's own path. The grant now
-  reaches the dispatch slots' clock gate enables about 30 ps later than
-  before (r16 record).
+- The top (r17, built through `make` from synthesis at 549a3e3, on the
+  r15 bank's ECO views and the r14 miss partition, then through its two
+  ECO passes). It misses setup by 6.9 ps on one slot data input, where
+  the grant still selects the data, hold by 0.02 ps at FF on one scan
+  hop, and slew at three scan outputs, whose port pins stand within
+  36 nm of each other and whose port buffers placement put 33 um away;
+  the ECO stage splits nets to cell pins only. Flat skew is 136.1 ps at
+  SS, since the ECO stage could not delay the clock cell above
+  `u_completion1.g_valid[155]`. LVS, IR drop and power pass, and so do
+  the scan shift and target checks. DRC and the whole sign-off run were
+  not run on it.
+  Open also are `levels` (the miss partition fails setup and the bank is
+  open on its die area goal), the die area goal, and flat setup, which
+  is the miss partition's own path.
 - The final drop: the bank and the miss partition were built again
-  from synthesis on the base's pins in r15, the top in r16. The bank's
+  from synthesis on the base's pins in r15, the top in r17. The bank's
   sign-off run passes every check but setup (-32.7 ps at its compare
   mask's select), slew on two pins (325.2 ps) and the die area goal;
   three ECO trials of it lost setup (r9, r13, r16). The miss partition
@@ -269,13 +282,17 @@ and cause. What is open:
   and clock slew at one pin (65.8 ps). Both clock misses were traced in
   r16 to clock wire that the tree step's estimate did not see (a leaf
   net detoured to 188 um, and a register 40 um from its tree buffer);
-  the fixes are not yet run. The top (r16) keeps the base's pins and
-  misses setup by 7.7 ps at a dispatch slot's clock gate enable, slew at
-  `scan_out[3]`, and flat skew (125.9 ps at SS), since it has no ECO
-  stage to delay its early clock cells. The drop's bank passes its
-  mutant bars only with its bank-alone bench of the quota flags, which
-  does not count at a release, since the flags reach no port and its
-  five survivors cannot be seen at the ports (r10).
+  the fixes are not yet run. Its early AXI registers also set the
+  reference of the top's AXI scan input in flat timing, where
+  `scan_in[2]` misses hold in shift mode by 45.9 ps. The top (r17) keeps
+  the base's pins, runs the ECO stage and meets setup (+2.2 ps) and hold,
+  and misses slew at three scan outputs and flat skew (108.1 ps at SS).
+  The drop's bank passes its mutant bars only with its bank-alone bench
+  of the quota flags, which does not count at a release, since the flags
+  reach no port and its five survivors cannot be seen at the ports (r10).
+- The drop's top copies its pins from the base top's placed database,
+  which the stage stamps do not hash, so only `make signoff`'s order (the
+  base first) keeps the pins equal (r16 record).
 - Mutant survivors of the base (`make proofs`, `tests/cases/directed.rst`):
   - proved equivalent in context: the bank's `in1_valid` stuck at 1,
     the pseudo-LRU exclusion term, the fill-write valid reset, the fetch
@@ -304,7 +321,8 @@ and cause. What is open:
     partition's hold from the ports by holding back R data, and with
     either cut a lookup passes an older INV and returns the old entry
     (`tests/cases/directed.rst`);
-  - surviving on the r16 dispatch rule (function run at fc2c785): the
+  - surviving on the r16 dispatch rule (function runs at fc2c785 and, on
+    the RTL of 8300b9a, in r17): the
     order update's cut `i >= cut` in `order_pop1` (lane 1 leaves alone)
     and in `order_pop_both`, the top's answer-blocking term, and the
     fetch path's synchroniser clear, which is proved equivalent in
