@@ -37,11 +37,16 @@ Two RTL changes follow (8300b9a):
 
 Every bench test passed at its seed on the new RTL, and the top's
 function run (``signoff run --only lock,design,bench,coverage,mutants``)
-passes in both revisions with the r16 figures: hits at 8 cycles, 8
+passed in both revisions with the r16 figures: hits at 8 cycles, 8
 under the other lane's misses, 9 beside configuration beats, 2,000
-results per 1,000 cycles. One new line is not covered: the head's step
-over three entries at once, after two configuration beats have both
-passed the same waiting head. The final drop's run covers it.
+results per 1,000 cycles. One new line was not covered in the base: the
+head's step over three entries at once, after two configuration beats
+have both passed the same waiting head. The bench's fresh-miss stimulus
+now follows one configuration unit in four at once by a second. With
+it the line is covered (lines 99.8%, branches 99.1%), the mutant
+``order_pop_both`` cut that survived r16 is killed (control mutants
+95%), and the hits beside configuration beats leave at 8 cycles at seeds
+12, 13 and 14 (``build/so_r17_top_func2``).
 
 Partition outputs
 -----------------

@@ -2445,9 +2445,12 @@ module ptc_tb;
   // With fresh_configs_on, the missing lane sends a configuration unit in
   // place of a miss after every 10 to 40 misses, and the opcode of the
   // unit's REG_WRITE or INV is kept in fresh_config_tags under its tag.
+  // About one unit in four is followed at once by a second, so that two
+  // such beats may pass the same waiting lookup.
   bit      fresh_configs_on = 0;
   int      fresh_configs_left = 0;
   bit [3:0] fresh_config_tags [int];
+  int      fresh_config_pairs = 0;
 
   always @(negedge clk)
     if (fresh_misses_on)
@@ -2487,19 +2490,25 @@ module ptc_tb;
   task automatic send_fresh_config(int lane);
     drive_item_t item;
     name_t unused;
+    int units;
 
-    if (chance(50)) begin
-      item = register_item(REG_ADMIT_THRESHOLD, 48'd0);
-    end else begin
-      do
-        unused = random32();
-      while (looked_up.exists(unused));
-      looked_up[unused] = 1;
-      send(lane, mask_item(32'hffff_ffff));
-      item = inv_item(unused);
+    units = chance(25) ? 2 : 1;
+    if (units == 2)
+      fresh_config_pairs++;
+    repeat (units) begin
+      if (chance(50)) begin
+        item = register_item(REG_ADMIT_THRESHOLD, 48'd0);
+      end else begin
+        do
+          unused = random32();
+        while (looked_up.exists(unused));
+        looked_up[unused] = 1;
+        send(lane, mask_item(32'hffff_ffff));
+        item = inv_item(unused);
+      end
+      fresh_config_tags[tag_item(item)] = item.tclass;
+      send(lane, item);
     end
-    fresh_config_tags[tag_item(item)] = item.tclass;
-    send(lane, item);
     fresh_configs_left = random_range(10, 40);
   endtask
 
@@ -2974,6 +2983,7 @@ module ptc_tb;
     fresh_miss_lane = miss_lane;
     fresh_miss_tags.delete();
     fresh_config_tags.delete();
+    fresh_config_pairs = 0;
     fresh_configs_left = random_range(10, 40);
     fresh_configs_on = 1;
     start_cycle = cycle;
@@ -3062,8 +3072,9 @@ module ptc_tb;
                            early, returned, hit_lane, HIT_LATENCY, lowest), $realtime);
 
     check_bank_untouched(miss_lane, home_bank, fetches_before);
-    $display("bench: lane %0d sent %0d lookups of fresh blocks and %0d configuration units, peak %0d results outstanding",
-             miss_lane, fresh_miss_tags.size(), fresh_config_tags.size(), peak_outstanding[miss_lane]);
+    $display("bench: lane %0d sent %0d lookups of fresh blocks and %0d configuration units, %0d pairs of them back to back, peak %0d results outstanding",
+             miss_lane, fresh_miss_tags.size(), fresh_config_tags.size(), fresh_config_pairs,
+             peak_outstanding[miss_lane]);
   endtask
 
   // Lane 0 hits beside lane 1's misses first, then the lanes swap.
