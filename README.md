@@ -95,7 +95,7 @@ meets the target where it was measured, not more.
 | Hit throughput | 2,000 results per 1,000 cycles | 2,000 | bench `test=workload`, bank sign-off at 6bc4058 (r12c; first at 665850e) | met |
 | Hit latency | at most 12 cycles | 8 cycles on the hit-only workload; 8 cycles for 40 lone hits on one lane while the other lane misses on a new block in every cycle; 8 cycles for 30 lone hits, each sent in the cycle after the other lane's INV or REG_WRITE while that lane misses, with one configuration unit in four followed at once by a second (9 in r16's runs, where a fill op took the other slot) | bench `test=workload` followed by `hit_latency` at seed 12 (top function run of r17 on the bench of 7e1d7b5 and the RTL of 8300b9a), and `test=hit_latency` at seeds 13 and 14 | met in RTL simulation |
 | Coverage | 90% of lines and branches | lines / branches: bank 100% / 100%, miss 99.7% / 98.6%, top 99.8% / 99.1% (r17, with configuration units sent in pairs, which reach the lane queue head's step over two taken entries); final drop: bank 100% / 100%, miss 100% / 99.2%, top 100% / 99.4% (r17) | bank: sign-off at 6bc4058 (r12c); miss: CI trial at 8e49b0a; top: function runs of r17 on the RTL of 8300b9a, both revisions; final drop: function runs at c14c387 (bank) and 9803fee (miss), r8 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r15 sign-off run), miss 96.7% / 95%, top 93.3% / 95% (r17 function run on the RTL of 8300b9a, three survivors listed below; 96.7% / 95% at d311b3b); final drop: bank 93.3% / 90% (r15 sign-off run) with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 90% / 90% (r17 function run, survivors as in the base and one bank term of the drop) | base: bank r15 sign-off at 648c757, miss `signoff run --only coverage,mutants` at 515ab15, top `signoff run --only lock,design,bench,coverage,mutants` on the RTL of 8300b9a (r17); final drop: bank r15 sign-off, function runs at 9803fee (miss, r8) and on the RTL of 8300b9a (top, r17); the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
+| Mutants | 26 of 30, and 14 of 20 in control | base, all / control: bank 93.3% / 90% (r15 sign-off run), miss 96.7% / 95%, top 93.3% / 95% (r17 function run on the RTL of 8300b9a, three survivors listed below; 96.7% / 95% at d311b3b); final drop: bank 93.3% / 90% (r15 sign-off run) with its bank-alone bench of the quota flags, which counts as an extra bench and so not at a release (83.3% / 90% without it, and its five survivors cannot be seen at the ports, r10), miss 100% / 95%, top 90% / 95% (r17 function run with the bench of 7e1d7b5, survivors as in the base and one bank term of the drop) | base: bank r15 sign-off at 648c757, miss `signoff run --only coverage,mutants` at 515ab15, top `signoff run --only lock,design,bench,coverage,mutants` on the RTL of 8300b9a (r17); final drop: bank r15 sign-off, function runs at 9803fee (miss, r8) and on the RTL of 8300b9a (top, r17); the drop's bank without its extra bench at a6dd505, r10 | base met, with survivors listed below; final drop met, the bank's except at a release |
 | Cells | about 108,000 placed | bank 12,111 at 58 um (r4); miss 42,183 (r5) and top 18,192 (r3); with four r4 banks about 108,800, tap and fill left out | r5: 93a900b; r4: 0e8c1bc; r3: b491cb1 | estimate, not measured on one build |
 | Macros | 29 | 29 (16 + 9 + 4) | r2 | met |
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.6% at 58 x 175 um, miss 49.3% at 89.2 x 175 um; base: bank 44.2%, miss 48.4% (r5) (`make targets-LEVEL` on the r15 final databases) | r15: 648c757; r5: 93a900b | open: the miss partition's frozen outline leaves it at 49.3% |
