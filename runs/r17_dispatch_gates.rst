@@ -54,11 +54,12 @@ Partition outputs
 Flat timing of the r16 base top read 359.1 ps at a bank's first cell on
 ``fil_data[131]``, and, with the new output column, 403.1 ps at the top
 buffer at the far end of the same net, where the top's own timing read
-181.7 ps and 218.1 ps. Both read the same wire parasitics. The
-difference is the driver: the miss partition's timing view drives its
-output pin as a table into the net's total capacitance, while flat
-timing sees the partition's BUFx4f into 2.9 kOhm of top wire. The top's
-repair therefore saw no reason to buffer the net.
+181.7 ps and 218.1 ps. Both read the same wire parasitics (35.7 fF,
+and 2.9 kOhm summed over 22 segments). The difference lies in the
+driver: the miss partition's timing view drives its output pin as a
+table into the net's total capacitance, while flat timing sees the
+partition's BUFx4f driving the resistive top wire. The top's repair
+therefore saw no reason to buffer the net.
 
 Before the placement repair, the top now puts a BUFx4f beside every
 partition output pin whose net spans more than 40 um
