@@ -250,6 +250,11 @@ dict for {name port} $domains {
   }
 }
 
+# The port budget script reads the same design and stops here.
+if { [info exists ::flat_load_only] } {
+  return
+}
+
 # SCAN HOPS
 # In functional mode scan_en is held at 0, so every scan flop's mux passes D
 # and nothing is captured from SI. In shift mode it is held at 1, so the mux
@@ -289,11 +294,6 @@ set_false_path -to $scan_idle
 if { $mode eq "shift" } {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
-}
-
-# The port budget script reads the same design and stops here.
-if { [info exists ::flat_load_only] } {
-  return
 }
 
 # SETUP AND HOLD
@@ -446,6 +446,22 @@ foreach kind {register macro} {
 # of its partition, or no load at the top, is left out.
 set slew_limit 320.0
 set scene [sta::cmd_scene]
+
+# Slew at each cell input on a pin's net, inside its partition or outside it
+proc load_slews { pin partition inside } {
+  set slews {}
+  set connected [$pin connected_pin_iterator]
+  while { [$connected has_next] } {
+    set other [$connected next]
+    set name [get_full_name $other]
+    if { [$other is_load] && [$other is_leaf] && [string match $partition/* $name] == $inside } {
+      lappend slews [list [get_property $other slew_max] [get_full_name $pin] $name]
+    }
+  }
+  $connected finish
+  return $slews
+}
+
 set pin_rows {}
 set slow_pins {}
 set slow_loads {}
@@ -460,20 +476,14 @@ foreach name [dict keys $partitions] {
     set pin_name [get_full_name $pin]
     if { [get_property $pin direction] eq "input" } {
       set slew ""
-      set connected [$pin connected_pin_iterator]
-      while { [$connected has_next] } {
-        set other [$connected next]
-        if { ![$other is_load] || ![$other is_leaf] || ![string match $name/* [get_full_name $other]] } {
-          continue
-        }
-        set value [get_property $other slew_max]
+      foreach load [load_slews $pin $name 1] {
+        set value [lindex $load 0]
         if { ![string is double -strict $value] || abs($value) > 1e6 } {
-          lappend unmeasured "[get_full_name $other] (slew $value)"
+          lappend unmeasured "[lindex $load 2] (slew $value)"
         } elseif { $slew eq "" || $value > [lindex $slew 0] } {
-          set slew [list $value $pin_name [get_full_name $other]]
+          set slew $load
         }
       }
-      $connected finish
       if { $slew eq "" } {
         continue
       }
@@ -489,25 +499,19 @@ foreach name [dict keys $partitions] {
       if { $net eq "NULL" } {
         continue
       }
-      set connected [$pin connected_pin_iterator]
-      while { [$connected has_next] } {
-        set other [$connected next]
-        if { ![$other is_load] || ![$other is_leaf] || [string match $name/* [get_full_name $other]] } {
-          continue
-        }
-        set value [get_property $other slew_max]
+      foreach load [load_slews $pin $name 0] {
+        set value [lindex $load 0]
         if { ![string is double -strict $value] || abs($value) > 1e6 } {
-          lappend unmeasured "[get_full_name $other] (slew $value)"
+          lappend unmeasured "[lindex $load 2] (slew $value)"
           continue
         }
         if { $value > $slew_limit } {
-          lappend slow_loads [list $value $pin_name [get_full_name $other]]
+          lappend slow_loads $load
         }
         if { $worst_load_slew eq "" || $value > [lindex $worst_load_slew 0] } {
-          set worst_load_slew [list $value $pin_name [get_full_name $other]]
+          set worst_load_slew $load
         }
       }
-      $connected finish
       set value [expr { [$net capacitance $scene max] * 1e15 }]
       if { ![string is double -strict $value] || $value > 1e6 } {
         lappend unmeasured "$pin_name (load $value fF)"
@@ -585,7 +589,6 @@ dict for {clock port} $domains {
 }
 
 foreach {kind list} [list input $slow_pins output $slow_loads] {
-  set worst [expr { [llength $list] ? [lindex [lsort -real -decreasing -index 0 $list] 0 0] : 0.0 }]
   set worst_all 0.0
   foreach row $pin_rows {
     set figure [lindex $row [expr { $kind eq "input" ? 2 : 5 }] 0]
