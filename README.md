@@ -101,7 +101,7 @@ meets the target where it was measured, not more.
 | Utilization (ours) | bank 55%, miss 53% at the final drop | final drop: bank 54.6% at 58 x 175 um, miss 49.3% at 89.2 x 175 um; base: bank 44.2%, miss 48.4% (r5) (`make targets-LEVEL` on the r15 final databases) | r15: 648c757; r5: 93a900b | open: the miss partition's frozen outline leaves it at 49.3% |
 | SLVT share | at most 28% | top 4.8% and final drop's top 6.2% (r17); bank 7.9%, final drop's bank 5.4% and miss partition 7.8% (r15); miss 8.2% | r17: 549a3e3, 9617966; r15: 648c757; r5: 93a900b | met |
 | Top channels | at most 12 um | gaps 11.984 um, north and south 12.000 um (`make targets-ptc_top`) | r7: d6c35fe | met |
-| Clock insertion | at most 595 ps | 524.7 ps at SS (flat, r13 top after its two ECO passes with the r12c bank and the r5 miss partition, latest in `u_miss`; 528.6 ps with the r10 top); 559.8 ps with the r11b bank before its ECO stage; final drop 548.4 ps (r10) | r13: 0e85db8; r12c: 6bc4058; r10: e0ae008 | met |
+| Clock insertion | at most 595 ps | 524.8 ps at SS (flat, r17 top after its two ECO passes with the r15 bank's ECO database and the r14 miss partition, latest in `u_miss`); final drop 569.6 ps (r17 after its ECO stage, latest in `u_bank3`) | r17: 549a3e3, 9617966 | met |
 | Clock skew | at most 100 ps | 136.1 ps at SS and 111.3 ps at FF (flat, r17 top after its two ECO passes, with the r15 bank's ECO database and the r14 miss partition): the earliest register, `u_completion1.g_valid[155]`, hangs below a clock cell that the ECO stage could not delay for lack of setup room (97.3 ps at SS in r16). Final drop: 108.1 ps at SS and 109.9 ps at FF (r17 after its ECO stage, whose clock floor is 470 ps; 125.9 ps in r16), and 124.3 ps on the AXI clock inside the drop's miss partition | r17: 549a3e3, 9617966; r16: 76a1d1d | open |
 | DRC, LVS | clean | top: LVS passes (r17 after its two ECO passes, with the r15 bank's ECO GDS and the r14 miss partition's; r16 and r13 before); no judged DRC marker on the 168 of 840 windows that the deck ran on (r10 after its ECO stage); bank (r15 and r12c, after its two ECO passes) and miss partition (r14, built again on its frozen pins; r5 before) clean in their own sign-off; the top's LVS passes again with the r12c bank's GDS merged in. Final drop: bank DRC and LVS clean (r15), miss partition LVS clean (r8), top LVS clean (r17 after its ECO stage) and DRC clean (r10, built again from synthesis on the final views) | r17: 549a3e3 (top); r16: 76a1d1d; r14: 60bdc9d (miss); r13: 0e85db8; r12c: 6bc4058; r10: e0ae008; r8: 03e0579, d78aba9; r5: 93a900b | met where run |
 | Static IR drop | 1.0% partitions, 2.0% top | top 1.86% on VDD and 1.73% on VSS in sign-off, worst over `u_miss`, on the r17 top after its two ECO passes, 1.86% and 1.73% on the final drop's r17 top, as on the r13 and r10 tops (each partition counted at its own sign-off power; 2.66% and 2.47% in r3) | r17: 549a3e3; r13: 0e85db8; r10: e0ae008; r7: d6c35fe | met, an estimate (partition and macro power from their stated figures) |
